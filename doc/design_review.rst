@@ -1,0 +1,196 @@
+===========================
+Churchill-CCX design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each
+row below is a fault that was shown with a failing case, with its severity, the fix that is now in
+"Churchill-CCX specification" (or the reason for none), and the test or run that covers it. Rows R1 to R18 come
+from the first review. Rows S1 to S6 come from a second review of the revised plan, and all six were taken.
+
+Bench runs are named by their plusarg (``+test=NAME``) and run in ``make ci``. The Murphi models of the line-fill
+protocol and the bank pipeline run in ``make model``, and the sign-off checks and flat scripts in
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The queue heard from a bank only when the old word was dirty, so a clean bank and a bank that had not yet
+       answered looked alike. A bank held up by back-pressure let the entry retire, the old line was read back
+       before its dirty word was written, and a stale word was installed.
+     - Every bank answers every fill with a done, which carries the old word if it was dirty. An entry, its index
+       and its writeback finish only after all eight dones.
+     - Murphi line-fill model. ``+test=misses`` and ``+test=model``: dirty eviction with one bank held, then a
+       reload of the old line.
+   * - R2
+     - serious
+     - A second miss to a line was sent just before the first fill arrived. A store then dirtied the word and was
+       acknowledged, and the second fill overwrote it.
+     - A fill that finds its own line valid keeps the row and only replays.
+     - Murphi bank pipeline and line-fill models. ``+test=misses`` and ``+test=model``: miss, second miss,
+       store, second fill, reload.
+   * - R3
+     - serious
+     - With one ``rq_out`` register and a registered grant a tile sent a request only every second cycle, and a
+       bank returned likewise. The complex was capped at four memory accesses a cycle.
+     - Credits in both directions, a four-entry input buffer per crossbar input (bypassed when empty), and
+       ``rq_out`` and ``rt_out`` as small queues reserved at issue and at accept.
+     - ``+test=compute`` and ``+test=workload`` against their issue-rate goals. Back-to-back stores from one tile
+       to different banks in ``+test=workload`` and ``+test=model``.
+   * - R4
+     - serious
+     - A remote write was counted like a store but never acknowledged, so a FENCE after it never issued.
+     - Remote writes are neither acknowledged nor counted. FENCE orders loads and stores only.
+     - ``+test=remote`` and ``+test=model``: remote write then FENCE, and publishing data with a FENCE before
+       the remote write.
+   * - R5
+     - serious
+     - Instruction fills installed lines read-only. A store to data that shared a line with code halted its
+       thread or not, depending on which access filled the line first.
+     - Every fill installs read-write and clean, except lines in the read-only region set by SET_READ_ONLY.
+     - ``+test=model``: code and data in one line. ``+test=faults``: store into the read-only region.
+   * - R6
+     - serious
+     - The 84 um instruction cache data macro did not fit behind the 42 um bank macros in the tile, and turning it
+       by 90 degrees put its M4 supply stripes parallel to the M5 straps.
+     - The macro stands in a column at the tile's west edge. Macros are placed only as R0, MX, MY or R180.
+     - Tile floorplan run and its picture. The floorplan check in ``make ci`` checks orientations.
+   * - R7
+     - serious
+     - The top's crossbar output registers, clocked at the trunk delay, sat about 160 ps before the tile flops
+       they feed. That broke the 100 ps skew limit and needed thousands of hold buffers.
+     - The top's register groups are clocked at the tile's mean internal latency.
+     - Flat insertion-delay and skew script, flat timing script at SS and FF, signoff ``clocks``.
+   * - R8
+     - serious
+     - At 1.5 W/mm2 from the SRAMs and one bump per rail per 5,000 um2, the top's share of the drop could not be
+       met with a stock grid. Bumps alternating by row put both rails under one M9 strap.
+     - Bumps alternate by column and each M9 strap carries one rail, fed along the strap under a 16 um pad. The
+       2.4% is split as 0.4% tile and 2.0% top, checked early on the top grid at SRAM power and set again after
+       the first full IR run.
+     - Early top-grid IR run, signoff ``ir`` at both levels, flat IR script at 1.25 times the workload's power.
+   * - R9
+     - serious
+     - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
+       phantom entries, stale AXI beats written to memory and a reissued burst answered by the old one.
+     - Either reset clears both halves of every crossing FIFO. After a core reset the memory side completes what
+       it has presented and drains owed responses. A mem reset also resets the slave, and the queue reissues
+       what was lost.
+     - ``+test=reset_core`` and ``+test=reset_mem`` with fills and writebacks in flight, an access right after
+       the reset, and the memory image checked.
+   * - R10
+     - serious
+     - A thread halted with a load in flight, or a faulted load, kept a cleared scoreboard bit and hung after a
+       restart, or a late load return overwrote a register of the restarted program.
+     - A faulting instruction sets its rd bit again. Loads and stores are counted, and a start waits for a zero
+       count and then sets every bit.
+     - ``+test=faults`` and ``+test=model``: misaligned load then restart, ECALL with a miss in flight then
+       restart with new code.
+   * - R11
+     - serious
+     - A miss that found the queue full waited inside the bank pipeline, ahead of the fill that would free the
+       queue, and the bank deadlocked.
+     - A bank takes a request only with a free miss-buffer entry, a miss credit and an ``rt_out`` entry. Fills
+       never wait behind requests.
+     - Murphi bank pipeline model (deadlock). ``+test=stress``: slow AXI read channel with misses from all
+       clusters.
+   * - R12
+     - serious
+     - Registers behind a clock gate kept their power-up value through a synchronous reset, and a port handshake
+       could complete in the cycle that reset began.
+     - Clock gates are forced open during reset, and a reset lasts at least four cycles. Port ready and valid
+       come from flops cleared by the synchronized reset (see S3).
+     - Signoff ``gatesim`` from random and all-ones starts, the four-state Icarus run, ``+test=reset_core`` and
+       ``+test=reset_mem`` with a transfer offered at the reset edge.
+   * - R13
+     - minor
+     - Instruction fill words queued in the return buffer and waited for rare free macro cycles, blocking loads
+       behind them.
+     - A separate 64-byte fill register, written as four rows in cycles that thread select leaves free.
+     - ``+test=model``, and the cold phase of ``+test=compute``: instruction misses while the other threads run.
+   * - R14
+     - minor
+     - The count of wires along the spine left out the fill commands, misses, dones and events.
+     - The count is redone from the tile ports (about 1,900 wires), which sets the spine at 75 um and the die at
+       about 540 x 291 um.
+     - Top floorplan run and its global-route congestion map.
+   * - R15
+     - minor
+     - An invalidate could report its end while an older fill was still on its way, which later installed data
+       read before the packet.
+     - The end waits until every older fill has been installed and then invalidated.
+     - ``+test=config`` and ``+test=model``: cache flush with a fill in flight. Murphi line-fill model (flush
+       entries).
+   * - R16
+     - minor
+     - AXI error responses had no outcome, and a failed read installed junk as a valid line.
+     - Nothing is installed, waiting requests get error returns and their threads halt, and an event carries the
+       line address.
+     - ``+test=faults`` and ``+test=model``: SLVERR on a read and on a write.
+   * - R17
+     - minor
+     - Hold inside the tile was held to the flat 8 ps with no margin, though flat timing reads hold a few ps
+       worse than the tile alone.
+     - Not tightened in the limits. The tile's flow keeps at least 6 ps of hold margin, and flat timing is the
+       check.
+     - Flat timing script at FF.
+   * - R18
+     - minor
+     - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.
+     - Not changed. Synthesis settings alone move the size by half, so the limit is a ceiling. The size is held
+       by the placed instance count against 22,000 per tile, which sets THREADS.
+     - Cell count recorded in ``runs/`` for each THREADS value tried.
+   * - S1
+     - serious
+     - The slave took beat 0 of a writeback and held AWREADY low. A core reset then dropped the burst and
+       withdrew AWVALID, and the next writeback's address was paired with the orphan beat. A stalled AR was also
+       withdrawn.
+     - Once the memory side presents AW, W or AR it holds VALID and the payload until accepted and completes the
+       whole burst, whatever the core reset does. It then drains the responses still owed.
+     - ``+test=reset_core`` with a memory that takes W before AW and stalls AW, and the bench's AXI protocol
+       assertions.
+   * - S2
+     - serious
+     - During a cache flush, bank 0 had invalidated line L while bank 3 still held a dirty word B. A load missed,
+       the queue read L from memory and installed the old word over B, losing an acknowledged store.
+     - LINE_FLUSH and CACHE_FLUSH are queue entries, serialized with fills of the same index, and a read of the
+       line waits for the flush's dones and writeback.
+     - ``+test=config``: flush with loads and stores to the line in flight. Murphi line-fill model.
+   * - S3
+     - serious
+     - The router port outputs were gated by the synchronizer output, which asserts asynchronously, so a core
+       reset alone could change them inside the setup window of a router that keeps running.
+     - Reset assertion is synchronized too. ``rtr_in_ready``, ``rtr_out_valid`` and the AXI valid and ready
+       outputs come from flops cleared on the edge that resets the logic, and are timed without an exception.
+     - Signoff ``slack``, ``constrained`` and ``exceptions``. ``+test=reset_core``: outputs low during reset and
+       no handshake. The four-state Icarus run.
+   * - S4
+     - serious
+     - A load whose line read failed got no return, so its thread's count stayed at one and a restart hung. An
+       instruction fill with a failed word held the fill register, and every later instruction miss of the
+       cluster hung.
+     - Every counted load and store and every instruction fetch gets one return, with an error kind on failure.
+       Error returns decrement the count, and a failed instruction fill is released without setting its tag.
+     - ``+test=faults``: SLVERR on a data line then restart, SLVERR on a code line then another thread's
+       instruction miss. Murphi line-fill model with errors.
+   * - S5
+     - serious
+     - Several clusters sent remote writes to cluster 0 until it set a flag. Returns always won the write port,
+       so cluster 0 never wrote an ALU result and could never set the flag.
+     - After eight consecutive cycles with a waiting ALU result and a return on the port, the oldest writeback
+       buffer entry gets the port for one cycle. The latency limit applies only without contention.
+     - ``+test=remote``: sustained remote writes into one cluster until it sets a flag.
+   * - S6
+     - serious
+     - A read failed. Bank 5 answered the error while bank 6 had not, so the entry stayed open. A new miss of
+       bank 5 for the line merged into it and was never served, and the bank's miss buffer filled up.
+     - A miss merges into an open entry only if its bank has not yet answered it. Otherwise it opens a new entry
+       that starts after the old one.
+     - ``+test=faults``. Murphi line-fill model with error responses.
