@@ -7,6 +7,14 @@ package ccx_pkg;
   localparam int CLUSTERS = 8;
   localparam int LFQ_ENTRIES = 8;
 
+  // Receiver buffer depths, which are also the senders' starting credits
+  localparam int REQUEST_INPUT_DEPTH = 4;
+  localparam int RETURN_INPUT_DEPTH = 4;
+  localparam int BANK_REQUEST_DEPTH = 4;
+  localparam int CLUSTER_RETURN_DEPTH = 5;
+  localparam int MISS_INPUT_DEPTH = 2;
+  localparam int EVENT_INPUT_DEPTH = 2;
+
   // Request crossbar word (80 bits)
   localparam int RQ_W = 80;
   localparam int RQ_OP_HI = 79;
