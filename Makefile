@@ -1,0 +1,184 @@
+# Churchill-CCX: implementation flow, sign-off runs and tests
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := build
+PYTHON := python3
+
+export TMPDIR := /tmp
+
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+# The platform assigns DONT_USE_CELLS with '=', so it is set on the command line. DFFHQx4 has no
+# scan twin; leaving it out maps every flop to DFFHQN, which the scan swap turns into SDFH.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+files_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# A stage runs again when the content of its inputs changes, whatever their dates. Each stage
+# depends on a key, a digest of its input files, settings and tools, which $(call key,FILES,SETTINGS)
+# rewrites only when the digest differs.
+TOOLS := $(shell yosys -V; openroad -version; cat $(FLOW_HOME)/../.git/HEAD 2>/dev/null)
+
+define key
+@mkdir -p $(@D)
+@sha1sum $(1) > $@.inputs
+@digest=$$( { printf '%s\n' '$(2)' '$(TOOLS)'; cat $@.inputs; } | sha1sum | cut -d' ' -f1 ); \
+  if [ "$$(cat $@ 2>/dev/null)" != "$$digest" ]; then echo "$$digest" > $@; fi
+endef
+
+# A query in the constraints that matches nothing is only a warning in OpenSTA, so the logs are read.
+define unmatched_constraints
+@! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found\.|no valid objects)' $(1)
+endef
+
+FORCE:
+
+# Tile
+TILE_JSON := designs/ccx_tile.json
+TILE_RTL := $(call files_of,$(TILE_JSON))
+TILE_CONFIG := flow/ccx_tile/config.mk
+TILE_WORK := $(BUILD)/ccx_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/ccx_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/asap7/ccx_tile/base
+TILE_SDC := constraints/ccx_tile.flow.sdc constraints/ccx_tile.func.sdc /opt/signoff/sdc.tcl
+TILE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+  WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(TILE_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+$(TILE_WORK)/synth.key: FORCE
+	$(call key,$(TILE_JSON) $(TILE_RTL) $(TILE_CONFIG) $(TILE_SDC),$(DONT_USE_CELLS))
+
+$(TILE_WORK)/floorplan.key: $(TILE_WORK)/synth.key FORCE
+	$(call key,$(TILE_WORK)/synth.key $(TILE_CONFIG) flow/scripts/tile_macros.tcl flow/scripts/tile_pdn.tcl \
+	  flow/scripts/scan_swap.tcl flow/scripts/scan_util.tcl,)
+
+$(TILE_WORK)/place.key: $(TILE_WORK)/floorplan.key FORCE
+	$(call key,$(TILE_WORK)/floorplan.key flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/scan_util.tcl flow/scripts/place_checks.tcl,)
+
+$(TILE_WORK)/views.key: $(TILE_WORK)/place.key FORCE
+	$(call key,$(TILE_WORK)/place.key flow/scripts/tile_views.tcl,3_place)
+
+$(TILE_WORK)/synth.done: $(TILE_WORK)/synth.key
+	$(TILE_FLOW) clean_synth
+	$(TILE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(call unmatched_constraints,$(TILE_LOGS)/1_synth.log)
+	touch $@
+
+$(TILE_WORK)/floorplan.done: $(TILE_WORK)/floorplan.key $(TILE_WORK)/synth.done
+	$(TILE_FLOW) do-floorplan
+	$(call unmatched_constraints,$(TILE_LOGS)/2_1_floorplan.log)
+	touch $@
+
+$(TILE_WORK)/place.done: $(TILE_WORK)/place.key $(TILE_WORK)/floorplan.done
+	$(TILE_FLOW) do-place
+	touch $@
+
+# The top's views of the tile. Each corner is written in a session of its own, since with several
+# corners loaded every view gets the slow corner's clock-to-output.
+tile_libs = $(shell $(TILE_FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+define tile_view
+VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call tile_libs,$(2))" VIEW_ODB=$(TILE_RESULTS)/3_place.odb \
+  VIEW_RESULTS=$(TILE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/tile_views.tcl > $(TILE_LOGS)/views_$(1).log
+endef
+
+$(TILE_WORK)/views.done: $(TILE_WORK)/views.key $(TILE_WORK)/place.done
+	$(call tile_view,slow,SLOW)
+	$(call tile_view,fast,FAST)
+	$(call tile_view,typical,TYPICAL)
+	touch $@
+
+# Top
+TOP_JSON := design.json
+TOP_RTL := $(call files_of,$(TOP_JSON))
+TOP_CONFIG := flow/ccx_top/config.mk
+TOP_WORK := $(BUILD)/ccx_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/ccx_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/ccx_top/base
+TOP_SDC := constraints/ccx_top.flow.sdc constraints/ccx_top.func.sdc /opt/signoff/sdc.tcl
+TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(TOP_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+TOP_PLACED_FLOW := $(TOP_FLOW) TILE_VIEWS=$(TILE_RESULTS)
+
+$(TOP_WORK)/synth.key: FORCE
+	$(call key,$(TOP_JSON) $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_synth.tcl,$(DONT_USE_CELLS))
+
+$(TOP_WORK)/floorplan.key: $(TOP_WORK)/synth.key $(TILE_WORK)/views.key FORCE
+	$(call key,$(TOP_WORK)/synth.key $(TILE_WORK)/views.key $(TOP_CONFIG) flow/scripts/top_floorplan.tcl \
+	  flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_util.tcl,)
+
+$(TOP_WORK)/place.key: $(TOP_WORK)/floorplan.key FORCE
+	$(call key,$(TOP_WORK)/floorplan.key flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/scan_util.tcl flow/scripts/place_checks.tcl,)
+
+# The top's netlist is synthesized with the tile as a black box, so it needs no view of the tile.
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.key $(TOP_WORK)/synth.done $(TILE_WORK)/views.done
+	$(TOP_PLACED_FLOW) do-1_synth do-floorplan
+	$(call unmatched_constraints,$(TOP_LOGS)/1_synth.log $(TOP_LOGS)/2_1_floorplan.log)
+	touch $@
+
+$(TOP_WORK)/place.done: $(TOP_WORK)/place.key $(TOP_WORK)/floorplan.done
+	$(TOP_PLACED_FLOW) do-place
+	touch $@
+
+# Stages by level
+.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-views
+ccx_tile-synth: $(TILE_WORK)/synth.done
+ccx_tile-floorplan: $(TILE_WORK)/floorplan.done
+ccx_tile-place: $(TILE_WORK)/place.done
+ccx_tile-views: $(TILE_WORK)/views.done
+
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place
+ccx_top-synth: $(TOP_WORK)/synth.done
+ccx_top-floorplan: $(TOP_WORK)/floorplan.done
+ccx_top-place: $(TOP_WORK)/place.done
+
+.PHONY: ccx_tile-cts ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final
+ccx_tile-cts ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final:
+	@echo "$@: the flow is written through placement so far" >&2
+	@false
+
+# Floorplan and scan targets of the placed tile
+.PHONY: check-floorplan
+check-floorplan: $(TILE_WORK)/place.done
+	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Sign-off
+# The bench passes, so its mutants run with it.
+SIGNOFF_FAST := lock,design,bench,mutants
+
+.PHONY: bench bench-ccx_tile bench-ccx_top early early-ccx_tile early-ccx_top signoff
+bench: bench-ccx_tile bench-ccx_top
+
+bench-ccx_tile bench-ccx_top: bench-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FAST)
+
+early: early-ccx_tile early-ccx_top
+
+early-ccx_tile: $(TILE_WORK)/place.done
+	signoff run signoff/ccx_tile.toml --early $(TILE_RESULTS)/3_place.odb
+
+early-ccx_top: $(TOP_WORK)/synth.done
+	signoff run signoff/ccx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+signoff:
+	@echo "signoff: the flow stops at placement, so there is no routed database or GDS to sign off yet" >&2
+	@false
+
+# Model check, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# What CI runs: the sign-off runs on the sources go beside the tile's flow and the top's synthesis.
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory -j4 bench-ccx_tile bench-ccx_top check-floorplan early-ccx_tile early-ccx_top

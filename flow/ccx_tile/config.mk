@@ -1,0 +1,53 @@
+# Churchill-CCX tile on OpenROAD-flow-scripts, ASAP7
+
+export DESIGN_NAME = ccx_tile
+export DESIGN_NICKNAME = ccx_tile
+export PLATFORM = asap7
+
+export SDC_FILE = constraints/ccx_tile.flow.sdc
+
+# Kit macros
+SRAM_NAMES = fakeram_256x64 fakeram_256x128 fakeram7_64x21 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# ABC maps for 1080 ps, the period less the setup uncertainty and the 5% late derate.
+export ABC_CLOCK_PERIOD_IN_PS = 1080
+
+# Floorplan
+export DIE_AREA = 0 0 130.248 123.66
+export CORE_AREA = 1.08 1.08 129.168 122.58
+export MACRO_PLACEMENT_TCL = flow/scripts/tile_macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = flow/scripts/tile_pdn.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/scripts/tile_pins.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = core_clk:0 core_clk:1 core_clk:2 core_clk:3
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

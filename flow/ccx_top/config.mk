@@ -1,0 +1,64 @@
+# Churchill-CCX top on OpenROAD-flow-scripts, ASAP7
+
+export DESIGN_NAME = ccx_top
+export DESIGN_NICKNAME = ccx_top
+export PLATFORM = asap7
+
+export SDC_FILE = constraints/ccx_top.flow.sdc
+
+# The SRAMs' Liberty declares the macros inside the tile's RTL, which synthesis reads but keeps as a
+# black box.
+SRAM_NAMES = fakeram_256x64 fakeram_256x128 fakeram7_64x21 fakeregfile_128x64
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Tile views. The stages after synthesis get TILE_VIEWS, the folder of the tile's abstract and
+# timing models.
+ifneq ($(TILE_VIEWS),)
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/ccx_tile.lef
+export ADDITIONAL_LIBS += $(TILE_VIEWS)/ccx_tile_typical.lib
+endif
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(if $(TILE_VIEWS),$(TILE_VIEWS)/ccx_tile_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(if $(TILE_VIEWS),$(TILE_VIEWS)/ccx_tile_fast.lib)
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = ccx_tile
+export SYNTH_CANONICALIZE_TCL = flow/scripts/top_synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# ABC maps for 1080 ps, the core_clk period less the setup uncertainty and the 5% late derate.
+export ABC_CLOCK_PERIOD_IN_PS = 1080
+
+# Floorplan
+export DIE_AREA = 0 0 555.444 316.44
+export CORE_AREA = 2.16 2.16 553.284 314.28
+export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = flow/scripts/top_pdn.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export RESET_SYNCHRONIZED_PORTS = core_rst_n mem_rst_n
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = core_clk:32 core_clk:33 core_clk:34 mem_clk:35
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,26 @@
+# Top floorplan: two rows of four tiles around the spine, every tile's port edge facing the spine
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+
+set tile_master [[ord::get_db] findMaster ccx_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+
+# Channel and spine sizes in whole sites and rows
+set channel 10.044
+set spine 64.8
+
+# Top row in the tile's own frame, bottom row mirrored, so both port edges face the spine
+for {set k 0} {$k < 8} {incr k} {
+  set column [expr {$k % 4}]
+  set x [expr {$core_x + $column * ($tile_width + $channel)}]
+  if {$k < 4} {
+    place_macro -macro_name u_tile$k -location [list $x [expr {$core_y + $tile_height + $spine}]] -orientation R0 -exact
+  } else {
+    place_macro -macro_name u_tile$k -location [list $x $core_y] -orientation MX -exact
+  }
+  [$block findInst u_tile$k] setPlacementStatus FIRM
+}
