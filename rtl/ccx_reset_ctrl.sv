@@ -43,8 +43,13 @@ module ccx_reset_ctrl import ccx_pkg::*; (
   assign mem_fifo_rst_n = mem_rst_sync_n && core_rst_in_mem_n;
 
   // Tile resets, one flop beside each tile
-  always_ff @(posedge core_clk) begin
-    tile_rst_n <= {CLUSTERS{core_rst_sync_n}};
+  // The flops are equal, so they are kept apart from synthesis's merging: each
+  // must be placed beside its own tile.
+  for (genvar k = 0; k < CLUSTERS; k++) begin : g_tile
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      tile_rst_n[k] <= core_rst_sync_n;
+    end
   end
 
 endmodule
