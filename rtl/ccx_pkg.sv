@@ -2,7 +2,7 @@
 package ccx_pkg;
 
   // Threads per cluster (4 to 8 accepted)
-  localparam int THREADS = 6;
+  localparam int THREADS = 4;
 
   localparam int CLUSTERS = 8;
   localparam int LFQ_ENTRIES = 8;

@@ -141,6 +141,8 @@ module ccx_tb;
   int bench_failures;
   logic write_beat_waiting;
   logic write_response_owed;
+  logic read_response_owed;
+  logic write_idle;
   logic read_and_write_busy;
   logic memory_idle;
   int bursts_done;
@@ -201,6 +203,8 @@ module ccx_tb;
     .rlast               (axi_rlast),
     .write_beat_waiting  (write_beat_waiting),
     .write_response_owed (write_response_owed),
+    .read_response_owed  (read_response_owed),
+    .write_idle          (write_idle),
     .read_and_write_busy (read_and_write_busy),
     .idle                (memory_idle),
     .bursts_done         (bursts_done),
@@ -262,7 +266,7 @@ module ccx_tb;
       end
       "reset_core": begin
         out_ready_percent = 80;
-        read_latency = 12;
+        read_latency = 40;
         write_latency = 40;
         axi_ready_percent = 50;
         axi_response_percent = 70;
@@ -360,15 +364,28 @@ module ccx_tb;
   endtask
 
   // Resets in mid-traffic
+  int core_resets;
+
   task automatic pulse_core_reset(input int window);
     int waited;
     int hold;
 
-    // Best moment: a W beat taken before its AW, with a B response also owed; later, the W beat alone
+    // Odd resets of a run wait for a W beat taken before its AW with a B response also owed, and late
+    // in the window for the W beat alone. Even ones wait for a read whose beats are still far off while
+    // no write is outstanding, so that the master drains for that read alone, and late in the window
+    // for such a read alone.
+    core_resets++;
     waited = 0;
-    while (waited < window && !(write_beat_waiting && (write_response_owed || waited >= window * 3 / 4))) begin
-      @(negedge core_clk);
-      waited++;
+    if (core_resets % 2 == 1) begin
+      while (waited < window && !(write_beat_waiting && (write_response_owed || waited >= window * 3 / 4))) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end else begin
+      while (waited < window && !(read_response_owed && (write_idle || waited >= window * 3 / 4))) begin
+        @(negedge core_clk);
+        waited++;
+      end
     end
     core_rst_n = 1'b0;
     hold = $urandom_range(10, 4);
@@ -411,6 +428,7 @@ module ccx_tb;
     logic present_now;
 
     bench_failures = 0;
+    core_resets = 0;
     phase_armed = 1'b0;
     have_figure = 1'b0;
     figure = 0;

@@ -40,6 +40,8 @@ module ccx_tb_axi_memory (
   // state seen by the sequencer
   output logic         write_beat_waiting,
   output logic         write_response_owed,
+  output logic         read_response_owed,
+  output logic         write_idle,
   output logic         read_and_write_busy,
   output logic         idle,
   output int           bursts_done,
@@ -54,6 +56,9 @@ module ccx_tb_axi_memory (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  // A read counts as owed for a core reset while its first beat is still this far away
+  localparam int READ_OWED_AHEAD = 24;
 
   // Write ordering policies of the slave, drawn per burst
   localparam int ORDER_FREE = 0;
@@ -432,6 +437,8 @@ module ccx_tb_axi_memory (
 
     write_beat_waiting <= rst_n && write_beats > 2 * write_bursts;
     write_response_owed <= rst_n && open_write_line.size() > 0;
+    read_response_owed <= rst_n && read_line.size() > 0 && read_beat == 0 && read_due[0] > cycle + READ_OWED_AHEAD;
+    write_idle <= write_line.size() == 0 && beat_data.size() == 0 && response_code.size() == 0 && !awvalid && !wvalid;
     read_and_write_busy <= rst_n && read_line.size() > 0 && open_write_line.size() > 0;
     idle <= read_line.size() == 0 && write_line.size() == 0 && beat_data.size() == 0 && response_code.size() == 0
             && !awvalid && !wvalid && !arvalid;

@@ -23,6 +23,7 @@ module ccx_tb_router (
 );
 
   localparam int MAX_EVENTS = 2048;
+  localparam logic [3:0] EVENT_READ_ERROR = 4'd2;
 
   // The top holds rtr_in_ready low for 300 cycles after a core reset, to cover the sweeps
   localparam int HOLD_MIN = 296;
@@ -61,12 +62,18 @@ module ccx_tb_router (
     expected_count = 0;
     sync_total = 0;
     while (expected_count < MAX_EVENTS && expected[expected_count] != '1) begin
-      if (expected[expected_count][135:132] == expected[expected_count][131:128]) begin
+      if (synchronizing(expected[expected_count])) begin
         sync_total += int'(expected[expected_count][135:132]);
       end
       expected_count++;
     end
   endtask
+
+  // Exact entries move the sync count, except READ_ERROR, which the waits of the cases leave out
+  // because the number of failing reads of a line can depend on timing
+  function automatic logic synchronizing(input logic [135:0] entry);
+    return entry[135:132] == entry[131:128] && entry[63:60] != EVENT_READ_ERROR;
+  endfunction
 
   // Called at a falling edge, returns at the falling edge after the handshake
   task automatic send(input logic [63:0] packet);
@@ -192,7 +199,7 @@ module ccx_tb_router (
           fail($sformatf("event %h arrived %0d times, at most %0d expected", rtr_out_data, match_count[slot],
                          expected[slot][131:128]));
         end
-        if (expected[slot][135:132] == expected[slot][131:128]) begin
+        if (synchronizing(expected[slot])) begin
           sync_count++;
           last_event_cycle = cycle;
         end

@@ -732,7 +732,8 @@ def case_misses(threads):
 
 # remote
 
-LATENCY_LOADS = 100
+LATENCY_LOADS = 128
+LATENCY_LIMIT = 11
 
 REMOTE = """
 ring:
@@ -831,42 +832,152 @@ ring_receiver:
     fence
     ecall
 
-sink_sender:
-    # a1 target's x31 in the window, a2 the target's flag; remote writes until the flag is set
+flood_sender:
+    # a1 target register in the window, a2 the phase flag, a3 a word that misses in the target's bank,
+    # a4 its result word, a5 a table of checked remote writes (window address and value, ended by a
+    # zero address). The miss replays into the target bank's congested return path.
+    lw   t2, 0(a3)
+    sw   t2, 0(a4)
     li   t0, 1
-sink_sender_loop:
+flood_sender_loop:
+    lw   t3, 0(a5)
+    beqz t3, flood_sender_plain
+    lw   t4, 4(a5)
+    sw   t4, 0(t3)
+    addi a5, a5, 8
+flood_sender_plain:
+    sw   t0, 0(a1)
+    sw   t0, 0(a1)
+    sw   t0, 0(a1)
     sw   t0, 0(a1)
     sw   t0, 0(a1)
     sw   t0, 0(a1)
     sw   t0, 0(a1)
     lw   t1, 0(a2)
-    beqz t1, sink_sender_loop
+    beqz t1, flood_sender_loop
+    lw   t3, 0(a5)
+    bnez t3, flood_sender_loop
     fence
     ecall
 
-sink_target:
-    # a0 thread number, a2 own flag; ALU results written while remote writes fill the write port
-    li   s0, 0
-    li   s1, 6
-sink_target_loop:
-    add  s0, s0, s1
-    xori s0, s0, 0x55
-    slli s2, s0, 1
-    add  s0, s0, s2
-    addi s1, s1, -1
-    bnez s1, sink_target_loop
-    la   s3, sink_results
-    slli s4, a0, 2
-    add  s3, s3, s4
-    sw   s0, 0(s3)
+flood_dump:
+    # x1 result words; stores the registers that the checked remote writes filled
+    sw   x2, 8(x1)
+    sw   x3, 12(x1)
+    sw   x4, 16(x1)
+    sw   x5, 20(x1)
+    sw   x6, 24(x1)
+    sw   x7, 28(x1)
+    sw   x8, 32(x1)
+    sw   x9, 36(x1)
+    sw   x10, 40(x1)
+    sw   x11, 44(x1)
+    sw   x12, 48(x1)
+    sw   x13, 52(x1)
+    sw   x14, 56(x1)
+    sw   x15, 60(x1)
+    sw   x16, 64(x1)
+    sw   x17, 68(x1)
+    sw   x18, 72(x1)
+    sw   x19, 76(x1)
+    sw   x20, 80(x1)
+    sw   x21, 84(x1)
+    sw   x22, 88(x1)
+    sw   x23, 92(x1)
+    sw   x24, 96(x1)
+    sw   x25, 100(x1)
+    sw   x26, 104(x1)
+    sw   x27, 108(x1)
+    sw   x28, 112(x1)
+    sw   x29, 116(x1)
+    sw   x30, 120(x1)
+    sw   x31, 124(x1)
     fence
-    li   s5, 1
-    sw   s5, 0(a2)
+    ecall
+
+flood_worker:
+    # a0 slot, a1 table words, a2 result words, a3 own done flag, a4 the phase flag (collector) or 0,
+    # a5 a word that misses and that every worker of the cluster loads at once. The loads and the ALU
+    # results alternate, so load returns meet ALU results waiting in the writeback buffer while
+    # remote writes hold the write port.
+    lw   s0, 0(a5)
+    lw   t0, 0(a1)
+    addi s1, a0, 11
+    lw   t1, 36(a1)
+    xori s2, a0, 0x2D
+    lw   t2, 72(a1)
+    slli s3, a0, 3
+    lw   t3, 108(a1)
+    ori  s4, a0, 0x40
+    lw   t4, 144(a1)
+    andi s5, a0, 0x3C
+    lw   t5, 180(a1)
+    sub  s6, a0, a1
+    lw   t6, 216(a1)
+    add  s7, a0, a2
+    lw   s9, 252(a1)
+    xor  s8, a1, a0
+    lw   s10, 288(a1)
+    lw   s11, 324(a1)
+    li   a6, FLOOD_ROUNDS
+    addi gp, a1, 360
+flood_worker_alu:
+    lw   t0, 0(gp)
+    addi s1, s1, 11
+    lw   t1, 36(gp)
+    xori s2, s2, 0x2D
+    lw   t2, 72(gp)
+    slli s3, s3, 1
+    lw   t3, 108(gp)
+    ori  s4, s4, 0x40
+    add  s5, s5, t0
+    xor  s6, s6, t1
+    add  s7, s7, t2
+    sub  s8, s8, t3
+    addi gp, gp, 144
+    addi a6, a6, -1
+    bnez a6, flood_worker_alu
+    sw   s1, 0(a2)
+    sw   s2, 4(a2)
+    sw   s3, 8(a2)
+    sw   s4, 12(a2)
+    sw   s5, 16(a2)
+    sw   s6, 20(a2)
+    sw   s7, 24(a2)
+    sw   s8, 28(a2)
+    sw   t0, 32(a2)
+    sw   t1, 36(a2)
+    sw   t2, 40(a2)
+    sw   t3, 44(a2)
+    sw   t4, 48(a2)
+    sw   t5, 52(a2)
+    sw   t6, 56(a2)
+    sw   s9, 60(a2)
+    sw   s10, 64(a2)
+    sw   s11, 68(a2)
+    sw   s0, 100(a2)
+    fence
+    sw   a2, 0(a3)
+    fence
+    bnez a4, flood_collect
+    ecall
+
+flood_collect:
+    # a4 the phase flag; waits for the other workers of the cluster, then stops the senders
+    li   t0, FLOOD_WORKERS - 1
+flood_collect_wait:
+    addi a3, a3, 4
+flood_collect_poll:
+    lw   t1, 0(a3)
+    beqz t1, flood_collect_poll
+    addi t0, t0, -1
+    bnez t0, flood_collect_wait
+    sw   a2, 0(a4)
     fence
     ecall
 
 latency:
-    la   x5, latency_chain
+    # x5 first word of the chain
 """ + "    lw   x5, 0(x5)\n" * LATENCY_LOADS + """
     add  x6, x5, x5
     ecall
@@ -877,19 +988,24 @@ def case_remote(threads):
     case = Case("remote", threads)
     rounds = 3
     chain = 0x4000
-    case.code(0x0000, REMOTE, ring_results=0x3000, final_flag=0x3200, final_result=0x3204, sink_results=0x3300,
-              latency_chain=chain + 4, DROP_X0=window(1, 0, 0), DROP_THREAD_A=window(2, threads % 8, 26),
-              DROP_THREAD_B=window(3, 7, 26), FINAL_TOKEN=window(1, 0, 26), FINAL_WINDOW=window(1, 0, 26))
+    case.code(0x0000, REMOTE, ring_results=0x3000, final_flag=0x3200, final_result=0x3204,
+              DROP_X0=window(1, 0, 0), DROP_THREAD_A=window(2, threads % 8, 26), DROP_THREAD_B=window(3, 7, 26),
+              FINAL_TOKEN=window(1, 0, 26), FINAL_WINDOW=window(1, 0, 26), FLOOD_WORKERS=2, FLOOD_ROUNDS=4)
 
-    # A chain of hitting loads across banks 1 to 7, for the load-to-use time of cluster 0
-    for i in range(LATENCY_LOADS + 1):
-        address = chain + 32 * i + 4 * (1 + i % 7)
-        following = chain + 32 * (i + 1) + 4 * (1 + (i + 1) % 7)
-        case.data(address, [following if i < LATENCY_LOADS else 0x1234])
+    # Every cluster follows its own chain of hitting loads through all eight banks. Step i of cluster c
+    # reads word (c + i) mod 8 of line i, so the eight chains share their lines and no two clusters
+    # use one bank at the same step.
+    for cluster in range(CLUSTERS):
+        for step in range(LATENCY_LOADS):
+            following = chain + 32 * (step + 1) + 4 * ((cluster + step + 1) % 8)
+            case.data(chain + 32 * step + 4 * ((cluster + step) % 8),
+                      [following if step < LATENCY_LOADS - 1 else 0x1234 + cluster])
 
     flags = 0x3100
     blocks = 0x8000
     lines = []
+    for cluster in range(CLUSTERS):
+        lines += stub_lines("latency_%d" % cluster, [("x5", chain + 4 * cluster)], "latency")
     for cluster, thread in all_threads(threads):
         number = cluster * threads + thread
         successor = ((cluster + 1) % CLUSTERS) * threads + thread
@@ -900,44 +1016,121 @@ def case_remote(threads):
             ("s1", flags + 4 * successor), ("s2", window((cluster + 1) % CLUSTERS, thread, 25)),
             ("s4", blocks + 32 * (rounds + 1) * number), ("s5", blocks + 32 * (rounds + 1) * predecessor),
             ("s7", int(cluster == 0)), ("s8", window(cluster, thread, 25))], "ring")
-    sink_flags = 0x3404
-    for thread in range(2):
-        lines += stub_lines("sink_%d" % thread, [("a0", thread), ("a2", sink_flags + 4 * thread)], "sink_target")
-    for cluster, thread in all_threads(threads):
-        if cluster:
-            lines += stub_lines("sender_%d_%d" % (cluster, thread), [
-                ("a1", window(0, thread % 2, 31)), ("a2", sink_flags + 4 * (thread % 2))], "sink_sender")
     case.code(0x1000, "\n".join(lines))
 
-    # load-to-use time: the second, warm run of the chain is timed
-    case.start(0, 0, "latency")
-    case.action(ref.ACTION_PHASE_START, 0, "latency chain")
-    case.send_after(1, ref.thread_start(0, 0, case.symbol("latency")), "start c0 t0 at latency")
-    case.send_after(1, ref.thread_start(0, 0, case.symbol("ring_0_0")), "start c0 t0 at ring_0_0")
-    case.action(ref.ACTION_PHASE_END, latency_bound(), "latency chain")
+    # load-to-use time: the second, warm run of the eight chains is timed
+    for cluster in range(CLUSTERS):
+        case.start(cluster, 0, "latency_%d" % cluster)
+    case.action(ref.ACTION_PHASE_START, 0, "latency chains")
+    for cluster in range(CLUSTERS):
+        packet = ref.thread_start(cluster, 0, case.symbol("latency_%d" % cluster))
+        if cluster == 0:
+            case.send_after(CLUSTERS, packet, "start c0 t0 at latency_0")
+        else:
+            case.start(cluster, 0, "latency_%d" % cluster)
+    case.send_after(CLUSTERS, ref.thread_start(0, 0, case.symbol("ring_0_0")), "start c0 t0 at ring_0_0")
+    case.action(ref.ACTION_PHASE_END, latency_bound(threads), "latency chains")
 
     for cluster, thread in all_threads(threads)[1:]:
         case.start(cluster, thread, "ring_%d_%d" % (cluster, thread))
-
-    # Seven clusters send remote writes to two threads of cluster 0, more than one a cycle, until
-    # those threads have written their ALU results and set their flags.
-    case.send_after(CLUSTERS * threads, ref.thread_start(0, 0, case.symbol("sink_0")), "start c0 t0 at sink_0")
-    case.start(0, 1, "sink_1")
-    for cluster, thread in all_threads(threads):
-        if cluster:
-            case.start(cluster, thread, "sender_%d_%d" % (cluster, thread))
-    case.finish(2 + (CLUSTERS - 1) * threads)
+    case.finish(flood(case, threads, CLUSTERS * threads))
     return case
 
 
-def latency_bound():
-    """Cycles allowed from the start packet to the HALT of the timed chain.
+def flood(case, threads, after):
+    """S5 in every cluster in turn: the threads of the other clusters send it remote writes without pause,
+    while two of its threads load from every bank and need the write port for ALU results. Some of the
+    remote writes fill the registers x2 to x31 of its other threads, which are halted and store them
+    afterwards, so that a return lost or repeated in the congested return buffer shows. Returns the
+    events of the last step."""
+    table = 0xA000
+    done = 0xB800
+    flags = 0xBC00
+    results = 0xC000
+    checked = 0x10000
+    dumps = 0x3C000
+    workers = 2
+    fill_pattern(case, table, 256 * workers)
 
-    Each of the LATENCY_LOADS loads and the add after them may issue 11 cycles after the load before
-    it. The two instructions before the chain and the ECALL after it take 6 cycles each, and 30 cycles
-    are left for the start packet to reach the thread and for the HALT event to leave the complex.
+    # M7 and M10: loads that miss in the target's bank replay into its congested return path. The
+    # workers both load word c of line L, and one sender loads word 0 of a line M on the same index.
+    shared = 0x28000
+    other = 0x38000
+    misses = 0x30000
+    sender_results = 0xE000
+    lines = []
+    for target in range(CLUSTERS):
+        flag = flags + 32 * target + 4 * ((target + 4) % 8)
+        fill_pattern(case, shared + 0x400 * target, 8)
+        fill_pattern(case, other + 0x400 * target, 8)
+        senders = [(c, t) for c, t in all_threads(threads) if c != target]
+        writes = [(window(target, thread, register), (target << 16) | (thread << 8) | register)
+                  for register in range(2, 32) for thread in range(workers, threads)]
+        for number, (cluster, thread) in enumerate(senders):
+            label = "flood_%d_%d_%d" % (target, cluster, thread)
+            slot = cluster * threads + thread
+            if (cluster, thread) == ((target + 1) % CLUSTERS, 0):
+                word = other + 0x400 * target
+            else:
+                word = misses + 0x800 * target + 0x20 * (number + 1) + 4 * target
+                fill_pattern(case, word & ~31, 8)
+            # The checked writes come every other loop after the first two, to meet the ALU results
+            entries = checked + 128 * (target * CLUSTERS * threads + slot)
+            plain = (window(target, 0, 17), 1)
+            own = [plain, plain]
+            for write in writes[number::len(senders)]:
+                own += [write, plain]
+            case.data(entries, [value for write in own for value in write] + [0])
+            lines += stub_lines(label, [("a1", window(target, 0, 17)), ("a2", flag), ("a3", word),
+                                        ("a4", sender_results + 4 * (target * CLUSTERS * threads + slot)),
+                                        ("a5", entries)], "flood_sender")
+        for thread in range(threads):
+            label = "flood_%d_%d_%d" % (target, target, thread)
+            slot = target * threads + thread
+            if thread < workers:
+                lines += stub_lines(label, [
+                    ("a0", slot), ("a1", table + 1024 * thread + 4 * target), ("a2", results + 128 * slot),
+                    ("a3", done + 32 * target + 4 * thread), ("a4", flag if thread == 0 else 0),
+                    ("a5", shared + 0x400 * target + 4 * target)], "flood_worker")
+            else:
+                lines += stub_lines(label, [("x1", dumps + 128 * slot)], "flood_dump")
+    case.code(0x20000, "\n".join(lines))
+
+    for target in range(CLUSTERS):
+        order = [(c, t) for c, t in all_threads(threads) if c != target]
+        order += [(target, t) for t in range(workers)]
+        for number, (cluster, thread) in enumerate(order):
+            label = "flood_%d_%d_%d" % (target, cluster, thread)
+            if number == 0:
+                case.send_after(after, ref.thread_start(cluster, thread, case.symbol(label)),
+                                "start c%d t%d at %s" % (cluster, thread, label))
+            else:
+                case.start(cluster, thread, label)
+
+        # the halted threads store what the remote writes left in their registers
+        for thread in range(workers, threads):
+            label = "flood_%d_%d_%d" % (target, target, thread)
+            packet = ref.thread_start(target, thread, case.symbol(label))
+            if thread == workers:
+                case.send_after(len(order), packet, "start c%d t%d at %s" % (target, thread, label))
+            else:
+                case.start(target, thread, label)
+        after = threads - workers
+    return after
+
+
+def latency_bound(threads):
+    """Cycles allowed from the first start packet to the last HALT of the timed chains.
+
+    A load may write its register at most LATENCY_LIMIT cycles after it issues, so each load of a chain
+    issues at most that long after the one before, and so does the add after the last one. The second
+    and third instruction of the stub, the first load and the ECALL each follow the instruction before
+    them by one issue slot of THREADS cycles. The start packets reach the clusters one a cycle, and 20
+    cycles are left for a packet to reach its thread and for the last HALT to leave the complex. A bank
+    or a cluster one cycle slower than the limit adds at least LATENCY_LOADS / 8 cycles, which is more
+    than that allowance leaves over.
     """
-    return 11 * LATENCY_LOADS + 3 * 6 + 30
+    return LATENCY_LIMIT * LATENCY_LOADS + 4 * threads + (CLUSTERS - 1) + 20
 
 
 # reset_core and reset_mem
@@ -1036,7 +1229,14 @@ def case_reset_core(threads):
     checksum_stubs(case, 0x1200, "sum", 0x3000, 0x2000)
     fill_pattern(case, 0x2000, 16 * 8)
 
+    # A second churn on other lines of other indexes, and a second reset
+    second_line = churn_line + 0x400
+    churn_stubs(case, 0x4000, "again", second_line, CHURN_LONG_ROUNDS)
+    churn_data(case, second_line, count // 8)
+
     start_all(case, "churn")
+    case.action(ref.ACTION_CORE_RESET, CORE_RESET_LATEST, "in mid-traffic")
+    start_all(case, "again")
     case.action(ref.ACTION_CORE_RESET, CORE_RESET_LATEST, "in mid-traffic")
     start_all(case, "sum")
     case.finish(count)
@@ -1241,8 +1441,82 @@ def case_config(threads):
     case.start(1, 3, "writer_1")
     case.send_after(1, ref.cache_flush(), "cache flush in mid-traffic")
     case.send_after(1 + 4, ref.thread_start(2, 3, case.symbol("checker_2")), "start c2 t3 at checker_2")
-    case.finish(1)
+    stop_all(case, threads, 1)
+
+    # A stopped thread that kept running would see the flag within a few loads, and the chains start
+    # late enough for its ECALL to show
+    scoreboard_chains(case, threads, 200)
+    case.finish(CLUSTERS * threads)
     return case
+
+
+STOP = """
+stop_poll:
+    # a1 flag; set only after this thread has been stopped, so a thread still running would halt
+    lw   t0, 0(a1)
+    beqz t0, stop_poll
+    fence
+    ecall
+
+stop_release:
+    # a1 flag
+    li   t0, 1
+    sw   t0, 0(a1)
+    fence
+    ecall
+"""
+
+
+def stop_all(case, threads, after):
+    """Every thread spins until a flag is set, and is stopped before another thread sets it."""
+    flag = 0x3C00
+    case.code(0x14000, STOP)
+    lines = []
+    for cluster, thread in all_threads(threads):
+        lines += stub_lines("poll_%d_%d" % (cluster, thread), [("a1", flag)], "stop_poll")
+    lines += stub_lines("release", [("a1", flag)], "stop_release")
+    case.code(0x14400, "\n".join(lines))
+
+    for index, (cluster, thread) in enumerate(all_threads(threads)):
+        label = "poll_%d_%d" % (cluster, thread)
+        if index == 0:
+            case.send_after(after, ref.thread_start(cluster, thread, case.symbol(label)),
+                            "start c%d t%d at %s" % (cluster, thread, label))
+        else:
+            case.start(cluster, thread, label)
+    for index, (cluster, thread) in enumerate(reversed(all_threads(threads))):
+        case.send(ref.thread_stop(cluster, thread), 100 if index == 0 else 0, "stop c%d t%d" % (cluster, thread))
+    case.start(0, 0, "release")
+
+    # A stop of the halted releaser does nothing and carries the wait for its HALT
+    case.send_after(1, ref.thread_stop(0, 0), "stop c0 t0 after its halt (no effect)")
+
+
+SCOREBOARD_TRAP = 0x7F0
+
+
+def scoreboard_chains(case, threads, pause):
+    """Every thread loads x1 to x31 in a chain in which each load's address is the register the load
+    before it wrote, so each load waits on the scoreboard bit of another register. A register that does
+    not wait reads the trap address it was given before, which points to itself."""
+    chains = 0x16000
+    results = 0x3D00
+    case.data(SCOREBOARD_TRAP, [SCOREBOARD_TRAP])
+    lines = ["scoreboard_chain:", "    # x31 first word of the chain"]
+    lines += ["    li   x%d, %d" % (register, SCOREBOARD_TRAP) for register in range(1, 31)]
+    lines += ["    lw   x1, 0(x31)"]
+    lines += ["    lw   x%d, 0(x%d)" % (register, register - 1) for register in range(2, 32)]
+    lines += ["    sw   x30, 0(x31)", "    fence", "    ecall"]
+    for cluster, thread in all_threads(threads):
+        number = cluster * threads + thread
+        start = chains + 128 * number
+        lines += stub_lines("chain_%d_%d" % (cluster, thread), [("x31", start)], "scoreboard_chain")
+        case.data(start, [start + 4 * (word + 1) for word in range(30)] + [results + 4 * number])
+    case.code(0x15000, "\n".join(lines))
+
+    for index, (cluster, thread) in enumerate(all_threads(threads)):
+        label = "chain_%d_%d" % (cluster, thread)
+        case.start(cluster, thread, label, pause if index == 0 else 0)
 
 
 # faults
@@ -1555,8 +1829,193 @@ def case_faults(threads):
     case.start(6, 0, "after_load_2")
     case.start(5, 0, "fresh_code")
     case.start(7, 3, "write_error_reload")
-    case.finish(5)
+    case.finish(fault_rounds(case, threads, 5))
     return case
+
+
+ROUNDS = """
+round_load_word:
+    # a1 byte address in a line whose reads fail
+    lw   t1, 0(a1)
+    fence
+    j    round_trap
+round_load_half:
+    lhu  t1, 0(a1)
+    fence
+    j    round_trap
+round_load_byte:
+    lb   t1, 0(a1)
+    fence
+    j    round_trap
+round_store_word:
+    # a1 byte address in a line that fails or is read-only
+    sw   a1, 0(a1)
+    fence
+    j    round_trap
+round_store_half:
+    sh   a1, 0(a1)
+    fence
+    j    round_trap
+round_store_byte:
+    sb   a1, 0(a1)
+    fence
+    j    round_trap
+
+round_trap:
+    # reached only if the fault above left the thread running, and then the ECALL comes after the
+    # fault's own event has left and before the next round restarts the thread
+    li   t2, 16
+round_trap_loop:
+    addi t2, t2, -1
+    bnez t2, round_trap_loop
+    ecall
+
+write_error_dirty:
+    # a1 word of a line whose writebacks fail, a2 a line on the same index, a3 result word
+    sw   a1, 0(a1)
+    fence
+    lw   t1, 0(a2)
+    sw   t1, 0(a3)
+    fence
+    ecall
+
+write_error_tags:
+    # dirty words in lines whose writebacks fail, with tag bits 15 to 17 set, evicted by later lines
+    # of their index, then one dirtied again for a line flush
+    li   t0, WRITE_ERROR_HIGH
+    li   t1, 0x5A5A5A5A
+    sw   t1, 4(t0)
+    fence
+    li   t2, WRITE_ERROR_MIDDLE
+    sw   t1, 8(t2)
+    fence
+    li   t3, WRITE_ERROR_EVICTOR
+    lw   t4, 12(t3)
+    fence
+    sw   t4, 16(t0)
+    fence
+    ecall
+"""
+
+ILLEGAL_MEMORY = [
+    ("illegal_load_3", 0x00003303), ("illegal_load_6", 0x00006303), ("illegal_load_7", 0x00007303),
+    ("illegal_store_3", 0x00003023), ("illegal_store_4", 0x00004023), ("illegal_store_5", 0x00005023),
+    ("illegal_store_6", 0x00006023), ("illegal_store_7", 0x00007023),
+]
+
+ROUND_PAUSE = 300
+
+ROTATED_FAULTS = [
+    "misaligned_lw", "misaligned_lh", "misaligned_lhu", "misaligned_sw", "misaligned_sh", "misaligned_sw_odd",
+    "misaligned_jalr", "misaligned_jal", "misaligned_branch", "halt_ebreak", "illegal_zero", "illegal_ones",
+    "illegal_csrrw", "illegal_fence_i", "illegal_mul", "illegal_wfi", "illegal_slli", "illegal_branch",
+    "window_lb", "window_sw", "window_lh", "window_sb", "fetch_window", "fetch_error",
+]
+
+
+def fault_rounds(case, threads, after):
+    """Every thread of every cluster faults once a round: an error return of each kind, every illegal
+    load and store encoding, and each fault found in the pipeline. Returns the events of the last step."""
+    load_errors = 0x39000
+    store_errors = 0x3A000
+    fetch_errors = 0x3C000
+    high, middle, evictor = 0x3ABE0, 0x2ABE0, 0x12BE0
+    lines = []
+    for name, word in ILLEGAL_MEMORY:
+        lines += ["%s:" % name, "    .word 0x%08x" % word, "    ecall"]
+    for cluster in range(CLUSTERS):
+        lines += ["fetch_error_%d:" % cluster, "    li   t0, %d" % (fetch_errors + 0x100 * cluster), "    jr   t0"]
+    case.code(0x10000, ROUNDS + "\n".join(lines), WRITE_ERROR_HIGH=high, WRITE_ERROR_MIDDLE=middle,
+              WRITE_ERROR_EVICTOR=evictor)
+    for cluster in range(CLUSTERS):
+        case.errors[(load_errors + 0x100 * cluster) >> 5] = ref.ERROR_READ
+        case.errors[(store_errors + 0x100 * cluster) >> 5] = ref.ERROR_READ
+        case.errors[(fetch_errors + 0x100 * cluster) >> 5] = ref.ERROR_READ
+        case.code(fetch_errors + 0x100 * cluster + 32, "    ecall\n")
+    case.errors[high >> 5] = ref.ERROR_WRITE
+    case.errors[middle >> 5] = ref.ERROR_WRITE | 4
+    for address in (high, middle, evictor):
+        fill_pattern(case, address, 8)
+
+    # Error returns: a load and a store of a line whose reads fail, and a store to a read-only line
+    sizes = [("word", 0), ("half", 2), ("byte", 3)]
+    plans = []
+    for kind, base in (("load", load_errors), ("store", store_errors), ("store", 0x6000)):
+        plan = {}
+        for cluster, thread in all_threads(threads):
+            size, offset = sizes[(cluster + thread) % 3]
+            if base == 0x6000:
+                address = base + 4 * (cluster * threads + thread) + offset
+            else:
+                address = base + 0x100 * cluster + 4 * (thread % 8) + offset
+            plan[(cluster, thread)] = ("round_%s_%s" % (kind, size), address)
+        plans.append(plan)
+
+    # Illegal encodings, then the faults found in EX and IF, rotated so that every cluster runs each
+    for kinds in (ILLEGAL_MEMORY, ROTATED_FAULTS):
+        names = [kind[0] if isinstance(kind, tuple) else kind for kind in kinds]
+        for first in range(0, len(names), threads):
+            plan = {}
+            for cluster, thread in all_threads(threads):
+                name = names[(first + thread + cluster) % len(names)]
+                if name == "fetch_error":
+                    name = "fetch_error_%d" % cluster
+                plan[(cluster, thread)] = (name, None)
+            plans.append(plan)
+
+    lines = []
+    for number, plan in enumerate(plans):
+        for (cluster, thread), (label, address) in sorted(plan.items()):
+            if address is not None:
+                lines += stub_lines("round_%d_%d_%d" % (number, cluster, thread), [("a1", address)], label)
+    case.code(0x11000, "\n".join(lines))
+
+    pause = 0
+    for number, plan in enumerate(plans):
+        if pause:
+            # A stop of the halted thread 0 of cluster 0 does nothing and carries the wait
+            case.send_after(after, ref.thread_stop(0, 0), "stop c0 t0 after its halt (no effect)")
+        for index, (cluster, thread) in enumerate(all_threads(threads)):
+            label, address = plan[(cluster, thread)]
+            if address is not None:
+                label = "round_%d_%d_%d" % (number, cluster, thread)
+            packet = ref.thread_start(cluster, thread, case.symbol(label))
+            note = "start c%d t%d at %s" % (cluster, thread, label)
+            if index == 0 and not pause:
+                case.send_after(after, packet, note)
+            else:
+                case.send(packet, pause if index == 0 else 0, note)
+        after = CLUSTERS * threads
+
+        # After an error return the next round waits long enough for a thread that was not halted to
+        # reach its ECALL
+        pause = ROUND_PAUSE if number < 3 else 0
+
+    # Write errors from every queue entry: sixteen threads evict dirty lines with every tag bit set at once
+    evictors = [(cluster, thread) for thread in range(2) for cluster in range(CLUSTERS)]
+    lines = []
+    for number, (cluster, thread) in enumerate(evictors):
+        line = 0x3B000 + 0x20 * (2 * number + 1)
+        case.errors[line >> 5] = ref.ERROR_WRITE
+        fill_pattern(case, line, 8)
+        fill_pattern(case, line - 0x10000, 8)
+        lines += stub_lines("evict_%d_%d" % (cluster, thread), [
+            ("a1", line + 4 * (number % 8)), ("a2", line - 0x10000 + 4 * (number % 8)), ("a3", 0x5600 + 4 * number)],
+            "write_error_dirty")
+    case.code(0x12800, "\n".join(lines))
+    for number, (cluster, thread) in enumerate(evictors):
+        label = "evict_%d_%d" % (cluster, thread)
+        if number == 0:
+            case.send_after(after, ref.thread_start(cluster, thread, case.symbol(label)),
+                            "start c%d t%d at %s" % (cluster, thread, label))
+        else:
+            case.start(cluster, thread, label)
+
+    # Write errors of lines with every tag bit set, by eviction and by a line flush
+    case.send_after(2 * len(evictors), ref.thread_start(0, 0, case.symbol("write_error_tags")),
+                    "start c0 t0 at write_error_tags")
+    case.send_after(3, ref.line_flush(high), "line flush of a line with a write error")
+    return 2
 
 
 # stress
@@ -1858,13 +2317,16 @@ def case_model(threads):
     case.code(0x0800, "\n".join(lines))
     last = threads - 1
 
-    # R1: dirty evictions and reloads while bank 3 is kept busy; R2: racing misses with stores between
+    # R1: dirty evictions and reloads while bank 3 is kept busy; R2: racing misses with stores between.
+    # With fewer than six threads one thread a cluster hammers, and the race moves to thread 2.
+    hammers = [1, 2] if threads >= 6 else [1]
+    racer = 3 if threads >= 6 else 2
     for cluster in range(CLUSTERS):
-        case.start(cluster, 1, "hammer")
-        case.start(cluster, 2, "hammer")
+        for thread in hammers:
+            case.start(cluster, thread, "hammer")
     for cluster in range(CLUSTERS):
         case.start(cluster, 0, "evict_%d" % cluster)
-        case.start(cluster, 3, "race_%d" % cluster)
+        case.start(cluster, racer, "race_%d" % cluster)
 
     # R4: publish with a FENCE before the remote write; R5: code and data in one line;
     # R10: halts with a load in flight, restarted later; R16: read and write errors
@@ -1874,10 +2336,11 @@ def case_model(threads):
     case.start(6, last, "fault_with_load")
     case.start(7, last, "ecall_with_load")
     case.start(0, last, "read_error")
-    case.start(0, 4, "write_error")
+    case.start(*((0, 4) if threads >= 6 else (1, last)), label="write_error")
 
-    # R3: one tile sends a store every cycle; R13: an instruction miss while five threads run
-    case.send_after(4 * CLUSTERS + 8, ref.thread_start(1, 0, case.symbol("burst_0")), "start c1 t0 at burst_0")
+    # R3: one tile sends a store every cycle; R13: an instruction miss while the other threads run
+    case.send_after((2 + len(hammers)) * CLUSTERS + 8, ref.thread_start(1, 0, case.symbol("burst_0")),
+                    "start c1 t0 at burst_0")
     for thread in range(1, threads):
         case.start(1, thread, "burst_%d" % thread)
     for thread in range(threads - 1):
@@ -1887,13 +2350,306 @@ def case_model(threads):
     case.start(2, last, "far_code", 40)
 
     # R15: a whole-cache flush while fills are in flight
-    case.send_after(2 * threads + 2, ref.thread_start(0, 4, case.symbol("flush_fill_0")),
-                    "start c0 t4 at flush_fill_0")
+    flusher = min(4, last)
+    case.send_after(2 * threads + 2, ref.thread_start(0, flusher, case.symbol("flush_fill_0")),
+                    "start c0 t%d at flush_fill_0" % flusher)
     for cluster in range(1, CLUSTERS):
-        case.start(cluster, 4, "flush_fill_%d" % cluster)
+        case.start(cluster, flusher, "flush_fill_%d" % cluster)
     case.send(ref.cache_flush(), 2, "cache flush with fills in flight")
-    case.finish(CLUSTERS + 1)
+    case.finish(model_check_cases(case, threads, row_hazards(case, threads, CLUSTERS + 1)))
     return case
+
+
+HAZARDS = """
+byte_merge:
+    # a1 byte address, a2 first value, a3 result word; other clusters store the other bytes of the
+    # word at the same time, so back-to-back stores to one row meet the stale-read hazard
+    addi t1, a2, 1
+    addi t2, a2, 2
+    addi t3, a2, 3
+    sb   a2, 0(a1)
+    sb   t1, 0(a1)
+    sb   t2, 0(a1)
+    sb   t3, 0(a1)
+    lbu  t4, 0(a1)
+    sb   a2, 0(a1)
+    sb   t3, 0(a1)
+    lbu  t5, 0(a1)
+    add  t4, t4, t5
+    sw   t4, 0(a3)
+    fence
+    ecall
+
+row_neighbour_store:
+    # a1 word in the next row of the same macro; its row writes meet reads of that macro
+    addi t1, a1, 1
+    sw   a1, 0(a1)
+    sw   t1, 0(a1)
+    sh   a1, 2(a1)
+    sw   t1, 0(a1)
+    lw   t2, 0(a1)
+    sw   t2, 64(a1)
+    fence
+    ecall
+
+row_neighbour_load:
+    # a1 word two rows on in the same macro, a3 result word
+    lw   t1, 0(a1)
+    lw   t2, 0(a1)
+    lhu  t3, 2(a1)
+    lw   t4, 0(a1)
+    add  t1, t1, t2
+    xor  t1, t1, t3
+    add  t1, t1, t4
+    sw   t1, 0(a3)
+    fence
+    ecall
+"""
+
+
+MODEL_CHECK = """
+m_load:
+    # a1 word, a2 result word, a3 issue slots to wait before the load
+    la   t0, m_load_sled_end
+    slli t1, a3, 2
+    sub  t0, t0, t1
+    jr   t0
+""" + "    nop\n" * 16 + """m_load_sled_end:
+    lw   t2, 0(a1)
+    sw   t2, 0(a2)
+    fence
+    ecall
+
+m_loads:
+    # a1 first of seven lines on seven indexes, a2 result words; one word each in banks 2 to 7
+    lw   t0, 8(a1)
+    lw   t1, 44(a1)
+    lw   t2, 80(a1)
+    lw   t3, 116(a1)
+    lw   t4, 152(a1)
+    lw   t5, 188(a1)
+    lw   t6, 200(a1)
+    sw   t0, 0(a2)
+    sw   t1, 4(a2)
+    sw   t2, 8(a2)
+    sw   t3, 12(a2)
+    sw   t4, 16(a2)
+    sw   t5, 20(a2)
+    sw   t6, 24(a2)
+    fence
+    ecall
+
+m_keep:
+    # a1 word of line X, a3 word 1 of line L, a4 store value, a2 result words, a5 issue slots first
+    la   t0, m_keep_sled_end
+    slli t1, a5, 2
+    sub  t0, t0, t1
+    jr   t0
+""" + "    nop\n" * 8 + """m_keep_sled_end:
+    lw   t2, 0(a1)
+    sw   a4, 0(a3)
+    li   t3, 40
+m_keep_wait:
+    addi t3, t3, -1
+    bnez t3, m_keep_wait
+    lw   t4, 0(a3)
+    sw   t4, 0(a2)
+    sw   t2, 4(a2)
+    fence
+    ecall
+
+m_store_load:
+    # a1 word, a2 result word, a4 store value; the load follows in the thread's next issue slot
+    sw   a4, 0(a1)
+    lw   t2, 0(a1)
+    sw   t2, 0(a2)
+    fence
+    ecall
+
+m_writeback:
+    # a1 word 2 of L, a3 word 2 of M on the same index, a4 store value; halts as soon as M has come
+    sw   a4, 0(a1)
+    fence
+    lw   t2, 0(a3)
+    add  t3, t2, t2
+    ecall
+
+m_row_sequence:
+    # a1 word, a2 result words; a store, a load, a store and a load of one word in consecutive slots
+    lw   t0, 0(a1)
+    add  t0, t0, t0
+    li   t1, 1
+    li   t3, 2
+    sw   t1, 0(a1)
+    lw   t2, 0(a1)
+    sw   t3, 0(a1)
+    lw   t4, 0(a1)
+    sw   t2, 0(a2)
+    sw   t4, 4(a2)
+    sw   t0, 8(a2)
+    fence
+    ecall
+
+m_dirty_store:
+    # a1 word, a4 value
+    sw   a4, 0(a1)
+    fence
+    ecall
+"""
+
+
+def model_check_cases(case, threads, after):
+    """The directed cases that the Murphi models of the line-fill queue and the bank pipeline gave. Their
+    timing windows cannot be set from the ports, so each case is repeated over a sweep of issue delays on
+    lines of its own. Returns the events of the last step."""
+    results = 0x3800
+    case.code(0x16000, MODEL_CHECK)
+    steps = []
+    slot = [0]
+
+    def result(words=1):
+        address = results + 4 * slot[0]
+        slot[0] += words
+        return address
+
+    # M1: a second load of the same word D issue slots behind the first, D = 0 to 11
+    step = {}
+    for pair in range(min(CLUSTERS * (threads // 2), 24)):
+        cluster, first = pair % CLUSTERS, 2 * (pair // CLUSTERS)
+        line = 0x24000 + 0x420 * pair
+        word = line + 4 * (pair % 8)
+        fill_pattern(case, line, 8)
+        step[(cluster, first)] = ("m_load", [("a1", word), ("a2", result()), ("a3", 0)])
+        step[(cluster, first + 1)] = ("m_load", [("a1", word), ("a2", result()), ("a3", pair % 12)])
+    steps.append(step)
+
+    # M2: the same on lines whose reads all fail, so both threads halt whether or not the misses merge
+    step = {}
+    for pair in range(12):
+        cluster, first = pair % CLUSTERS, 2 * (pair // CLUSTERS)
+        line = 0x2A000 + 0x420 * pair
+        case.errors[line >> 5] = ref.ERROR_READ
+        step[(cluster, first)] = ("m_load", [("a1", line + 4 * (pair % 8)), ("a2", result()), ("a3", 0)])
+        step[(cluster, first + 1)] = ("m_load", [("a1", line + 4 * (pair % 8)), ("a2", result()), ("a3", pair)])
+    steps.append(step)
+
+    # M3: a store released by the first fill of L, then a second fill of L from a miss held in bank 1's
+    # input behind a line that waits for a full queue, with the gap before the store swept
+    step = {}
+    for copy in range(min(threads, 3)):
+        line = 0x2E000 + 0x40 * copy
+        other = 0x2F000 + 0x400 * copy
+        crowd = 0x30000 + 0x400 * copy
+        fill_pattern(case, line, 8)
+        fill_pattern(case, other, 8)
+        fill_pattern(case, crowd, 64)
+        step[(0, copy)] = ("m_load", [("a1", line), ("a2", result()), ("a3", 0)])
+        step[(2, copy)] = ("m_loads", [("a1", crowd), ("a2", result(7))])
+        step[(1, copy)] = ("m_keep", [("a1", other + 4), ("a3", line + 4), ("a4", 0xAAAA0001 + copy),
+                                      ("a2", result(2)), ("a5", 2 * copy)])
+    steps.append(step)
+
+    # M4: a load right behind a store to the same word of a line that misses; M8: nine misses to nine
+    # indexes of one bank at once, in banks 3 and 7
+    step = {}
+    for cluster in range(CLUSTERS):
+        line = 0x34000 + 0x20 * cluster
+        fill_pattern(case, line, 8)
+        step[(cluster, 0)] = ("m_store_load", [("a1", line + 4 * ((cluster + 3) % 8)), ("a2", result()),
+                                               ("a4", 0x33333333 + cluster)])
+    missers = [(c, t) for t in range(1, threads) for c in range(CLUSTERS)]
+    for number, bank in enumerate((3, 7)):
+        for miss in range(9):
+            line = 0x35000 + 0x400 * number + 0x20 * miss
+            fill_pattern(case, line, 8)
+            step[missers[9 * number + miss]] = ("m_load", [("a1", line + 4 * bank), ("a2", result()), ("a3", 0)])
+    steps.append(step)
+
+    # M9: stores and loads of one word in consecutive slots while other rows of the macro are read and
+    # filled, in every bank
+    step = {}
+    neighbours = (0x36100, 0x36200, 0x3E020)
+    for line in (0x36000,) + neighbours:
+        fill_pattern(case, line, 8)
+    for cluster in range(CLUSTERS):
+        step[(cluster, 3 % threads)] = ("m_row_sequence", [("a1", 0x36000 + 4 * cluster), ("a2", result(3))])
+        for number, neighbour in enumerate(neighbours):
+            key = (cluster, (4 + number) % threads)
+            step[key] = ("m_load", [("a1", neighbour + 4 * cluster), ("a2", result()), ("a3", number)])
+    steps.append(step)
+
+    # M5, M6: a dirty word written back by the fill of another line of its index. As soon as that fill
+    # has come, the line is flushed and read again while its writeback may still wait for its B response.
+    fill_pattern(case, 0x1000, 8)
+    fill_pattern(case, 0x9000, 8)
+    steps.append({(2, 0): ("m_writeback", [("a1", 0x1008), ("a3", 0x9008), ("a4", 0x44444444)])})
+    reader = ("m_load", [("a1", 0x1008), ("a2", result()), ("a3", 0)])
+
+    lines = stub_lines("m_reader", reader[1], reader[0])
+    for number, step in enumerate(steps):
+        for (cluster, thread), (entry, values) in sorted(step.items()):
+            lines += stub_lines("m_%d_%d_%d" % (number, cluster, thread), values, entry)
+    case.code(0x1C000, "\n".join(lines))
+
+    for number, step in enumerate(steps):
+        order = [key for key in all_threads(threads) if key in step]
+        for index, (cluster, thread) in enumerate(order):
+            label = "m_%d_%d_%d" % (number, cluster, thread)
+            if index == 0:
+                case.send_after(after, ref.thread_start(cluster, thread, case.symbol(label)),
+                                "start c%d t%d at %s" % (cluster, thread, label))
+            else:
+                case.start(cluster, thread, label)
+        after = len(step)
+
+    case.send_after(after, ref.line_flush(0x1000), "line flush behind a writeback of its line")
+    case.start(2, 1, "m_reader")
+    after = 2
+
+    # M12: a fill that fails leaves a dirty word of another line of its index alone
+    case.errors[0x3C800 >> 5] = ref.ERROR_READ | 4
+    fill_pattern(case, 0x34800, 8)
+    case.code(0x1F000, "\n".join(stub_lines("m12_store", [("a1", 0x3480C), ("a4", 0x66666666)], "m_dirty_store")
+                                 + stub_lines("m12_load", [("a1", 0x3C810), ("a2", result()), ("a3", 0)], "m_load")))
+    case.send_after(after, ref.thread_start(3, 0, case.symbol("m12_store")), "start c3 t0 at m12_store")
+    case.send_after(1, ref.thread_start(4, 0, case.symbol("m12_load")), "start c4 t0 at m12_load")
+    case.send_after(1, ref.line_flush(0x34800), "line flush of the dirty line")
+    return 1
+
+
+def row_hazards(case, threads, after):
+    """Each bank gets stores to four bytes of one word from four clusters at once, and row writes and
+    reads of the next rows of the same macro. Returns the number of HALTs."""
+    line = 0xB000
+    results = 0xB400
+    fill_pattern(case, line, 24)
+    case.code(0x18000, HAZARDS)
+    roles = {}
+    for bank in range(CLUSTERS):
+        for byte in range(min(4, threads)):
+            cluster = (bank + byte + 1) % CLUSTERS
+            roles[(cluster, byte)] = ("byte_merge", [("a1", line + 4 * bank + byte), ("a2", 0x10 * bank + 0x40 * byte + 1),
+                                                     ("a3", results + 4 * (4 * bank + byte))])
+    for cluster in range(CLUSTERS):
+        if threads > 4:
+            roles[(cluster, 4)] = ("row_neighbour_store", [("a1", line + 32 + 4 * cluster)])
+        if threads > 5:
+            roles[(cluster, 5)] = ("row_neighbour_load", [("a1", line + 64 + 4 * cluster),
+                                                          ("a3", results + 128 + 4 * cluster)])
+    lines = []
+    for (cluster, thread), (entry, values) in sorted(roles.items()):
+        lines += stub_lines("hazard_%d_%d" % (cluster, thread), values, entry)
+    case.code(0x18400, "\n".join(lines))
+
+    order = [key for key in all_threads(threads) if key in roles]
+    for index, (cluster, thread) in enumerate(order):
+        label = "hazard_%d_%d" % (cluster, thread)
+        if index == 0:
+            case.send_after(after, ref.thread_start(cluster, thread, case.symbol(label)),
+                            "start c%d t%d at %s" % (cluster, thread, label))
+        else:
+            case.start(cluster, thread, label)
+    return len(order)
 
 
 CASES = {
