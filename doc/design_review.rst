@@ -6,10 +6,15 @@ The plan was reviewed before design work by working concrete cases through it an
 row below is a fault that was shown with a failing case, with its severity, the fix that is now in
 "Churchill-CCX specification" (or the reason for none), and the test or run that covers it. Rows R1 to R18 come
 from the first review. Rows S1 to S6 come from a second review of the revised plan, and all six were taken.
+Rows MC1 to MC3 are rules that the model check of the line-fill protocol and the bank pipeline found missing from
+the plan. Each counterexample is described in "Churchill-CCX specification", section Model check.
 
-Bench runs are named by their plusarg (``+test=NAME``) and run in ``make ci``. The Murphi models of the line-fill
-protocol and the bank pipeline run in ``make model``, and the sign-off checks and flat scripts in
-``make signoff``.
+Bench runs are named by their plusarg (``+test=NAME``) and run in ``make ci``, as do the floorplan check of the
+placed tile (``scripts/check_floorplan.tcl``) and the early sign-off runs. The Murphi models run in
+``make model``, each rule under a switch that ``make -C model counterexamples`` turns off to see the model fail.
+The flow is written through placement. Checks that need a routed design (flat timing, the flat clock and IR
+scripts, gate-level runs, the four-state run and the sign-off checks of ``make signoff`` that read the final
+layout) belong to the first full pass and have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +66,15 @@ protocol and the bank pipeline run in ``make model``, and the sign-off checks an
      - The 84 um instruction cache data macro did not fit behind the 42 um bank macros in the tile, and turning it
        by 90 degrees put its M4 supply stripes parallel to the M5 straps.
      - The macro stands in a column at the tile's west edge. Macros are placed only as R0, MX, MY or R180.
-     - Tile floorplan run and its picture. The floorplan check in ``make ci`` checks orientations.
+     - The tile's placement (``make ccx_tile-place``) and its picture. ``scripts/check_floorplan.tcl`` in
+       ``make ci`` checks orientations and edge distances.
    * - R7
      - serious
      - The top's crossbar output registers, clocked at the trunk delay, sat about 160 ps before the tile flops
        they feed. That broke the 100 ps skew limit and needed thousands of hold buffers.
      - The top's register groups are clocked at the tile's mean internal latency.
-     - Flat insertion-delay and skew script, flat timing script at SS and FF, signoff ``clocks``.
+     - Flat insertion-delay and skew script, flat timing at SS and FF, signoff ``clocks``. All belong to the
+       first full pass and are not run yet.
    * - R8
      - serious
      - At 1.5 W/mm2 from the SRAMs and one bump per rail per 5,000 um2, the top's share of the drop could not be
@@ -75,7 +82,8 @@ protocol and the bank pipeline run in ``make model``, and the sign-off checks an
      - Bumps alternate by column and each M9 strap carries one rail, fed along the strap under a 16 um pad. The
        2.4% is split as 0.4% tile and 2.0% top, checked early on the top grid at SRAM power and set again after
        the first full IR run.
-     - Early top-grid IR run, signoff ``ir`` at both levels, flat IR script at 1.25 times the workload's power.
+     - Signoff ``ir`` at both levels and the flat IR script at 1.25 times the workload's power, in the first full
+       pass, and an early top-grid IR run before it. None of them has been run yet.
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
@@ -107,8 +115,9 @@ protocol and the bank pipeline run in ``make model``, and the sign-off checks an
        could complete in the cycle that reset began.
      - Clock gates are forced open during reset, and a reset lasts at least four cycles. Port ready and valid
        come from flops cleared by the synchronized reset (see S3).
-     - Signoff ``gatesim`` from random and all-ones starts, the four-state Icarus run, ``+test=reset_core`` and
-       ``+test=reset_mem`` with a transfer offered at the reset edge.
+     - ``+test=reset_core`` and ``+test=reset_mem`` with a transfer offered at the reset edge. Signoff
+       ``gatesim`` from random and all-ones starts and the four-state Icarus run belong to the first full pass
+       and are not run yet.
    * - R13
      - minor
      - Instruction fill words queued in the return buffer and waited for rare free macro cycles, blocking loads
@@ -118,9 +127,10 @@ protocol and the bank pipeline run in ``make model``, and the sign-off checks an
    * - R14
      - minor
      - The count of wires along the spine left out the fill commands, misses, dones and events.
-     - The count is redone from the tile ports (about 1,900 wires), which sets the spine at 75 um and the die at
-       about 540 x 291 um.
-     - Top floorplan run and its global-route congestion map.
+     - The count is redone from the tile ports (now about 2,000 wires). The spine is built at 64.8 um with M2
+       counted for wires along it, and the die is 555.444 x 316.44 um.
+     - The top's placement (``make ccx_top-place``). Its global route belongs to the first full pass and is not
+       run yet.
    * - R15
      - minor
      - An invalidate could report its end while an older fill was still on its way, which later installed data
@@ -138,15 +148,17 @@ protocol and the bank pipeline run in ``make model``, and the sign-off checks an
      - minor
      - Hold inside the tile was held to the flat 8 ps with no margin, though flat timing reads hold a few ps
        worse than the tile alone.
-     - Not tightened in the limits. The tile's flow keeps at least 6 ps of hold margin, and flat timing is the
-       check.
-     - Flat timing script at FF.
+     - Not tightened in the limits. The tile's flow repairs hold to 10 ps of margin (at least 6 ps is needed),
+       and flat timing is the check.
+     - Flat timing at FF, which belongs to the first full pass and is not run yet.
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.
      - Not changed. Synthesis settings alone move the size by half, so the limit is a ceiling. The size is held
-       by the placed instance count against 22,000 per tile, which sets THREADS.
-     - Cell count recorded in ``runs/`` for each THREADS value tried.
+       by the placed instance count against 22,000 per tile, which set THREADS to 4 (about 5% over at the
+       nearest setting).
+     - Synthesized cell counts at four, five and six threads and the placed counts in the run records
+       (``runs/``). Signoff ``size`` at both levels in the first full pass.
    * - S1
      - serious
      - The slave took beat 0 of a writeback and held AWREADY low. A core reset then dropped the burst and
@@ -169,8 +181,9 @@ protocol and the bank pipeline run in ``make model``, and the sign-off checks an
        reset alone could change them inside the setup window of a router that keeps running.
      - Reset assertion is synchronized too. ``rtr_in_ready``, ``rtr_out_valid`` and the AXI valid and ready
        outputs come from flops cleared on the edge that resets the logic, and are timed without an exception.
-     - Signoff ``slack``, ``constrained`` and ``exceptions``. ``+test=reset_core``: outputs low during reset and
-       no handshake. The four-state Icarus run.
+     - ``+test=reset_core``: outputs low during reset and no handshake. Signoff ``constrained`` and
+       ``exceptions`` in the early runs of ``make ci``. Signoff ``slack`` and the four-state Icarus run belong to
+       the first full pass and are not run yet.
    * - S4
      - serious
      - A load whose line read failed got no return, so its thread's count stayed at one and a restart hung. An
@@ -194,3 +207,28 @@ protocol and the bank pipeline run in ``make model``, and the sign-off checks an
      - A miss merges into an open entry only if its bank has not yet answered it. Otherwise it opens a new entry
        that starts after the old one.
      - ``+test=faults``. Murphi line-fill model with error responses.
+   * - MC1
+     - serious
+     - The acceptance rule reserved an ``rt_out`` entry only for new requests. A replay held by a fill's write was
+       passed by a REMOTE request that took the last entry, and the replay then found ``rt_out`` full in B1.
+     - A replay issues only if a free ``rt_out`` entry remains beyond what the operation in B1 may use. Fills
+       need none.
+     - Murphi bank pipeline model (switch ``REPLAY_NEEDS_RETURN_ENTRY``). ``+test=remote``: misses that replay
+       into a return path congested by remote writes.
+   * - MC2
+     - serious
+     - A second load joined behind an entry that the fill had just released and sent its own miss. The queue took
+       that miss before the bank's done, counted the bank as not yet answered and merged the miss into the
+       finished entry, so the load waited forever.
+     - A done counts from the cycle it reaches the queue, and a miss reaches the merge check no earlier than the
+       cycle after the bank sent it. The bank sends its done no later than any miss it sends after the fill.
+     - Murphi line-fill model (switch ``MISS_AFTER_EARLIER_DONE``). ``+test=model``: a second load of the same
+       word swept over twelve issue slots behind the first.
+   * - MC3
+     - serious
+     - In the same trace, a request that joined behind released entries sent no miss, because an entry of its line
+       was still in the miss buffer. Nothing would ever release it.
+     - A request that joins sends a miss unless an entry of its line is still waiting for a fill. The new fill
+       finds the line valid and keeps it, or brings a fresh read after an error.
+     - Murphi line-fill model (switch ``MISS_UNLESS_ENTRY_WAITING``). ``+test=model``, the same sweep, also on
+       lines whose reads fail.

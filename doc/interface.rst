@@ -182,9 +182,16 @@ Router port
 ===========
 
 Both directions are plain valid/ready handshakes. A packet moves in each cycle in which valid and ready are both
-high, and one packet per cycle can move each way. ``rtr_in_ready`` is low during a core reset, for 300
-``core_clk`` cycles after it, and while the line-fill queue is full. Valid and ready outputs on both ports go low
-within four rising edges of their clock after the reset of their domain is asserted.
+high, and one packet per cycle can move each way. Valid and ready outputs on both ports go low within four
+rising edges of their clock after the reset of their domain is asserted.
+
+``rtr_in_ready`` is low during a core reset and for 300 ``core_clk`` cycles after it. Counting the reset
+synchronizer and the ready flop, it rises 303 ``core_clk`` cycles after ``core_rst_n`` is released. Inbound
+packets are taken in order through a queue of two packets, and ready is also low while that queue is full. The
+queue fills while the packet at its head waits: a LINE_FLUSH for a free entry of the line-fill queue, a
+CACHE_FLUSH also for the walk of an earlier one to end, an UNKNOWN for its event to be taken, or an
+ICACHE_INVALIDATE for an earlier sweep (see below). A THREAD_START, THREAD_STOP or ICACHE_INVALIDATE that finds
+the queue empty reaches the tiles in the next cycle.
 
 Inbound packets
 ---------------
@@ -226,6 +233,8 @@ The HALT causes are 0 ECALL, 1 EBREAK, 2 ILLEGAL, 3 MISALIGNED, 4 STORE_READ_ONL
 gives which cause and value is listed in "Churchill-CCX specification", section Threads. A line byte address has
 bits [4:0] zero. Each ICACHE_INVALIDATE, LINE_FLUSH and CACHE_FLUSH is answered by one INVALIDATE_DONE, except
 that an ICACHE_INVALIDATE that arrives while the tiles are still sweeping for an earlier one shares its answer.
+Such a packet is held in the inbound queue until all eight tiles have reported the earlier sweep and is then sent
+to them, and the one INVALIDATE_DONE follows the second sweep.
 
 =================================================  ======================
 packet                                             value
@@ -254,11 +263,11 @@ state back. The events report what happened.
      - changed by
    * - thread run state
      - halted
-     - THREAD_START runs the thread once its outstanding loads and stores have returned. THREAD_STOP and every
-       fault halt it.
+     - THREAD_START runs the thread once its outstanding loads and stores have returned and its pipeline and
+       writeback buffer are empty. THREAD_STOP and every fault halt it.
    * - thread PC
      - unknown
-     - THREAD_START, bits [31:2] of its PC
+     - THREAD_START, bits [31:2] of its PC, written when the packet arrives
    * - thread scoreboard
      - unknown
      - THREAD_START sets all 32 bits
@@ -327,7 +336,7 @@ through at most one level of logic, and there is no path from an input to an out
    * - ``rt_in_credit``
      - out
      - 1
-     - one pulse when the cluster frees an entry of its return buffer (4 entries)
+     - one pulse when the cluster frees an entry of its return buffer (5 entries)
    * - ``rq_in_valid``, ``rq_in_data``
      - in
      - 1, 80
@@ -425,15 +434,17 @@ bits     field         meaning
 =======  ============  ==================================================================================
 79:77    op            0 LOAD (zero-extend), 1 LOAD_SIGNED, 2 STORE, 3 REMOTE, 4 IFETCH
 76:74    source        source cluster
-73:71    thread        source thread
-70:66    rd            destination register. IFETCH: [69:66] word index 0 to 15 of the line, [70] zero.
+73:71    thread        source thread. IFETCH: the thread whose miss started the fill.
+70:66    rd            loads: destination register. IFETCH: [69:66] word index 0 to 15 of the line, [70] zero.
+                       STORE and REMOTE: zero.
 65:62    byte enables  loads: the bytes read. STORE: the bytes written. REMOTE and IFETCH: 1111.
 61:32    word address  byte address [31:2]. Bits [34:32] are the bank, on which the crossbar routes.
-31:0     data          STORE: the data in its byte lanes. REMOTE: the value. Otherwise ignored.
+31:0     data          STORE: the data repeated across the word (a byte four times, a halfword twice).
+                       REMOTE: the value. Otherwise zero.
 =======  ============  ==================================================================================
 
 For example, LB from 0x00001233 sends LOAD_SIGNED with byte enables 1000, LHU from 0x00001232 sends LOAD with
-1100, and SB of 0x5A to 0x00001231 sends STORE with 0010 and data 0x00005A00. LW may be sent as either load op.
+1100, and SB of 0x5A to 0x00001231 sends STORE with 0010 and data 0x5A5A5A5A. LW sends LOAD.
 
 Return word
 -----------
@@ -502,6 +513,10 @@ for a line that has an entry waiting joins the buffer even if it would hit. A lo
 store to the same word therefore returns the store's data. After an error response both fail, with STORE_ERR and
 LOAD_ERR.
 
+A request can also join behind entries that a fill has already released but that have not yet replayed. It was not
+part of that fill, so the bank sends a miss for it, and the line may be read from memory again. The second fill
+finds the line valid and keeps it, so memory may see a read of a line that is already cached, and no data is lost.
+
 A fill and a request to one row
 -------------------------------
 
@@ -536,11 +551,19 @@ read then returns what memory holds.
 A thread start with requests in flight
 --------------------------------------
 
-The start halts the thread at once and waits until the thread's loads and stores have all returned. Their data
-are written, and only then are the scoreboard bits set and the new PC taken. Remote writes and window loads are
-not counted. A remote write that the thread sent before the start may arrive after the restarted program has
-begun, and one that arrives for the thread lands in its register whatever the thread is doing. An instruction
-fill in flight is completed, and an error in it does not halt the restarted thread.
+The start halts the thread and writes its new PC at once. It then waits until the thread's loads and stores have
+all returned and its pipeline and writeback buffer are empty. The returned data are written, and only then are the
+scoreboard bits set and fetching started at the new PC. Remote writes and window loads are not counted. A remote
+write that the thread sent before the start may arrive after the restarted program has begun, and one that arrives
+for the thread lands in its register whatever the thread is doing. An instruction fill in flight is completed, and
+an error in it does not halt the restarted thread.
+
+An instruction cache invalidate and an instruction fill
+-------------------------------------------------------
+
+A fill that is in flight when a tile's sweep starts is discarded. It writes no further row and no tag, and the
+threads waiting for it fetch again after the sweep, so no line read before the packet becomes valid after it. An
+error among its words still halts the thread whose miss started it.
 
 A flush and a fill of one line
 ------------------------------
@@ -562,5 +585,7 @@ Events from several sources
 ---------------------------
 
 Event packets from different tiles and from the queue leave in any order. Each halt gives one HALT packet, and a
-fault that a halted thread meets gives none. A thread that is halted by an error return may have completed
-instructions issued after the failing access.
+fault that a halted thread meets gives none. Errors of loads and stores are imprecise, and a thread that is
+halted by an error return may have completed instructions issued after the failing access. ECALL and EBREAK
+issue only when the thread's loads and stores have all returned, so a HALT with cause ECALL or EBREAK means that
+every earlier load and store of the thread completed without a fault.

@@ -3,12 +3,12 @@ Churchill-CCX specification
 ===========================
 
 Churchill-CCX is a processor complex of eight RV32I clusters that share one 32 KB cache. It is built in ASAP7
-and runs at 850 MHz. Each cluster interleaves THREADS hardware threads cycle by cycle in a four-stage pipeline
-(THREADS is 6, and any value from 4 to 8 works). A cluster therefore issues one instruction per cycle whenever
-one of its threads is ready. The shared cache is direct-mapped with 32-byte lines and is split into eight banks by
-32-bit word. Cluster k and bank k form tile k (``ccx_tile``, instances ``u_tile0`` to ``u_tile7``). The tile is
-hardened once and placed eight times around a spine (``ccx_top``) that holds two crossbars, the line-fill queue,
-the AXI4 memory port and the router port.
+and runs at 850 MHz. Each cluster interleaves THREADS hardware threads cycle by cycle in a four-stage pipeline.
+THREADS is 4 (any value from 4 to 8 works), chosen to bring the tile nearest its planned size as explained under
+Cell counts. A cluster issues one instruction per cycle whenever one of its threads is ready. The shared cache is
+direct-mapped with 32-byte lines and is split into eight banks by 32-bit word. Cluster k and bank k form tile k
+(``ccx_tile``, instances ``u_tile0`` to ``u_tile7``). The tile is hardened once and placed eight times around a
+spine (``ccx_top``) that holds two crossbars, the line-fill queue, the AXI4 memory port and the router port.
 
 The thread interleave, the register writes between clusters that are synchronized by scoreboard bits, the
 word-interleaved banks and the four line states are taken from the MAP chip described in "The MIT Multi-ALU
@@ -45,11 +45,12 @@ Crossbars
 
 Both crossbars work alike. Every input has a four-entry buffer in the top that is bypassed when empty. Every
 output has a round-robin arbiter that picks one of the inputs whose head word is for that output, provided it
-holds a credit for the receiver behind the output. The arbitration takes one cycle, and the chosen word
-traverses the spine in the next cycle into an output register that is placed beside the destination tile. The
-request crossbar routes on the bank number (request bits [34:32], which are address bits [4:2]) and the return
-crossbar on the destination cluster (return bits [42:40]). Each tile can send one word and receive one word per
-cycle on each crossbar. Words from one input to one output keep their order.
+holds a credit for the receiver behind the output. In the arbitration cycle the winning word is registered in a
+stage register beside its input. In the next cycle it traverses the spine through a single AND-OR into an output
+register that is placed beside the destination tile. The request crossbar routes on the bank number (request bits
+[34:32], which are address bits [4:2]) and the return crossbar on the destination cluster (return bits
+[42:40]). Each tile can send one word and receive one word per cycle on each crossbar. Words from one input to
+one output keep their order.
 
 Credits
 -------
@@ -57,7 +58,8 @@ Credits
 Every path between a tile and the top that can be blocked uses credits. The sender keeps a counter that starts at
 the receiver's buffer depth after reset. It decrements the counter for each word it sends, increments it for
 each credit pulse, and never sends at zero. The receiver sends one credit pulse for each entry it frees, and the
-sender registers the credit input before using it.
+sender registers the pulse and can spend the credit in the next cycle. The depths are constants of the RTL
+package.
 
 ==============================================  =====  ==============================================
 receiver buffer                                 depth  sender
@@ -65,20 +67,24 @@ receiver buffer                                 depth  sender
 top request input buffer, one per tile          4      cluster (``rq_out``)
 bank request input buffer                       4      request crossbar output arbiter
 top return input buffer, one per tile           4      bank (``rt_out``)
-cluster return buffer                           4      return crossbar output arbiter
+cluster return buffer                           5      return crossbar output arbiter
 top miss input buffer, one per bank             2      bank (``lf_miss``)
 top event buffer, one per tile                  2      cluster (``evt_out``)
 ==============================================  =====  ==============================================
 
-Four entries sustain one word per cycle, which we check by counting the round trip of a credit. Take a word for
-which a tile spends a credit in cycle n. It leaves the tile's output flop in cycle n+1 and, with the top's input
-buffer empty, is arbitrated in the same cycle, which frees the entry. The credit pulse leaves the top in cycle n+2
-and is registered in the tile in cycle n+3, where it can be spent on the next word. Three credits are therefore
-always in flight, and the fourth entry is spare. From a crossbar output the loop is one cycle longer, because the
-arbiter spends the credit a cycle before the traversal. The word then reaches the tile in cycle n+2, the credit
-returns in cycle n+3 and is usable in cycle n+4, and all four entries are needed. Any register that is added to
-one of these loops needs a fifth entry at its receiver. The miss and event paths carry far less than one word per
-cycle, and two entries are enough there.
+The crossbar depths follow from the round trip of a credit, which we count cycle by cycle. Take a word for which a
+tile spends a credit in cycle n. It leaves the tile's output flop in cycle n+1 and, with the top's input buffer
+empty, is arbitrated in the same cycle, which frees the entry. The credit pulse leaves the top in cycle n+2, is
+registered in the tile at the end of that cycle and can be spent on a word in cycle n+3. Three credits are
+therefore always in flight, and the fourth entry is spare.
+
+From a crossbar output the loop is longer, because the arbiter spends the credit two cycles before the word
+reaches the tile. A bank reads a request in the cycle it arrives (n+2), so its credit is usable in the top in
+cycle n+4, and all four entries are needed. The cluster first loads an arriving return into the head register of
+its return buffer and frees the entry only when the head takes the register-file write port in cycle n+3. Its
+credit is usable in cycle n+5, so the cluster return buffer has five entries (the head and a four-word queue).
+Any register that is added to one of these loops needs one more entry at its receiver. The miss and event paths
+carry far less than one word per cycle, and two entries are enough there.
 
 Cluster
 =======
@@ -97,7 +103,7 @@ cycle  stage  work
               predecode into the thread's instruction register.
 =====  =====  ==================================================================================
 
-A thread's next instruction is in its instruction register at the end of cycle 4, so the thread could issue
+A thread's next instruction is in its instruction register at the end of cycle 4, so the thread can issue
 again in cycle 5. That is what THREADS = 4 needs, and with more threads each thread waits for its slot. A taken
 branch therefore costs nothing. Thread select picks round-robin among the threads that meet all of these
 conditions:
@@ -107,10 +113,11 @@ conditions:
 * its last issue was at least THREADS cycles ago,
 * a memory access finds a free ``rq_out`` entry, which it reserves at issue,
 * an instruction that writes rd cannot overflow the writeback buffer,
-* a FENCE finds the thread's count of outstanding loads and stores at zero.
+* a FENCE or any SYSTEM instruction (ECALL and EBREAK included) finds the thread's count of outstanding loads
+  and stores at zero.
 
-A thread whose instruction register is empty (after a start, or after an instruction cache fill) is fetched in a
-cycle in which no instruction issues.
+Thread select issues nothing while the instruction cache tags are swept. A thread whose instruction register is
+empty (after a start, or after an instruction cache fill) is fetched in a cycle in which no instruction issues.
 
 Scoreboard and register file
 ----------------------------
@@ -122,12 +129,13 @@ Section II, where the same bits tell a thread that a load or a write from anothe
 
 The registers of all threads are kept in two 128x64 1R1W macros. Register r of thread t is row {t[2:0], r[4:1]},
 in the 32-bit half selected by r[0], and a write uses that half's write mask. Macro A serves rs1 and macro B
-serves rs2, and every write goes to both. x0 reads as zero. With eight threads all 128 rows are used.
+serves rs2, and every write goes to both. x0 reads as zero. Four threads use rows 0 to 63, and eight threads
+would use all 128.
 
 The macros have a single write port, shared by ALU results and returns (load data and remote writes). A return
-takes the port in the cycle it arrives, so that the load latency below holds. An ALU result that loses the port
-waits in a writeback buffer of at least three entries. Thread select sees an instruction three cycles before it
-reaches WB, so it holds back instructions that write rd while the buffer could overflow.
+takes the port as soon as it reaches the head of the return buffer, so that the load latency below holds. An ALU
+result that loses the port waits in a four-entry writeback buffer. Thread select sees an instruction three
+cycles before it reaches WB, so it holds back instructions that write rd while the buffer could overflow.
 
 Returns must not starve the ALU. After eight consecutive cycles in which the writeback buffer was not empty and a
 return took the port, the oldest buffer entry gets the port for one cycle, and the return waits in the cluster's
@@ -138,12 +146,17 @@ could fill its write port every cycle, and cluster 0 could never compute the fla
 Memory accesses
 ---------------
 
-A load, store, remote write or instruction fetch leaves the cluster through ``rq_out``, a small queue in which
-thread select reserves an entry at issue. A cluster can thus send one request per cycle. Each thread counts its
-outstanding loads and stores. The count goes up at issue and down when the return arrives, error returns included.
-Remote writes, window loads and instruction fetches are not counted. FENCE issues only when the count is zero and
-has no other effect. Because remote writes are neither acknowledged nor counted, FENCE does not order them, and a
-thread that publishes data and then signals with a remote write must put a FENCE between the two.
+A load, store, remote write or instruction fetch leaves the cluster through ``rq_out``, a three-entry queue in
+which thread select reserves an entry at issue. A cluster can thus send one request per cycle. Each thread counts
+its outstanding loads and stores. The count goes up at issue and down when the return arrives, error returns
+included. Remote writes, window loads and instruction fetches are not counted. FENCE issues only when the count
+is zero and has no other effect. Because remote writes are neither acknowledged nor counted, FENCE does not
+order them, and a thread that publishes data and then signals with a remote write must put a FENCE between the
+two. ECALL and EBREAK wait for a zero count in the same way, so the HALT that an ECALL raises comes after all of
+the thread's loads and stores have completed.
+
+Store data are repeated across the word (a byte in all four lanes, a halfword in both halves), and the byte
+enables select what the bank writes. STORE and REMOTE requests carry rd = 0.
 
 Requests of one thread to one word reach the bank in program order, because one bank serves the word and the
 paths on the way are in order. Requests to different banks have no order unless a FENCE separates them.
@@ -151,12 +164,12 @@ paths on the way are in order. Requests to different banks have no order unless 
 Load latency
 ------------
 
-A load that hits in another tile's bank, with nothing in its way, writes the register file ten cycles after
-issue. The limit is eleven cycles, and it applies only when there is no contention.
+A load that hits in another tile's bank, with nothing in its way, writes the register file eleven cycles after
+issue. This is the specification's limit, and it applies only when there is no contention.
 
-=====  =============  =================================================
+=====  =============  ==================================================
 cycle  place          load that hits in another tile's bank
-=====  =============  =================================================
+=====  =============  ==================================================
 1-3    source tile    TS, RR, EX into ``rq_out``
 4      top            request crossbar arbitration
 5      top            traversal into the output register
@@ -164,10 +177,13 @@ cycle  place          load that hits in another tile's bank
 7      bank tile      B1, tag compare and word select into ``rt_out``
 8      top            return crossbar arbitration
 9      top            traversal into the output register
-10     source tile    register file write, scoreboard bit set
-=====  =============  =================================================
+10     source tile    head register of the return buffer
+11     source tile    register file write, scoreboard bit set
+=====  =============  ==================================================
 
-The spare cycle can buy one input register at a tile boundary if timing needs it.
+The first plan left cycle 11 spare for one input register at a tile boundary. The cluster spends it on the head
+register of its return buffer, so that the write-port arbitration starts from flops. There is no spare cycle
+left, and a tile input must not gain another register on this path.
 
 Instruction cache
 -----------------
@@ -177,18 +193,20 @@ row at row PC[11:4]. The tag macro (64x21) holds {valid, PC[31:12]} at index PC[
 addresses both macros, and in WB/IF the tag is compared and the instruction predecoded.
 
 A miss stops only its thread. The cluster runs one fill at a time. It sends sixteen IFETCH requests, one per word
-of the line, with the word index 0 to 15 in the rd field, and gathers the returns in a 64-byte fill register. When
-all sixteen are in, it writes the four rows in cycles that thread select leaves free and then writes the tag
-valid. If any of the sixteen returns is IFETCH_ERR, the fill is released without writing the tag, and the thread
-whose miss started it halts with MEM_ERROR and the failing word's byte address. Another thread waiting for the
-same line fetches again and starts a fill of its own. A fill keeps going if its thread is stopped or restarted,
-but it halts only a thread that is still waiting for it.
+of the line, with the word index 0 to 15 in the rd field and the thread that missed in the thread field. It
+gathers the returns in a 64-byte fill register. When all sixteen are in, it writes the four rows in cycles that
+thread select leaves free and then writes the tag valid. If any of the sixteen returns is IFETCH_ERR, the fill is
+released without writing the tag, and the thread whose miss started it halts with MEM_ERROR and the failing
+word's byte address. Another thread waiting for the same line fetches again and starts a fill of its own. A fill
+keeps going if its thread is stopped or restarted, but it halts only a thread that is still waiting for it.
 
-The tags are cleared by a 64-cycle sweep after reset and whenever an ICACHE_INVALIDATE packet arrives. A packet
-that arrives during a sweep restarts it. When a sweep that a packet started ends, the tile sends event
-ICACHE_INV_DONE, and after reset it sends none. A fill that is in flight when a sweep starts writes its rows but
-leaves its tag invalid, and no line read before the invalidate can become valid after it. Threads that keep
-running during a sweep may execute old or new code. Software stops them first when that matters.
+The tags are cleared by a 64-cycle sweep after reset and whenever an ICACHE_INVALIDATE packet arrives. When a
+sweep that a packet started ends, the tile sends event ICACHE_INV_DONE, and after reset it sends none. The top
+sends the next ICACHE_INVALIDATE only after all eight tiles have reported, so a tile does not see a packet during
+its own sweep (if one came, the sweep would restart). A fill that is in flight when a sweep starts is discarded.
+It still collects its sixteen words, but writes no further row and no tag, and the threads waiting for it fetch
+again. No line read before the invalidate can thus become valid after it. Threads that keep running may execute
+old or new code around a sweep, and software stops them first when that matters.
 
 Remote writes and the reserved window
 -------------------------------------
@@ -224,14 +242,15 @@ Threads
 After reset all threads are halted. Registers are not cleared by reset or by a start, and a program must write a
 register before reading it.
 
-A THREAD_START packet for a thread halts it, waits until its count of outstanding loads and stores is zero, sets
-all 32 scoreboard bits, sets the PC to the packet's PC with bits [1:0] cleared, clears the instruction register
-and starts fetching. A start for a running thread restarts it in the same way. Waiting for the count means that
-a load still in flight from before cannot write a register of the restarted program. A THREAD_STOP packet
-halts the thread and sends no event. The tile acts on the packets for one thread in the order they arrive. A
-start that is still waiting for the count is replaced by a later start (the later PC is used) and cancelled by a
-later stop. Packets for a thread number of THREADS or more are ignored by the tiles and reported by the top as
-unknown.
+A THREAD_START packet for a thread halts it and writes the packet's PC, with bits [1:0] cleared, at once. The
+thread then waits until its count of outstanding loads and stores is zero, none of its instructions is left in
+the pipeline and its writeback buffer entries have been written. Only then are all 32 scoreboard bits set, the
+instruction register cleared and fetching started. A start for a running thread restarts it in the same way.
+Waiting for the count means that a load still in flight from before cannot write a register of the restarted
+program. A THREAD_STOP packet halts the thread and sends no event. The tile acts on the packets for one thread in
+the order they arrive. A start that is still waiting is replaced by a later start (the later PC is used) and
+cancelled by a later stop. Packets for a thread number of THREADS or more are ignored by the tiles and reported
+by the top as unknown.
 
 A thread halts with an event on the faults below. The event carries the cause and a 32-bit value.
 
@@ -250,9 +269,9 @@ cause  name              when                                                   
 
 An instruction that faults writes nothing and sets its rd bit again. The faults of the first four causes are
 found in EX, before the thread's next instruction can issue, and the thread stops at the faulting
-instruction. The last two are reported by a return, and the thread stops when the return arrives. Instructions
-issued after the access may have completed by then. A program that must stop at a failing access reads the
-loaded register next, or puts a FENCE after the store.
+instruction. The last two are imprecise. They are reported by a return, and the thread stops when the return
+arrives, by which time instructions issued after the access may have completed. A program that must stop at a
+failing access reads the loaded register next, or puts a FENCE after the store.
 
 A halted thread issues nothing until a start, but its returns still arrive, are written and decrement its count.
 An error return sets rd's bit without writing. Each thread keeps at most one pending event. The fault that halts
@@ -313,19 +332,28 @@ them as stated.
   3. a new request from the input buffer (bypassed when empty).
 
   A new request is taken only if the bank holds a free miss-buffer entry, a free ``rt_out`` entry and a miss
-  credit, beyond those that the operations already in flight may use. A miss therefore does not wait inside the
-  pipeline. A REMOTE request takes no SRAM cycle and goes to ``rt_out`` directly.
+  credit, beyond those that the operation in B1 may use. A replay is taken only if a free ``rt_out`` entry
+  remains beyond what the operation in B1 may use, and a fill needs none. A miss therefore does not wait inside
+  the pipeline, and a replay never finds ``rt_out`` full. A REMOTE request obeys the same rule as a load, takes
+  no SRAM cycle and goes to ``rt_out`` directly.
 * B1 (compare) receives the row and compares tag and state. A load that hits returns its data, and a miss joins
   the miss buffer. A store that hits read-write or dirty merges its bytes, and a fill decides to keep or install.
 * B2 (write) writes the row for stores (state dirty), fills (word, tag and state) and flushes (state invalid),
   using the row's macro in that cycle.
 
-There is no bypass, and two hazards hold an operation in B0 for a cycle. It may not read macro m while the
-operation in B2 writes macro m (structural), and it may not read a row that the operation now in B1 will write
-in B2 (stale read). While an operation is held, no other operation for the same line is taken out of order. For
-example, two stores to one word arrive back to back. The second is held once because the first is in B1, and
-once more because the first writes that macro in B2. It reads the row three cycles after the first and sees
-its data. Stores to rows in different macros go through at one per cycle.
+``rt_out`` holds four words that wait for a return crossbar credit. There is no data bypass, and two hazards hold
+an operation in B0 for a cycle. It may not read macro m while the operation in B2 writes macro m (structural),
+and it may not read a row that the operation now in B1 may write in B2 (stale read). Any store or fill in B1
+counts as a writer here, whether or not it will write the row. While an operation is held, no other operation
+for the same line is taken out of order. For example, two stores to one word arrive back to back. The second is
+held once because the first is in B1, and once more because the first writes that macro in B2. It reads the row
+three cycles after the first and sees its data. Stores to rows in different macros go through at one per cycle.
+
+Two details of the RTL keep the paths to the macro pins short. A request that reaches an empty input buffer reads
+its macro in the cycle it arrives and is checked for both hazards one cycle later, in B1. If it meets one, it is
+dropped from B1 and issued again from a one-entry hold register, which goes ahead of the input buffer. The effect
+is the same as B0 holding it. A fill command is taken at the earliest in its second cycle at the head of the fill
+command queue, so that the queue select and the index compare come from flops.
 
 Loads return the value already extracted by the byte enables and zero- or sign-extended (op LOAD or
 LOAD_SIGNED). A store acknowledgment carries the whole word as written after the merge. A store that hits a
@@ -335,12 +363,16 @@ Misses and fills
 ----------------
 
 A load, store or instruction fetch that misses (invalid, or another tag) goes to the miss buffer, which has eight
-entries in arrival order. Its line goes to the queue on ``lf_miss`` unless a miss for that line is already
-waiting in this bank. A request whose line has an entry waiting in the miss buffer joins the buffer behind it
-even if it would hit, so that the order per line is kept.
+entries in arrival order. A request whose line has an entry in the miss buffer joins the buffer behind it even
+if it would hit, so that the order per line is kept. A request that goes to the miss buffer sends its line to the
+queue on ``lf_miss`` unless an entry of its line in this bank is still waiting for a fill. Note that a request
+can join behind entries that a fill has already released but that have not yet replayed. Such a request was not
+part of that fill, so it sends a miss of its own. The new fill finds the line valid and keeps it, or brings a
+fresh read after an error.
 
-Fill commands arrive on ``lf_fill`` without credits. The bank accepts one per cycle and buffers them. At most
-eight are outstanding per bank, because the queue has eight entries and each waits for all eight dones.
+Fill commands arrive on ``lf_fill`` without credits. The bank accepts one per cycle into an eight-entry command
+queue. At most eight are outstanding per bank, because the queue has eight entries and each waits for all eight
+dones.
 
 * Install reads the row. If the row already holds the fill's line in a valid state, the bank keeps it, because it
   may hold a store that has been acknowledged since. Otherwise it writes the word, the tag and the state
@@ -351,10 +383,14 @@ eight are outstanding per bank, because the queue has eight entries and each wai
 * Flush line writes the row invalid if it holds that line in a valid state. Flush index does the same for
   whatever line the row holds. The done reports the old word and tag if the row was dirty.
 
-After an install or an error, the entries waiting for that line replay in order, before any later fill command
-to the same index is taken. After an error each of them returns LOAD_ERR, STORE_ERR or IFETCH_ERR with its byte
-address and leaves the buffer. A done is sent when the command's B2 step is finished, one per command, in
+After an install or an error, the entries waiting for that line are released at the end of the fill's B1 and
+replay in order, before any later fill command to the same index is taken. After an error each of them returns
+LOAD_ERR, STORE_ERR or IFETCH_ERR with its byte address and leaves the buffer. Only requests that were waiting
+when the read failed get the error. The done leaves in the cycle after the command's B2 step, one per command, in
 command order.
+
+The queue relies on the order of dones and misses. A request that follows a fill reaches B1 no earlier than the
+fill's B2 step, so a bank's done reaches the queue no later than any miss that the bank sends afterwards.
 
 After a core reset the bank writes all 4 x 256 rows invalid in 256 cycles, all four macros in parallel. It takes
 no request and no fill during the sweep. No fill can arrive then, because the queue has been reset too.
@@ -365,9 +401,11 @@ Line-fill queue
 The line-fill queue in the top has eight entries. Each entry holds one line and one command: a fill, a flush of
 one line, or a flush of one index.
 
-* Misses arrive from the eight banks through a two-entry input buffer per bank. A miss merges into an open entry
-  for the same line only if its bank has not yet answered that entry's command. Otherwise it opens a new entry,
-  which starts after the old one. A miss never merges into a flush.
+* Misses arrive from the eight banks through a two-entry input buffer per bank. One miss per cycle moves into a
+  lookup register and is compared with the open entries in the next cycle. It merges into an open entry for the
+  same line only if its bank has not yet answered that entry's command, and a done that arrives in the cycle of
+  the compare already counts as the answer. Otherwise it opens a new entry, which starts after the old one. A
+  miss never merges into a flush.
 * Entries of one index are serialized. The next one starts after all eight dones of the previous one and after the
   previous writeback has its B response.
 * A read of a line whose writeback has not yet had its B response waits for it, since AXI4 does not order reads
@@ -375,7 +413,8 @@ one line, or a flush of one index.
 * A fill reads the line as one two-beat burst. Once both beats are in, the fill command goes to all eight banks in
   the same cycle, and bank k gets word k. The read-only flag comes from the region in force.
 * After all eight dones the entry writes the dirty words, if there are any, as one two-beat burst with write
-  strobes, to the line {old tag, index}.
+  strobes, to the line {old tag, index}. The dirty words stay in the entry (2,048 bits over the eight entries)
+  until the B response, and the AXI4 master reads them from there.
 * An error response on either beat of a read sends the command ERROR to all banks and a READ_ERROR event with the
   line address. An error response to a write sends a WRITE_ERROR event. The write is not retried, and its dirty
   words are lost.
@@ -385,28 +424,40 @@ the new region. A fill already in the queue may use the old or the new one, and 
 no line in the changed range is being filled. Lines already in the cache keep their state.
 
 LINE_FLUSH and CACHE_FLUSH become entries of the queue, serialized with the fills of the same index. LINE_FLUSH
-sends flush line to all banks, and CACHE_FLUSH walks flush index from 0 to 1023. A fill of that line opened after
-the flush waits until the flush has finished. The INVALIDATE_DONE event is sent after the dones and writebacks (B
-responses) of the last flush command, and after every fill that was older than the packet has been installed and
-then invalidated.
+sends flush line to all banks, and CACHE_FLUSH walks flush index from 0 to 1023. Misses and flushes share the
+allocation of entries in turn. A fill of that line opened after the flush waits until the flush has finished.
+The INVALIDATE_DONE event is sent after the dones and writebacks (B responses) of the last flush command, and
+after every fill that was older than the packet has been installed and then invalidated.
 
 .. include:: model_check.rst
 
 Router port
 ===========
 
-The router port takes one packet per cycle while ``rtr_in_ready`` is high. Ready is low during a core reset, for
-300 cycles after it (which covers the banks' 256-cycle sweep and the tiles' 64-cycle sweep), and while the
-line-fill queue is full. THREAD_START, THREAD_STOP and ICACHE_INVALIDATE are broadcast to all tiles on ``cfg_in``
-one cycle later, and each tile acts on those for its cluster. SET_READ_ONLY, LINE_FLUSH and CACHE_FLUSH go to
-the queue. Any other opcode, and a start or stop for a thread number of THREADS or more, is dropped and reported
-as UNKNOWN.
+The router port takes one packet per cycle while ``rtr_in_ready`` is high. A THREAD_START, THREAD_STOP or
+ICACHE_INVALIDATE that finds the inbound queue empty goes straight out on ``cfg_in``, and the tiles see it in the
+next cycle. Every other packet waits in the inbound queue, which holds two packets, and the queue is decoded in
+order, one packet per cycle. THREAD_START, THREAD_STOP and ICACHE_INVALIDATE are broadcast to all tiles, and each
+tile acts on those for its cluster. SET_READ_ONLY, LINE_FLUSH and CACHE_FLUSH go to the line-fill queue. Any other
+opcode, and a start or stop for a thread number of THREADS or more, is dropped and reported as UNKNOWN.
+
+``rtr_in_ready`` is low during a core reset and for 300 cycles after it, which covers the banks' 256-cycle sweep
+and the tiles' 64-cycle sweep. Counting the reset synchronizer and the ready flop, it rises 303 ``core_clk``
+cycles after ``core_rst_n`` is released. It is also low while the inbound queue is full, which happens while the
+packet at its head waits. A LINE_FLUSH waits for a free entry of the line-fill queue, a CACHE_FLUSH also for the
+walk of an earlier one to end, and an UNKNOWN for its event to be taken.
+
+An ICACHE_INVALIDATE that arrives while the tiles are still sweeping for an earlier one is held at the head of
+the inbound queue until all eight tiles have reported, and then sent. One INVALIDATE_DONE answers both, once the
+tiles have reported the second sweep. Sending the second packet at once would leave no way to tell which sweep a
+tile's report belongs to.
 
 Events leave as packets on ``rtr_out``. A tile event with a halt cause becomes a HALT packet with the tile's
 number as the cluster. ICACHE_INV_DONE events are counted, and one INVALIDATE_DONE packet goes out when all eight
-tiles have reported. The queue adds READ_ERROR, WRITE_ERROR and the INVALIDATE_DONE of the flushes. Events from
-different sources leave in any order, and ``rtr_out_ready`` holds them back through the credits. The packet
-formats are in "Churchill-CCX interface", section Router port.
+tiles have reported. The queue adds READ_ERROR, WRITE_ERROR and the INVALIDATE_DONE of the flushes. The sources
+are merged round-robin into a two-entry output queue, so events from different sources leave in any order, and
+``rtr_out_ready`` holds them back through the credits. The packet formats are in "Churchill-CCX interface",
+section Router port.
 
 Clocks and resets
 =================
@@ -420,13 +471,14 @@ mem_clk    1.8762 ns   533 MHz    south edge        AXI4 master
 
 The two clocks are asynchronous. Mode ``func`` runs them at these periods, and mode ``shift`` runs both at 10 ns
 with ``scan_en`` high. Crossings go through Gray-coded asynchronous FIFOs (commands from the core side, read beats
-and write responses from the memory side) and through the reset synchronizers, and each crossing path is bounded
-to one core_clk period.
+and write responses from the memory side) and through the reset synchronizers. The AXI4 master also reads the
+writeback words straight from the queue's entries, which hold them unchanged from the write command to its B
+response. Each crossing path is bounded to one core_clk period.
 
 Both resets are active low, may be asserted at any time, and last at least four cycles of their own clock. Each
 is synchronized into both domains by ``ccx_reset_sync``, which samples both the assertion and the release, and the
 logic sees either edge two clock edges later. Every other flop resets synchronously, because no ASAP7 scan flop
-has an asynchronous reset. Every clock gate is held open during reset, so gated registers reset too.
+has an asynchronous reset.
 
 ================================================  ============================================
 logic                                             reset by
@@ -437,6 +489,15 @@ tiles                                             ``tile_rst_n``, one flop per t
 mem_clk logic                                     synchronized mem reset
 both halves of every asynchronous FIFO            either reset
 ================================================  ============================================
+
+Two design rules follow from the synchronous reset.
+
+* Every clock gate is forced open during reset, so that gated registers reset too. The exceptions are the gates
+  of the asynchronous FIFO storage and of the queue's writeback words. Their contents are always written before
+  they are read, and they are read from the other clock domain. Forcing them open in a reset of one domain could
+  change a word that the other domain is still reading.
+* Wide data registers that are always written before they are read carry no reset. Examples are the FIFO words,
+  the crossbar stage and output registers, the instruction fill register and the writeback buffer data.
 
 ``rtr_in_ready`` and ``rtr_out_valid`` come from flops that the synchronized core reset clears on the same edge
 as the logic behind them, and the AXI valid and ready outputs likewise from the synchronized mem reset. These
@@ -459,14 +520,16 @@ same data. Nothing in the core domain is lost, and threads see only extra latenc
 Floorplan
 =========
 
-The tiles sit in two rows of four with 10 um channels between them. Tiles 0 to 3 form the top row from west to
-east, in orientation R0, and tiles 4 to 7 the bottom row, mirrored (MX), and each tile's port edge faces
-the spine between the rows. The spine holds the top's logic. The router logic is at its west end beside the
-router port, and the line-fill queue and AXI4 logic are at its centre above the memory port. Each crossbar output
-register is placed beside its destination tile. The core_clk pin is at the southwest corner, the router port on
-the west edge and the memory port on the south edge. The AXI4 nets reach the spine through the central channel
-of the bottom row and over the bottom tiles on M7. The tiles route on M1 to M6 and the top on M1 to M7, and M8
-and M9 carry power only.
+The tiles sit in two rows of four with plain channels between them. Tiles 0 to 3 form the top row from west to
+east, in orientation R0, and tiles 4 to 7 the bottom row, mirrored (MX), and each tile's port edge faces the
+spine between the rows. The spine holds the top's logic. Each tile's crossbar input buffers and output registers,
+its miss and event buffers and its reset flop are placed in the band of the spine beside its port edge. The
+router logic is at the west end beside the router port, and the line-fill queue and AXI4 logic are at the centre
+above the memory port. The core_clk pin is at the southwest corner. The router port, ``core_rst_n`` and the
+scan ports are on the west edge beside the spine, and the memory port with ``mem_clk`` and ``mem_rst_n`` is on
+the south edge. The AXI4 nets reach the
+spine through the central channel of the bottom row and over the bottom tiles on M7. The tiles route on M1 to M6
+and the top on M1 to M7, and M8 and M9 carry power only.
 
 Inside the tile the instruction cache data macro (84 um tall) stands in a column at the west edge, because it
 does not fit behind the 42 um bank macros. East of it the four bank macros sit along the port edge in two pairs
@@ -490,56 +553,101 @@ Each macro sits behind a wrapper (``ccx_regfile_128x64``, ``ccx_sram_256x128``, 
 ``ccx_sram_256x64``). The power column is the figure used for IR analysis. All four macros have a typical
 Liberty view only. Timing derates them by 10%, and all power and IR figures below are estimates.
 
+Cell counts
+-----------
+
+The specification plans about 22,000 placed instances per tile (standard cells with taps, buffers, clock and scan
+cells, without fill and decap) and about 18,000 for the top's own logic. THREADS was left open so that the tile
+could be brought to its figure after synthesis.
+
+=======  =================  ===================================
+threads  synthesized cells  placed instances
+=======  =================  ===================================
+4        20,822             about 23,100
+5        22,123             about 24,400
+6        23,063             25,346 (2,672 taps and 8 macros)
+=======  =================  ===================================
+
+The tile was placed at six threads, and the other two rows are scaled from that placement. Four threads come
+nearest the plan, and the tile is still about 5% over the planned size there. We did not pad or cut function to
+close the gap, and THREADS is 4. The measured figures of the four-thread placement are kept in the run records
+in ``runs/``.
+
+The top's own logic synthesizes to about 41,800 cells in the flow (31,100 with a plain Yosys mapping), against the
+planned 18,000. Most of it is storage (12,514 flip-flops in all). The crossbars hold about 6,500 flops (the
+four-entry input buffers and the stage and output registers), and the line-fill queue holds 2,048 bits of
+writeback words. The specification sets 36,000 cells for the top and lets a synthesized netlist hold 1.5 times
+that, so the top is within its ceiling of 54,000 cells, although it is more than twice its planned size.
+
 Tile outline
 ------------
 
-The macros of one tile cover 4,837 um2 (2 x 280.9 + 1,404.5 + 61.7 + 4 x 702.2). Before synthesis we estimate
-2,100 um2 of standard cells, and at 54% utilization the core needs (4,837 + 2,100) / 0.54 = 12,846 um2. We take
-a core of 125 x 103 um (12,875 um2, 53.9%). The 103 um depth holds a 42 um bank macro with the 33.6 um register
-file macros behind it, and the 84 um instruction cache column. The cell area is an estimate to be replaced by
-the figure of the first synthesis. THREADS is then set between 4 and 8 to come nearest 22,000 placed instances
-per tile (standard cells with taps, buffers, clock and scan cells, without fill and decap), and the outline is
-sized again from the synthesized area.
+The macros of one tile cover 4,837 um2 (2 x 280.9 + 1,404.5 + 61.7 + 4 x 702.2). The first estimate put the
+standard cells at 2,100 um2. The synthesis at six threads gave 3,018 um2 (4,803 flip-flops take 1,401 um2, and
+there are 72 clock gates), about 44% more. The flow adds about 350 um2 when it swaps every flip-flop for a scan
+flip-flop (SDFH against DFFHQN), and taps and placement repair add about 150 um2, so the placed tile holds about
+8,350 um2. At 54% utilization (cells, taps and macros over the core) the core needs 15,460 um2. We took a core
+of 128.088 x 121.5 um (2,372 sites by 450 rows, 15,563 um2), which is near square and leaves the 84 um
+instruction cache column 37.5 um clear of the port edge. The first placement measured 53.7%. A margin of
+1.08 um on every side gives the outline, 130.248 x 123.66 um.
 
-The tile has 528 signal pins and its clock pin on the 125 um port edge, one every 0.24 um on average. On M5, whose
-pitch is 0.048 um, that uses one track in five, and M5 and M6 can pass over the bank macros, which block only M1
-to M4.
+This outline was sized at six threads. It is sized again in the same way from the four-thread synthesis, and the
+run records carry the new figure. The figures below that follow from the outline (die, clock distances, power
+density) are those of the six-thread outline.
+
+The tile has 528 signal pins and its clock pin on the 128 um port edge, one every 0.24 um on average. On M5,
+whose pitch is 0.048 um, that uses one track in five, and M5 and M6 can pass over the bank macros, which block
+only M1 to M4.
 
 Spine height
 ------------
 
-The spine must carry all wires that run along it past its middle. We count them from the tile ports, with the
-line-fill queue just east of the middle and the router logic at the west end.
+The spine must carry all wires that run along it past its middle. We count them from the tile ports and the
+placement of the top's logic, with the line-fill queue at the middle and the router logic at the west end.
 
 =========================================================================  =====
 wires crossing the middle of the spine                                     count
 =========================================================================  =====
-request crossbar, the word of each input (8 x 80)                            640
-return crossbar, the word of each input (8 x 46)                             368
+request crossbar, the stage word of each input (8 x 80)                      640
+return crossbar, the stage word of each input (8 x 46)                       368
 crossbar arbitration, requests and grants between the halves (2 x 64)        128
 fill commands to the four western banks (34 shared + 4 x 32 words)           162
 misses from the four western banks (4 x 29)                                  116
 dones from the four western banks (4 x 54)                                   216
 configuration broadcast (64 + valid)                                          65
 events from the four eastern tiles (4 x 41)                                  164
-queue events and packets to the router logic                                  40
-reset and scan enable                                                           2
-total                                                                      1,901
+packets to the queue (59 bits) and its events (about 35 bits), handshakes    100
+scan chains of the four eastern tiles (4 x 8)                                 32
+reset and scan enable                                                          2
+total                                                                      1,993
 =========================================================================  =====
 
-The scan ports are placed on the north and south edges beside their tiles, and scan chains do not run along the
-spine. The spine's cells take most of M2, and we count the horizontal tracks of M4 (pitch 48 nm, 20.8 per um)
-and M6 (pitch 64 nm, 15.6 per um). After the router's 25% layer adjustment and the power straps, about 26
-tracks per um remain. 1,901 wires then need 73 um, and the spine is made 75 um high. Merging the events of each
-half before they cross would save about 120 wires, if the spine turns out tighter than this count.
+The first count came to 1,901 wires. It is higher now because the scan ports moved to the west edge, so the
+chains of the eastern tiles run along the spine, and because the packets and events between the router logic
+and the queue are wider than first assumed. The first count also used only the horizontal tracks of M4 (pitch
+48 nm, 20.8 per um) and M6 (pitch 64 nm, 15.6 per um), assuming that the spine's cells take most of M2. After the
+router's 25% layer adjustment and the M6 power straps about 26 tracks per um remain, which set the spine at
+75 um.
+
+The spine as built is 64.8 um (240 rows). There M4 gives 1,350 tracks and M6 about 870 besides its straps, or
+about 1,660 together after the adjustment, which is about 330 short of the count. The track assumption gives, not
+the spine. The spine's cells cover only about a fifth of its area (6,700 um2 of synthesized cells in 35,700 um2),
+so M2 is mostly free for wires along it. M2 has about 22 tracks per um besides the rail of each row, or about
+1,080 tracks in the spine after the adjustment, and the count needs about a third of them. The top's global route
+is the check. If it overflows in the spine, we first merge the events of each half before they cross (about 120
+wires), and then add rows to the spine (each row of 0.27 um adds about 7 tracks on M4 and M6).
 
 Die outline
 -----------
 
-The width is four tiles, three channels and a 5 um margin at each edge for the port pins: 5 + 4 x 125 + 3 x 10 +
-5 = 540 um. The height is two tiles, the spine and the margins: 5 + 103 + 75 + 103 + 5 = 291 um. The die is thus
-about 540 x 291 um, 1.86 to 1, and will be sized again with the tile. The router port has 132 pins on the 75 um
-of the spine's west edge, and the memory port 378 pins on the south edge near the centre.
+The width is four tiles, three channels and a 2.16 um margin at each edge for the port pins:
+2.16 + 4 x 130.248 + 3 x 10.044 + 2.16 = 555.444 um. The height is two tiles, the spine and the margins:
+2.16 + 123.66 + 64.8 + 123.66 + 2.16 = 316.44 um. The die is thus 555.444 x 316.44 um, 1.76 to 1.
+
+The channels are a whole number of sites, 186 sites or 10.044 um. That is 0.044 um over the specification's
+10 um, and the outline at four threads must use 185 sites (9.990 um). The router port (132 pins),
+``core_rst_n`` and the 73 scan pins share the 64.8 um of the spine's west edge, on M4, one track in six. The
+memory port has 378 pins on the south edge within 60 um of the centre, on M7, one track in five.
 
 Clock tree
 ==========
@@ -547,9 +655,10 @@ Clock tree
 A placed trunk runs from the southwest pin to the middle of the spine and then branches symmetrically along the
 spine to the eight tile clock pins and to the top's register groups. All tile pins thus see the same trunk
 delay. The budget is 300 ps for the trunk and 200 ps inside the tile, which leaves 95 ps of the 595 ps cap for
-the 5% late derate (25 ps on 500 ps) and for the error in these estimates. The trunk is about 415 um from the pin
-to the middle of the spine and about 240 um from there to a tile pin, and 300 ps allows about 46 ps per 100 um
-of buffered wire. Inside the tile the farthest flop is about 170 um from the clock pin.
+the 5% late derate (25 ps on 500 ps) and for the error in these estimates. The trunk is about 435 um from the pin
+to the middle of the spine and about 245 um from there to a tile pin, and 300 ps allows about 44 ps per 100 um
+of buffered wire. Inside the tile the farthest flop is about 185 um from the clock pin, and the tile's tree is
+built of BUFx12f on M5 to stay within its 200 ps.
 
 The top's register groups are clocked at the tile's mean internal latency, their branches being delayed to
 match it. A crossbar output register clocked at the trunk delay alone would sit about 160 ps before the tile
@@ -566,18 +675,44 @@ total, against the limit of 100 ps                   80 ps
 ===================================================  ======
 
 The top groups add nothing as long as they land within the tile's spread, that is within 30 ps of its mean.
-Hold inside the tile keeps at least 6 ps of margin in the tile's flow, because flat timing reads it a few ps worse
-than the tile alone. ``mem_clk`` has a small separate tree from the south edge to the AXI4 logic.
+Hold inside the tile needs at least 6 ps of margin, because flat timing reads it a few ps worse than the tile
+alone, and the tile's flow repairs it to 10 ps. ``mem_clk`` has a small separate tree from the south edge to the
+AXI4 logic.
 
 Tile port budgets
 -----------------
 
-Each tile output leaves a flop, and each tile input reaches a flop or an SRAM pin through at most one level of
-logic (a single mux of any width, or an AND with an enable from a flop). There is no path from a tile input to a
-tile output. An input is driven by a crossbar output register placed beside the tile, and an output crosses up
-to about 300 um of spine to the top's input buffer. The input and output delays of the tile follow from this
-split of the cycle and from the clock arrivals above. They are set with the first placement of the top and
-given here with their derivation.
+The tile is timed alone against input and output delays at its ports, counted from the mean clock arrival at
+its registers. Each tile output leaves a flop and crosses the spine to a register in the top. Each tile input is
+driven by a register in the top and reaches a flop or an SRAM pin through at most one level of logic (a single
+mux of any width, or an AND with an enable from a flop). There is no path from a tile input to a tile output.
+
+We split each boundary path with these figures from the slow corner, with the 5% late derate: 70 ps from clock
+to output and 40 ps of setup for a scan flop, 30 to 50 ps for a buffer or one gate level, about 0.5 ps per um of
+repeated wire on M4 to M7, and 30 ps of skew between the two registers of a port path. An input from a register
+beside the tile needs 70 + 40 + 30 = 140 ps outside (clock to output, channel and one buffer, skew). Inside, the
+port buffer, up to 100 um of wire, one mux level and setup take about 30 + 60 + 50 + 40 = 180 ps, so with the
+35 ps setup uncertainty the path needs 355 ps of the 1,176.5 ps period. The fill broadcast leaves the queue at
+the centre and the configuration broadcast leaves the router logic at the west end, so both cross up to 500 um
+of spine (70 + 250 + 30 = 350 ps outside). An output needs 70 + 60 + 30 = 160 ps inside (clock to output, 100 um
+to the port edge, port buffer) and 150 + 40 + 40 + 30 = 260 ps outside (300 um of spine, the input buffer mux,
+setup, skew). Events are budgeted for the 500 um to the router logic (360 ps outside).
+
+=============================================================  =========  ========  ======  ==============
+ports                                                          direction  outside   budget  left to tile
+=============================================================  =========  ========  ======  ==============
+``rq_in_*``, ``rt_in_*``, credits, ``tile_rst_n``,             in         140 ps    550 ps  591 ps
+``tile_id``, ``scan_*``
+``lf_fill_*``, ``cfg_in_*``                                    in         350 ps    700 ps  441 ps
+``rq_out_*``, ``rt_out_*``, credits, ``lf_miss_*``,            out        260 ps    630 ps  511 ps
+``lf_done_*``, ``scan_out``
+``evt_out_*``                                                  out        360 ps    700 ps  441 ps
+=============================================================  =========  ========  ======  ==============
+
+Every minimum delay is 0. The top's registers on port paths are clocked at the tile's mean internal latency, so
+data from them arrives no earlier than the clock at the tile's own flops, and the tile closes hold against that.
+Each port is driven by BUFx4_ASAP7_75t_R and loaded with 10 fF, as at the top. In shift mode both directions get
+4 ns of the 10 ns period. The figures are estimates, and flat timing across both levels is the check.
 
 Power grid and IR drop
 ======================
@@ -592,9 +727,9 @@ The limit is a static drop of 3% per rail at 1.25 times the power of the power-v
 is linear in current, this is 2.4% at the workload's power, or 15.1 mV at 0.63 V. The drops of the two levels add,
 and we share the 2.4% as 0.4% inside the tile (2.5 mV) and 2.0% in the top (12.6 mV), at the SS corner.
 
-The SRAMs of one tile draw 20.2 mW (4 x 2.4 + 4.0 + 2 x 3.0 + 0.6) over 12,875 um2, about 1.57 W/mm2. With the
-rails alternating by column, each rail has one bump per 5,000 um2, and a VDD bump over a tile feeds about 7.8 mW,
-or 12.5 mA, for the SRAMs alone. The top's 12.6 mV then allows about 1 ohm from a bump to the tile's M6 pins,
+The SRAMs of one tile draw 20.2 mW (4 x 2.4 + 4.0 + 2 x 3.0 + 0.6) over 15,563 um2, about 1.3 W/mm2. With the
+rails alternating by column, each rail has one bump per 5,000 um2, and a VDD bump over a tile feeds about 6.5 mW,
+or 10.3 mA, for the SRAMs alone. The top's 12.6 mV then allows about 1.2 ohm from a bump to the tile's M6 pins,
 and less once the logic power is added. This is why M8 and M9 are far denser than a stock grid. An early top
 grid is analysed at SRAM power alone before the tile is final, and the split is set again, with the same 2.4%
 sum, after the first full IR run at both levels. All these figures are estimates, since the SRAM power is given
@@ -605,7 +740,8 @@ Scan and test
 
 The design has full scan with clock gating throughout. Every flop except the reset synchronizers is on a chain,
 and ``scan_en`` drives the test enable of all clock gates. The RTL declares the scan ports and ties
-``scan_out`` low, and the chains are stitched after synthesis.
+``scan_out`` low. The flow swaps every flip-flop for a scan flip-flop after the floorplan and stitches the
+chains after the first placement.
 
 =================================  ============================  ==========
 top ports                          chain                         clock
@@ -618,7 +754,7 @@ top ports                          chain                         clock
 No chain mixes clock domains or ends on a synchronizer's first stage. The ASAP7 scan flop has only an inverted
 output, and a chain may therefore invert its data. Shift runs at 10 ns on both clocks. A scan shift simulation
 passes a pattern through each chain, and a short four-state simulation checks that no control output is unknown
-after reset.
+after reset. Both need the final netlist and belong to the first full pass through the flow.
 
 Verification
 ============
@@ -640,9 +776,11 @@ reset_core   a core reset alone in mid-traffic, then an access in the first cycl
 reset_mem    a mem reset alone in mid-traffic, then an access in the first cycle after it
 config       thread start and stop, instruction cache invalidate, line and cache flush in mid-traffic
 faults       each halt cause, unknown packets, AXI read and write errors, restart after a fault
-stress       AXI and router back-pressure and latency
+stress       AXI and router back-pressure and latency, also on the misses and faults cases
 model        the cases found by the model check
 ===========  ==============================================================================================
 
 A figure counts the instructions issued over all clusters per 1,000 core_clk cycles. The bench runs from
-``make ci``, and the model check from ``make model``.
+``make ci`` and the model check from ``make model``. The flow is written through placement. Flat timing, the flat
+clock and IR scripts, the gate-level runs and the scan and four-state simulations need a routed design and have
+not been run yet.

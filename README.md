@@ -1,6 +1,6 @@
 # Churchill-CCX
 
-Churchill-CCX is a processor complex of eight RV32I clusters in ASAP7 at 850 MHz. Each cluster interleaves six
+Churchill-CCX is a processor complex of eight RV32I clusters in ASAP7 at 850 MHz. Each cluster interleaves four
 hardware threads (THREADS, 4 to 8 accepted) cycle by cycle and issues one instruction per cycle whenever a thread
 is ready. The clusters share a 32 KB direct-mapped cache that is split into eight banks by 32-bit word, and they
 write each other's registers through a reserved address window, synchronized by scoreboard bits. A cluster and its
@@ -9,7 +9,7 @@ the two crossbars, the line-fill queue, a 128-bit AXI4 memory port on its own 53
 port for configuration and events. The design is described in "Churchill-CCX specification", its ports in
 "Churchill-CCX interface" and the review of the plan in "Churchill-CCX design review", all in doc/.
 
-![tile placement](runs/...png)
+![placed tile](runs/ccx_tile_place.png)
 
 ## Targets
 
@@ -36,8 +36,8 @@ Timing is at the SS corner (0.63 V, 100 C), and hold also at FF.
 | SRAM power for IR | 256x64 2.4 mW, 256x128 4.0 mW, 128x64 1R1W 3.0 mW, 64x21 0.6 mW | not yet measured | signoff `power`, `ir` |
 | routing layers, tile | signals and supply up to M6 | not yet measured | signoff `routing` (ccx_tile) |
 | routing layers, top | signals up to M7, supply up to M9 | not yet measured | signoff `routing` (ccx_top) |
-| synthesized cells, tile | at most 44,000 | not yet measured | signoff `size` (ccx_tile) |
-| synthesized cells, top's own logic | at most 36,000 | not yet measured | signoff `size` (ccx_top) |
+| synthesized cells, tile | at most 1.5 x 44,000 = 66,000 | not yet measured | signoff `size` (ccx_tile) |
+| synthesized cells, top's own logic | at most 1.5 x 36,000 = 54,000 | not yet measured | signoff `size` (ccx_top) |
 | issue rate, power-virus workload | at least 6,000 instructions per 1,000 cycles | not yet measured | `+test=workload` |
 | issue rate, best run | at least 7,800 instructions per 1,000 cycles | not yet measured | `+test=compute` |
 | load latency | at most 11 cycles from issue to register write, without contention | not yet measured | `+test=remote` |
@@ -46,7 +46,7 @@ Timing is at the SS corner (0.63 V, 100 C), and hold also at FF.
 ## Build and test
 
 ```
-make ci        # the test command: bench and design checks on both levels, tile flow to global placement, early checks
+make ci        # the test command: bench on both levels, tile flow through placement, floorplan check, early checks
 make model     # Murphi model check of the line-fill protocol and the bank pipeline (outside CI)
 make signoff   # rebuild every level from a clean checkout to GDS and run sign-off (hours)
 ```
@@ -64,4 +64,4 @@ Results go to `build/`. The required tools are:
 
 ## Status
 
-Not signed off. No target above has been measured yet.
+Not signed off. The flow is written through placement, and no target above has been measured yet.
