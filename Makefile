@@ -14,6 +14,10 @@ export TMPDIR := /tmp
 # scan twin; leaving it out maps every flop to DFFHQN, which the scan swap turns into SDFH.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The flow's steps are phony goals without an order among them, so the flow runs with -j1: under
+# the jobserver of 'make -j' they ran side by side, and synthesis started before its input existed.
+FLOW_MAKE := $(MAKE) -j1 --no-print-directory
+
 files_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # A stage runs again when the content of its inputs changes, whatever their dates. Each stage
@@ -43,7 +47,7 @@ TILE_WORK := $(BUILD)/ccx_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/ccx_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/asap7/ccx_tile/base
 TILE_SDC := constraints/ccx_tile.flow.sdc constraints/ccx_tile.func.sdc /opt/signoff/sdc.tcl
-TILE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+TILE_FLOW := $(FLOW_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(TILE_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 $(TILE_WORK)/synth.key: FORCE
@@ -57,8 +61,11 @@ $(TILE_WORK)/place.key: $(TILE_WORK)/floorplan.key FORCE
 	$(call key,$(TILE_WORK)/floorplan.key flow/scripts/tile_pins.tcl flow/scripts/scan_stitch.tcl \
 	  flow/scripts/scan_util.tcl flow/scripts/place_checks.tcl,)
 
-$(TILE_WORK)/views.key: $(TILE_WORK)/place.key FORCE
-	$(call key,$(TILE_WORK)/place.key flow/scripts/tile_views.tcl,3_place)
+$(TILE_WORK)/cts.key: $(TILE_WORK)/place.key FORCE
+	$(call key,$(TILE_WORK)/place.key flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl,)
+
+$(TILE_WORK)/views.key: $(TILE_WORK)/cts.key FORCE
+	$(call key,$(TILE_WORK)/cts.key flow/scripts/tile_views.tcl constraints/ccx_tile.func.sdc,4_cts)
 
 $(TILE_WORK)/synth.done: $(TILE_WORK)/synth.key
 	$(TILE_FLOW) clean_synth
@@ -75,17 +82,23 @@ $(TILE_WORK)/place.done: $(TILE_WORK)/place.key $(TILE_WORK)/floorplan.done
 	$(TILE_FLOW) do-place
 	touch $@
 
-# The top's views of the tile. Each corner is written in a session of its own, since with several
-# corners loaded every view gets the slow corner's clock-to-output.
+$(TILE_WORK)/cts.done: $(TILE_WORK)/cts.key $(TILE_WORK)/place.done
+	$(TILE_FLOW) clean_cts
+	$(TILE_FLOW) do-cts
+	$(call unmatched_constraints,$(TILE_LOGS)/4_1_cts.log)
+	touch $@
+
+# The top's views of the tile after its clock tree. Each corner is written in a session of its own,
+# since with several corners loaded every view gets the slow corner's clock-to-output.
 tile_libs = $(shell $(TILE_FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 define tile_view
-VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call tile_libs,$(2))" VIEW_ODB=$(TILE_RESULTS)/3_place.odb \
+VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call tile_libs,$(2))" VIEW_ODB=$(TILE_RESULTS)/4_cts.odb \
   VIEW_RESULTS=$(TILE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/tile_views.tcl > $(TILE_LOGS)/views_$(1).log
 endef
 
-$(TILE_WORK)/views.done: $(TILE_WORK)/views.key $(TILE_WORK)/place.done
+$(TILE_WORK)/views.done: $(TILE_WORK)/views.key $(TILE_WORK)/cts.done
 	$(call tile_view,slow,SLOW)
 	$(call tile_view,fast,FAST)
 	$(call tile_view,typical,TYPICAL)
@@ -98,8 +111,9 @@ TOP_CONFIG := flow/ccx_top/config.mk
 TOP_WORK := $(BUILD)/ccx_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ccx_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ccx_top/base
-TOP_SDC := constraints/ccx_top.flow.sdc constraints/ccx_top.func.sdc /opt/signoff/sdc.tcl
-TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_SDC := constraints/ccx_top.flow.sdc constraints/ccx_top.func.sdc constraints/ccx_top.tile_latency.sdc \
+  /opt/signoff/sdc.tcl
+TOP_FLOW := $(FLOW_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(TOP_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 TOP_PLACED_FLOW := $(TOP_FLOW) TILE_VIEWS=$(TILE_RESULTS)
 
@@ -130,10 +144,11 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/place.key $(TOP_WORK)/floorplan.done
 	touch $@
 
 # Stages by level
-.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-views
+.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-views
 ccx_tile-synth: $(TILE_WORK)/synth.done
 ccx_tile-floorplan: $(TILE_WORK)/floorplan.done
 ccx_tile-place: $(TILE_WORK)/place.done
+ccx_tile-cts: $(TILE_WORK)/cts.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
 .PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place
@@ -141,10 +156,28 @@ ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
 
-.PHONY: ccx_tile-cts ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final
-ccx_tile-cts ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final:
-	@echo "$@: the flow is written through placement so far" >&2
+.PHONY: ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final
+ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final:
+	@echo "$@: the flow is written through the tile's clock tree and the top's placement so far" >&2
 	@false
+
+# Pictures of the placed levels
+flow_setting = $(shell $(1) print-$(2) | sed -n 's/^$(2): //p')
+flow_lefs = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call flow_setting,$(1),$(name)))
+
+define layout_image
+IMAGE_ODB=$(1)/3_place.odb IMAGE_DEF=$(1)/3_place.def IMAGE_PNG=$@ IMAGE_LEFS="$(2)" \
+  openroad -exit -no_splash scripts/layout_image.tcl
+endef
+
+.PHONY: images
+images: runs/ccx_tile_place.png runs/ccx_top_place.png
+
+runs/ccx_tile_place.png: $(TILE_WORK)/place.done scripts/layout_image.tcl scripts/layout_image.py
+	$(call layout_image,$(TILE_RESULTS),$(call flow_lefs,$(TILE_FLOW)))
+
+runs/ccx_top_place.png: $(TOP_WORK)/place.done scripts/layout_image.tcl scripts/layout_image.py
+	$(call layout_image,$(TOP_RESULTS),$(call flow_lefs,$(TOP_PLACED_FLOW)))
 
 # Floorplan and scan targets of the placed tile
 .PHONY: check-floorplan
@@ -159,15 +192,15 @@ SIGNOFF_FAST := lock,design,bench,mutants
 bench: bench-ccx_tile bench-ccx_top
 
 bench-ccx_tile bench-ccx_top: bench-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FAST)
+	signoff run signoff/$*.toml --only $(SIGNOFF_FAST) --out $(BUILD)/signoff/$*.bench
 
 early: early-ccx_tile early-ccx_top
 
 early-ccx_tile: $(TILE_WORK)/place.done
-	signoff run signoff/ccx_tile.toml --early $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/ccx_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(BUILD)/signoff/ccx_tile.early
 
 early-ccx_top: $(TOP_WORK)/synth.done
-	signoff run signoff/ccx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/ccx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/ccx_top.early
 
 signoff:
 	@echo "signoff: the flow stops at placement, so there is no routed database or GDS to sign off yet" >&2

@@ -15,3 +15,6 @@ set_input_delay 0 -clock mem_clk [get_ports mem_rst_n]
 # the enable tree is not built for a single functional cycle.
 set_multicycle_path 8 -setup -from [get_ports scan_en]
 set_multicycle_path 7 -hold -from [get_ports scan_en]
+
+# Tiles' clock latency, until the top has its own tree
+source constraints/ccx_top.tile_latency.sdc

@@ -56,10 +56,20 @@ set_input_delay {*}$mem_boundary -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$mem_boundary -max 470 [get_ports {scan_out[35]}]
 set_output_delay {*}$mem_boundary -min 0 [get_ports {scan_out[35]}]
 
+# Scan chains in functional operation
+# scan_en is held low, so no flop takes its SI input and nothing captures scan_out. The chains of
+# the far tiles cross the die from the west edge, and their setup is judged in the shift mode
+# instead. Hold stays checked, so that the flow still repairs the shift paths.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # Tile outputs tied off inside the tile
 # No event cause reaches 8, so the tile ties evt_out_data[38] low and its timing model has no arc
 # to that pin. The constant is stated here, so that the event buffers' top bit is not left untimed.
 set_case_analysis 0 [get_pins {u_tile*/evt_out_data[38]}]
+# At THREADS = 4 the thread fields need two of their three bits, so the tile also ties the top
+# bit of the thread in its requests and its events.
+set_case_analysis 0 [get_pins {u_tile*/rq_out_data[73] u_tile*/evt_out_data[34]}]
 
 # Resets
 # core_rst_n and mem_rst_n are asserted asynchronously and reach only the first stages of their

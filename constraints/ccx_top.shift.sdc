@@ -50,6 +50,9 @@ set_output_delay {*}$mem_tester -min 0 $mem_outputs
 # No event cause reaches 8, so the tile ties evt_out_data[38] low and its timing model has no arc
 # to that pin. The constant is stated here, so that the event buffers' top bit is not left untimed.
 set_case_analysis 0 [get_pins {u_tile*/evt_out_data[38]}]
+# At THREADS = 4 the thread fields need two of their three bits, so the tile also ties the top
+# bit of the thread in its requests and its events.
+set_case_analysis 0 [get_pins {u_tile*/rq_out_data[73] u_tile*/evt_out_data[34]}]
 
 # Resets
 # core_rst_n and mem_rst_n are asserted asynchronously and reach only the first stages of their

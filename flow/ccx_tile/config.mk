@@ -27,8 +27,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1080
 
 # Floorplan
-export DIE_AREA = 0 0 130.248 123.66
-export CORE_AREA = 1.08 1.08 129.168 122.58
+export DIE_AREA = 0 0 125.064 123.66
+export CORE_AREA = 1.08 1.08 123.984 122.58
 export MACRO_PLACEMENT_TCL = flow/scripts/tile_macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -43,9 +43,13 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = core_clk:0 core_clk:1 core_clk:2 core_clk:3
 
 # Clock tree and repair
+# A tree of LVT BUFx12f on M5, to keep the insertion near the 200 ps that the tile is given
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export TIMING_SDC = $(SDC_FILE)
+# Flat timing reads hold inside the tile a few ps worse than the tile alone.
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

@@ -35,8 +35,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1080
 
 # Floorplan
-export DIE_AREA = 0 0 555.444 316.44
-export CORE_AREA = 2.16 2.16 553.284 314.28
+export DIE_AREA = 0 0 534.546 316.44
+export CORE_AREA = 2.16 2.16 532.386 314.28
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -52,6 +52,15 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = core_clk:32 core_clk:33 core_clk:34 mem_clk:35
+# The routability pass inflated cells and went back to its snapshot again and again in the register
+# guides, so their placement never settled. Routing is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+# The timing-driven pass stopped in its trial buffering of the scan_en port buffer (RSZ-2008, wire
+# step options empty). Placement repair after global placement does the buffering instead.
+export GPL_TIMING_DRIVEN = 0
+# Repair buffers that land over a tile or in a register guide may have to move further than the
+# stock 27 um (500 sites, 100 rows) to a legal row. The limit here is in microns.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

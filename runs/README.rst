@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run that decided something, with its record beside this file. Slack and hold are in ps at
+SS (0.63 V, 100 C) unless marked FF, one corner a session, with the functional constraints and
+placement parasitics (``scripts/timing_by_unit.tcl``). Clocks are ideal before the tree. Area is
+cells, taps and macros; at the top it leaves out the eight tiles (16,106.5 um2 each at 6 threads,
+15,465.4 um2 at 4), which utilization and the instance count include. Overflow and DRC count wait
+for global and detailed routing, which no run has reached yet.
+
+The timing script takes the corner's Liberty files (the flow's ``SLOW_LIB_FILES`` or
+``FAST_LIB_FILES``), the database and the constraints, for example after the tile's clock tree::
+
+    TIMING_LIBS="$SLOW_LIB_FILES" TIMING_ODB=build/ccx_tile/results/asap7/ccx_tile/base/4_cts.odb \
+    TIMING_SDC=constraints/ccx_tile.func.sdc TIMING_PROPAGATED=1 FLOW_HOME=/opt/orfs/flow \
+      openroad -exit -no_splash scripts/timing_by_unit.tcl
+
+At the top, ``TIMING_SDC`` names ``constraints/ccx_top.func.sdc`` and then
+``constraints/ccx_top.tile_latency.sdc``, which clocks the top's registers at the tiles' mean
+latency as the flow does.
+
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| run                      | level | stage reached  | WNS    | TNS     | worst    | overflow | DRC | area (um2)  | util.  | instances |
+|                          |       |                |        |         | hold     |          |     |             |        |           |
++==========================+=======+================+========+=========+==========+==========+=====+=============+========+===========+
+| tile_synth_6threads      | tile  | synthesis      |        |         |          |          |     | 7,855.0     |        | 23,063    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_synth_5threads      | tile  | synthesis      |        |         |          |          |     | 7,746.1     |        | 22,123    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_synth_4threads      | tile  | synthesis      |        |         |          |          |     | 7,579.9     |        | 20,822    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_place_6threads      | tile  | placement      | +50.6  | 0       | +18.0    |          |     | 8,375.8     | 53.8%  | 25,346    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_place_4threads      | tile  | placement      | +63.4  | 0       | +16.5    |          |     | 8,083.8     | 54.1%  | 23,166    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_cts_leaf_macros     | tile  | clock tree     | -22.1  | -151.5  | +17.9    |          |     | 8,684.1     | 58.2%  | 29,704    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_cts                 | tile  | clock tree     | +3.8   | 0       | +24.4,   |          |     | 8,495.1     | 56.9%  | 27,099    |
+|                          |       |                |        |         | FF +3.9  |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_first          | top   | placement      | -578.8 | -24,630 | +41.5    |          |     | 8,557.5     | 79.9%  | 56,247    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_unguided       | top   | placement      | +2.9   | 0       | -11.2    |          |     | 8,234.6     | 79.7%  | 53,224    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_guided_all     | top   | placement      | -272.4 | -30,987 | -10.3    |          |     | 8,354.4     | 79.8%  | 54,971    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_guided         | top   | placement      | -329.4 | -56,204 | -10.5    |          |     | 8,928.3     | 80.1%  | 57,194    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+
+Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
+``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements).
