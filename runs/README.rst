@@ -46,6 +46,9 @@ latency as the flow does.
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_place_guided         | top   | placement      | -329.4 | -56,204 | -10.5    |          |     | 8,928.3     | 80.1%  | 57,194    |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_outputs_only   | top   | global place   |        |         |          |          |     |             |        |           |
+|                          |       | (diverged)     |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements).

@@ -215,3 +215,18 @@ tree and hold repair, which are not written yet, must close it.
 
 Not run: the top's clock tree, routing, hold at FF, the shift mode. The final guided placement is
 the one in the repository and in ``ccx_top_place.png``.
+
+Output registers alone
+----------------------
+
+``top_place_outputs_only`` kept only the crossbar output registers and the reset flops beside their
+tiles and the router port at the west end, so that the placer could put each input buffer near the
+arbiters that answer it. It ran on the 9.99 um channels (185 sites) and stopped in global placement::
+
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative
+    to minimum,and the HPWL has significantly worsened.
+
+We did not retry it with other placer settings. Moving the input buffers would shorten the
+crossbar loop but not the line-fill and event loops, so the next step is the RTL registers above.
+

@@ -13,35 +13,37 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 
 ## Targets
 
-Timing is at the SS corner (0.63 V, 100 C), and hold also at FF.
+Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from commit f4b6831 and
+the runs named in the last column, whose records are in `runs/` (flow figures) or come from
+`signoff run signoff/ccx_top.toml --only lock,design,bench` (bench figures). Flow figures are at
+placement or after the tile's clock tree, with placement parasitics, so they are not sign-off figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 850 MHz (1.1765 ns), no negative setup or hold slack | not yet measured | `make signoff`, signoff `slack` |
-| mem_clk | 533 MHz (1.8762 ns), no negative setup or hold slack | not yet measured | `make signoff`, signoff `slack` |
-| scan shift | 100 MHz (10 ns) on both clocks | not yet measured | `make signoff`, signoff `slack` (shift) |
-| clock uncertainty | 35 ps setup, 8 ps hold | not yet measured | signoff `sdc` |
-| router port | 470 ps input and output delay, BUFx4 driver, 10 fF load | not yet measured | signoff `sdc`, `slack` (ccx_top) |
-| memory port | 940 ps input and output delay against mem_clk | not yet measured | signoff `sdc`, `slack` (ccx_top) |
-| ports in shift mode | 4.0 ns input and output delay | not yet measured | signoff `sdc` |
-| clock crossings | bounded to 1.1765 ns | not yet measured | signoff `constrained`, `crossings` (ccx_top) |
-| utilization of the tile | 54% | not yet measured | floorplan check in `make ci` |
-| channels between tiles | at most 10 um | not yet measured | top floorplan run |
-| clock insertion delay | at most 595 ps from the corner pin to any flop | not yet measured | flat clock script in `make signoff` |
-| clock skew | at most 100 ps | not yet measured | flat clock script in `make signoff` |
-| SLVT cells | at most 28% of cells | not yet measured | `make signoff` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not yet measured | flat IR script in `make signoff` |
-| static IR drop, tile | 0.4% at the workload's power | not yet measured | signoff `ir` (ccx_tile) |
-| static IR drop, top | 2.0% at the workload's power | not yet measured | signoff `ir` (ccx_top) |
-| SRAM power for IR | 256x64 2.4 mW, 256x128 4.0 mW, 128x64 1R1W 3.0 mW, 64x21 0.6 mW | not yet measured | signoff `power`, `ir` |
-| routing layers, tile | signals and supply up to M6 | not yet measured | signoff `routing` (ccx_tile) |
-| routing layers, top | signals up to M7, supply up to M9 | not yet measured | signoff `routing` (ccx_top) |
-| synthesized cells, tile | at most 1.5 x 44,000 = 66,000 | not yet measured | signoff `size` (ccx_tile) |
-| synthesized cells, top's own logic | at most 1.5 x 36,000 = 54,000 | not yet measured | signoff `size` (ccx_top) |
-| issue rate, power-virus workload | at least 6,000 instructions per 1,000 cycles | not yet measured | `+test=workload` |
-| issue rate, best run | at least 7,800 instructions per 1,000 cycles | not yet measured | `+test=compute` |
-| load latency | at most 11 cycles from issue to register write, without contention | not yet measured | `+test=remote` |
-| sign-off | SIGNOFF PASS at every level | not yet measured | `make signoff` |
+| core_clk, tile | 1.1765 ns, no negative slack | +63.4 ps setup placed; +3.8 ps setup and +3.9 ps hold (FF) after the clock tree | `tile_place_4threads`, `tile_cts` |
+| core_clk, top | 1.1765 ns, no negative slack | -329 ps setup with the register guides (+2.9 ps without them) | `top_place_guided`, `top_place_unguided` |
+| placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile met, top missed | as above |
+| mem_clk | 1.8762 ns, no negative slack | not yet measured at sign-off | |
+| scan shift | 100 MHz (10 ns) on both clocks | not yet measured | |
+| router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
+| memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
+| utilization of the tile | 54% | 54.1% | `tile_place_4threads` |
+| channels between tiles | at most 10 um | 9.99 um (185 sites) | top floorplan setting |
+| clock insertion delay | at most 595 ps, corner pin to any flop | tile alone: 164 to 278 ps (mean 208 ps) from its pin; flat not measured | `tile_cts` |
+| clock skew | at most 100 ps | not yet measured flat | |
+| SLVT cells | at most 28% | 0% (the flow maps to RVT and LVT only) | `tile_place_4threads` |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not yet measured | |
+| static IR drop, top | 2.0% at the workload's power | at SRAM power alone, with the grid change of `runs/ir_early_top.rst`: VDD 2.11%, VSS 0.97%; the grid as drawn cannot be fed by the bump columns | `ir_early_top` |
+| static IR drop, tile | 0.4% at the workload's power | not yet measured | |
+| synthesized cells, tile | at most 1.5 x 44,000 | 20,822 (THREADS = 4) | `tile_synth_4threads` |
+| placed instances per tile | planned 22,000 | 23,166 with taps (5% over, nearest of THREADS 4 to 8) | `tile_place_4threads` |
+| synthesized cells, top's own logic | at most 1.5 x 36,000 | 41,820 (planned 18,000) | top synthesis, `runs/README.rst` |
+| issue rate, power-virus workload | at least 6,000 per 1,000 cycles | 7,558 | bench `+test=workload` |
+| issue rate, best run | at least 7,800 per 1,000 cycles | 7,896 | bench `+test=compute` |
+| load latency | at most 11 cycles, issue to register write | 11 cycles (per-bank chains: 1,444 cycles against a bound of 1,451) | bench `+test=remote` |
+| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 16 of 20 (seed 2: 27 and 17) | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage` |
+| sign-off | SIGNOFF PASS at every level | not signed off | |
 
 ## Build and test
 
@@ -64,4 +66,19 @@ Results go to `build/`. The required tools are:
 
 ## Status
 
-Not signed off. The flow is written through placement, and no target above has been measured yet.
+Not signed off. Closed: the specification, the interface and review table, the Murphi model check of the
+line-fill protocol and the bank pipeline, the full RTL, the reference model and the self-checking bench
+(twelve runs, mutants and coverage above their bars), THREADS set to 4 from the cell count, the tile through
+its clock tree on its designed floorplan, and the top placed on its designed floorplan.
+
+Open:
+
+- The top placed with its crossbar and reset registers beside their tiles misses timing by 329 ps. The
+  failing paths are single-cycle loops that cross the spine twice: a tile output through a bypassed input
+  buffer to an arbiter and back to the buffer's pop, the line-fill queue's done handling that pops another
+  tile's miss buffer, and the event merge. They need an RTL register in each loop (see `runs/top_place.rst`).
+- The early top-grid IR analysis shows that the top's M9 straps must be re-pitched to sit under the bump
+  columns, and that VDD still misses the top's 2.0% share at SRAM power alone (2.11%).
+- No level is routed yet, so every sign-off check that reads a routed database, a final netlist or a GDS is
+  open, as `signoff/pending` lists. The flat timing, flat clock, flat IR, scan-shift and four-state scripts
+  are not written yet.
