@@ -49,6 +49,8 @@ latency as the flow does.
 | top_place_outputs_only   | top   | global place   |        |         |          |          |     |             |        |           |
 |                          |       | (diverged)     |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_guided_grid    | top   | placement      | -306.6 | -51,280 | -10.5    |          |     |             | 80%    |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements).

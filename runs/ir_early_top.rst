@@ -116,3 +116,24 @@ What this rests on and what was not checked
   V7 and V8 cut spacing) and are not in the flow.
 * Current density and via limits were not checked, because ASAP7 has no DCCURRENTDENSITY.
 * The tile's own drop (its 0.4%) is not included.
+
+Rerun on the committed grid
+---------------------------
+
+We put grid C into ``flow/scripts/top_pdn.tcl``, with the M9 offsets moved to the narrower die of the
+four-thread tile (534.546 um, first bump column at x = 17.27 um), placed the top again and ran the
+script on that database::
+
+    VDD: 35 bumps, 0 with no VDD strap under the pad
+    VSS: 42 bumps, 0 with no VSS strap under the pad
+    IR VSS: worst drop 6.32 mV (1.004% of 0.63 V) at (256.9600 300.2130) um, limit 12.60 mV (2.00%): pass
+    IR EARLY FAIL: VDD drops 13.95 mV, over 12.60 mV
+
+Every bump now feeds its own rail. VDD reads 2.21% and VSS 1.00% at SRAM power alone, and the worst VDD
+point is again the south-east corner of u_tile7, where the nearest VDD column is furthest away (the
+picture above is this run). The top's share therefore still misses on VDD before any logic power is
+added. The grid cannot close it alone, since M8 is at its widest. The remedies are a bump decision
+(bumps of the short rail along the east and west edges, or twelve columns on a wider die) or a new
+split of the 2.4% between the levels after the first full IR run at both levels. Both belong to the
+first full pass.
+

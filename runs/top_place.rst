@@ -230,3 +230,20 @@ arbiters that answer it. It ran on the 9.99 um channels (185 sites) and stopped 
 We did not retry it with other placer settings. Moving the input buffers would shorten the
 crossbar loop but not the line-fill and event loops, so the next step is the RTL registers above.
 
+Committed floorplan and grid
+----------------------------
+
+``top_place_guided_grid`` is the committed configuration: the final guides, 9.99 um channels and the
+re-pitched M8 and M9 of ``runs/ir_early_top.rst``. Timing is as before, within the spread of the
+placer::
+
+    tns max -51279.54
+    wns max -306.62
+    u_linefill.g_miss[4]        -306.6  u_linefill.g_miss[4].u_buffer.credit$_SDFF_PN0_/D
+                                -256.1  u_tile3/lf_fill_valid
+    u_return_xbar.g_input[4]    -239.8  u_return_xbar.g_input[4].u_buffer.u_fifo.write_select[3]$_SDFFE_PN0P_/D
+    u_request_xbar.g_input[4]   -199.6  u_request_xbar.g_input[4].u_buffer.u_fifo.write_select[2]$_SDFFE_PN0P_/D
+
+The area and instance columns of the table are left empty for this run, which was read only for
+timing and IR.
+

@@ -13,7 +13,7 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 
 ## Targets
 
-Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from commit f4b6831 and
+Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from the commit that carries this README and
 the runs named in the last column, whose records are in `runs/` (flow figures) or come from
 `signoff run signoff/ccx_top.toml --only lock,design,bench` (bench figures). Flow figures are at
 placement or after the tile's clock tree, with placement parasitics, so they are not sign-off figures.
@@ -21,7 +21,7 @@ placement or after the tile's clock tree, with placement parasitics, so they are
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | +63.4 ps setup placed; +3.8 ps setup and +3.9 ps hold (FF) after the clock tree | `tile_place_4threads`, `tile_cts` |
-| core_clk, top | 1.1765 ns, no negative slack | -329 ps setup with the register guides (+2.9 ps without them) | `top_place_guided`, `top_place_unguided` |
+| core_clk, top | 1.1765 ns, no negative slack | -307 ps setup with the register guides (+2.9 ps without them) | `top_place_guided_grid`, `top_place_unguided` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile met, top missed | as above |
 | mem_clk | 1.8762 ns, no negative slack | not yet measured at sign-off | |
 | scan shift | 100 MHz (10 ns) on both clocks | not yet measured | |
@@ -33,7 +33,7 @@ placement or after the tile's clock tree, with placement parasitics, so they are
 | clock skew | at most 100 ps | not yet measured flat | |
 | SLVT cells | at most 28% | 0% (the flow maps to RVT and LVT only) | `tile_place_4threads` |
 | static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not yet measured | |
-| static IR drop, top | 2.0% at the workload's power | at SRAM power alone, with the grid change of `runs/ir_early_top.rst`: VDD 2.11%, VSS 0.97%; the grid as drawn cannot be fed by the bump columns | `ir_early_top` |
+| static IR drop, top | 2.0% at the workload's power | at SRAM power alone: VDD 2.21%, VSS 1.00% | `ir_early_top` (rerun on the committed grid) |
 | static IR drop, tile | 0.4% at the workload's power | not yet measured | |
 | synthesized cells, tile | at most 1.5 x 44,000 | 20,822 (THREADS = 4) | `tile_synth_4threads` |
 | placed instances per tile | planned 22,000 | 23,166 with taps (5% over, nearest of THREADS 4 to 8) | `tile_place_4threads` |
@@ -73,12 +73,13 @@ its clock tree on its designed floorplan, and the top placed on its designed flo
 
 Open:
 
-- The top placed with its crossbar and reset registers beside their tiles misses timing by 329 ps. The
+- The top placed with its crossbar and reset registers beside their tiles misses timing by 307 ps. The
   failing paths are single-cycle loops that cross the spine twice: a tile output through a bypassed input
   buffer to an arbiter and back to the buffer's pop, the line-fill queue's done handling that pops another
   tile's miss buffer, and the event merge. They need an RTL register in each loop (see `runs/top_place.rst`).
-- The early top-grid IR analysis shows that the top's M9 straps must be re-pitched to sit under the bump
-  columns, and that VDD still misses the top's 2.0% share at SRAM power alone (2.11%).
+- The early top-grid IR analysis led to M9 straps re-pitched under the bump columns and wider M8, but VDD
+  still misses the top's 2.0% share at SRAM power alone (2.21%), at the die's corners. It needs a bump
+  decision or a new split of the IR limit between the levels.
 - No level is routed yet, so every sign-off check that reads a routed database, a final netlist or a GDS is
   open, as `signoff/pending` lists. The flat timing, flat clock, flat IR, scan-shift and four-state scripts
   are not written yet.
