@@ -50,6 +50,8 @@ TILE_SDC := constraints/ccx_tile.flow.sdc constraints/ccx_tile.func.sdc /opt/sig
 TILE_FLOW := $(FLOW_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(TILE_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
+TILE_ROUTE_FLOW := $(TILE_FLOW) DESIGN_CONFIG=flow/ccx_tile/route.mk
+
 $(TILE_WORK)/synth.key: FORCE
 	$(call key,$(TILE_JSON) $(TILE_RTL) $(TILE_CONFIG) $(TILE_SDC),$(DONT_USE_CELLS))
 
@@ -64,8 +66,22 @@ $(TILE_WORK)/place.key: $(TILE_WORK)/floorplan.key FORCE
 $(TILE_WORK)/cts.key: $(TILE_WORK)/place.key FORCE
 	$(call key,$(TILE_WORK)/place.key flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl,)
 
-$(TILE_WORK)/views.key: $(TILE_WORK)/cts.key FORCE
-	$(call key,$(TILE_WORK)/cts.key flow/scripts/tile_views.tcl constraints/ccx_tile.func.sdc,4_cts)
+# The top's views of the tile, from the routed tile and its extracted parasitics, or from the
+# clocked tile (TILE_VIEW_STAGE=cts) while the tile is not routed yet. Each corner is written in a
+# session of its own, since with several corners loaded every view gets the slow corner's
+# clock-to-output.
+TILE_VIEW_STAGE ?= final
+TILE_VIEW_ODB := $(if $(filter cts,$(TILE_VIEW_STAGE)),4_cts.odb,6_final.odb)
+TILE_VIEW_SPEF := $(if $(filter cts,$(TILE_VIEW_STAGE)),,$(TILE_RESULTS)/6_final.spef)
+
+$(TILE_WORK)/route.key: $(TILE_WORK)/cts.key FORCE
+	$(call key,$(TILE_WORK)/cts.key flow/ccx_tile/route.mk,)
+
+$(TILE_WORK)/final.key: $(TILE_WORK)/route.key FORCE
+	$(call key,$(TILE_WORK)/route.key,)
+
+$(TILE_WORK)/views.key: $(TILE_WORK)/$(TILE_VIEW_STAGE).key FORCE
+	$(call key,$(TILE_WORK)/$(TILE_VIEW_STAGE).key flow/scripts/tile_views.tcl constraints/ccx_tile.func.sdc,$(TILE_VIEW_STAGE))
 
 $(TILE_WORK)/synth.done: $(TILE_WORK)/synth.key
 	$(TILE_FLOW) clean_synth
@@ -88,17 +104,27 @@ $(TILE_WORK)/cts.done: $(TILE_WORK)/cts.key $(TILE_WORK)/place.done
 	$(call unmatched_constraints,$(TILE_LOGS)/4_1_cts.log)
 	touch $@
 
-# The top's views of the tile after its clock tree. Each corner is written in a session of its own,
-# since with several corners loaded every view gets the slow corner's clock-to-output.
+$(TILE_WORK)/route.done: $(TILE_WORK)/route.key $(TILE_WORK)/cts.done
+	$(TILE_ROUTE_FLOW) clean_route
+	$(TILE_ROUTE_FLOW) do-route
+	touch $@
+
+$(TILE_WORK)/final.done: $(TILE_WORK)/final.key $(TILE_WORK)/route.done
+	$(TILE_ROUTE_FLOW) do-finish
+	$(TILE_ROUTE_FLOW) do-gds
+	touch $@
+
+# Each corner's view is written in a session of its own, since with several corners loaded every
+# view gets the slow corner's clock-to-output.
 tile_libs = $(shell $(TILE_FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 define tile_view
-VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call tile_libs,$(2))" VIEW_ODB=$(TILE_RESULTS)/4_cts.odb \
-  VIEW_RESULTS=$(TILE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call tile_libs,$(2))" VIEW_ODB=$(TILE_RESULTS)/$(TILE_VIEW_ODB) \
+  VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_RESULTS=$(TILE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/tile_views.tcl > $(TILE_LOGS)/views_$(1).log
 endef
 
-$(TILE_WORK)/views.done: $(TILE_WORK)/views.key $(TILE_WORK)/cts.done
+$(TILE_WORK)/views.done: $(TILE_WORK)/views.key $(TILE_WORK)/$(TILE_VIEW_STAGE).done
 	$(call tile_view,slow,SLOW)
 	$(call tile_view,fast,FAST)
 	$(call tile_view,typical,TYPICAL)
@@ -144,11 +170,13 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/place.key $(TOP_WORK)/floorplan.done
 	touch $@
 
 # Stages by level
-.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-views
+.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-final ccx_tile-views
 ccx_tile-synth: $(TILE_WORK)/synth.done
 ccx_tile-floorplan: $(TILE_WORK)/floorplan.done
 ccx_tile-place: $(TILE_WORK)/place.done
 ccx_tile-cts: $(TILE_WORK)/cts.done
+ccx_tile-route: $(TILE_WORK)/route.done
+ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
 .PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place
@@ -156,8 +184,8 @@ ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
 
-.PHONY: ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final
-ccx_tile-route ccx_tile-final ccx_top-cts ccx_top-route ccx_top-final:
+.PHONY: ccx_top-cts ccx_top-route ccx_top-final
+ccx_top-cts ccx_top-route ccx_top-final:
 	@echo "$@: the flow is written through the tile's clock tree and the top's placement so far" >&2
 	@false
 

@@ -120,9 +120,11 @@ free ``rt_out`` entry remains beyond what the operation in B1 may use. Fills nee
 entry. The fill arrives, bank 1 installs L and releases the load. A second load to L arrives before the replay,
 joins behind it, and sends a miss of its own. If the queue takes that miss before bank 1's done, it counts bank 1
 as not yet having answered, merges the miss into the finished entry, and the second load waits forever. Rule: a
-done counts from the cycle it arrives at the queue, and a miss reaches the merge check no earlier than the cycle
-after the bank sent it. The bank sends its done at the end of B2, and a request that follows the fill reaches B1
-no earlier than that cycle.
+done counts from the cycle it leaves the queue's done register, and a miss reaches the merge check no earlier than
+the second cycle after the bank sent it. The bank sends its done at the end of B2, and a request that follows the
+fill reaches B1 no earlier than that cycle. The model takes a done and a miss as atomic steps of the queue, so
+the register that the RTL adds on every done (one cycle, with two cycles of input buffer and lookup register on
+every miss) keeps the order that it checks.
 
 **A request behind released entries sends its own miss.** A request whose line has entries in the miss buffer
 joins behind them, even when a fill has already released them. Such a request was not part of that fill, so if

@@ -390,7 +390,9 @@ when the read failed get the error. The done leaves in the cycle after the comma
 command order.
 
 The queue relies on the order of dones and misses. A request that follows a fill reaches B1 no earlier than the
-fill's B2 step, so a bank's done reaches the queue no later than any miss that the bank sends afterwards.
+fill's B2 step, so a bank's done reaches the queue no later than any miss that the bank sends afterwards. The
+queue registers every done as it arrives, and a miss passes its input buffer and the lookup register, so a done
+is counted one cycle before the compare of any miss that its bank sent in the same cycle or later.
 
 After a core reset the bank writes all 4 x 256 rows invalid in 256 cycles, all four macros in parallel. It takes
 no request and no fill during the sweep. No fill can arrive then, because the queue has been reset too.
@@ -403,8 +405,8 @@ one line, or a flush of one index.
 
 * Misses arrive from the eight banks through a two-entry input buffer per bank. One miss per cycle moves into a
   lookup register and is compared with the open entries in the next cycle. It merges into an open entry for the
-  same line only if its bank has not yet answered that entry's command, and a done that arrives in the cycle of
-  the compare already counts as the answer. Otherwise it opens a new entry, which starts after the old one. A
+  same line only if its bank has not yet answered that entry's command, and a done that leaves the queue's done
+  register in the cycle of the compare already counts as the answer. Otherwise it opens a new entry, which starts after the old one. A
   miss never merges into a flush.
 * Entries of one index are serialized. The next one starts after all eight dones of the previous one and after the
   previous writeback has its B response.
@@ -522,10 +524,11 @@ Floorplan
 
 The tiles sit in two rows of four with plain channels between them. Tiles 0 to 3 form the top row from west to
 east, in orientation R0, and tiles 4 to 7 the bottom row, mirrored (MX), and each tile's port edge faces the
-spine between the rows. The spine holds the top's logic. Each tile's crossbar input buffers and output registers,
-its miss and event buffers and its reset flop are placed in the band of the spine beside its port edge. The
-router logic is at the west end beside the router port, and the line-fill queue and AXI4 logic are at the centre
-above the memory port. The core_clk pin is at the southwest corner. The router port, ``core_rst_n`` and the
+spine between the rows. The spine holds the top's logic. Each tile's crossbar output registers and its reset
+flop are placed in the band of the spine beside its port edge. The crossbar input buffers and arbiters gather in
+the middle of the spine, because a grant returns to its input's pop and credit in the cycle of the request, so
+that loop must not cross the spine. The router logic is at the west end beside the router port, and the
+line-fill queue and AXI4 logic are at the centre above the memory port. The core_clk pin is at the southwest corner. The router port, ``core_rst_n`` and the
 scan ports are on the west edge beside the spine, and the memory port with ``mem_clk`` and ``mem_rst_n`` is on
 the south edge. The AXI4 nets reach the
 spine through the central channel of the bottom row and over the bottom tiles on M7. The tiles route on M1 to M6

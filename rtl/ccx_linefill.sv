@@ -223,6 +223,45 @@ module ccx_linefill import ccx_pkg::*; #(
   logic [26:0] read_only_base_q;
   logic [26:0] read_only_limit_q;
 
+  logic [BANKS-1:0] taken_valid;
+  logic [BANKS-1:0][2:0] taken_id;
+  logic [BANKS-1:0] taken_dirty;
+  logic [BANKS-1:0][16:0] taken_tag;
+  logic [BANKS-1:0][31:0] taken_word;
+
+  // Done inputs
+  // Every done is registered here before the entries see it. A done comes from any of the eight
+  // tiles and decides the merge of a miss from another, whose credit goes back to that tile in the
+  // same cycle, so without this stage the path crosses the spine twice. A bank's later miss still
+  // reaches the lookup register a cycle after its done has been counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= '0;
+      taken_id <= '0;
+      taken_dirty <= '0;
+    end else begin
+      taken_valid <= done_valid;
+      taken_id <= done_id;
+      taken_dirty <= done_valid & done_dirty;
+    end
+  end
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_done_input
+    logic done_clk;
+
+    ccx_clock_gate u_gate (
+      .clk(clk),
+      .enable(done_valid[k] && done_dirty[k]),
+      .test_enable(scan_en),
+      .gated_clk(done_clk)
+    );
+
+    always_ff @(posedge done_clk) begin
+      taken_tag[k] <= done_tag[k];
+      taken_word[k] <= done_word[k];
+    end
+  end
+
   // Miss inputs
   for (genvar k = 0; k < BANKS; k++) begin : g_miss
     ccx_credit_buffer #(
@@ -278,7 +317,7 @@ module ccx_linefill import ccx_pkg::*; #(
   end
 
   // Allocation port, shared round-robin by misses and flushes. A miss merges only into a fill of
-  // the same line that its bank has not answered yet, and a done arriving in this cycle already
+  // the same line that its bank has not answered yet, and a done taken in this cycle already
   // counts as an answer.
   assign merge = merge_hit != '0;
   assign any_free = occupied != '1;
@@ -553,8 +592,8 @@ module ccx_linefill import ccx_pkg::*; #(
 
     // Done decode
     for (genvar k = 0; k < BANKS; k++) begin : g_done
-      assign done_hit[e][k] = done_valid[k] && done_id[k] == ENTRY_BITS'(e);
-      assign dirty_hit[e][k] = done_hit[e][k] && done_dirty[k];
+      assign done_hit[e][k] = taken_valid[k] && taken_id[k] == ENTRY_BITS'(e);
+      assign dirty_hit[e][k] = done_hit[e][k] && taken_dirty[k];
     end
 
     // Status
@@ -689,7 +728,7 @@ module ccx_linefill import ccx_pkg::*; #(
     always_comb begin
       tag_next = '0;
       for (int k = 0; k < BANKS; k++) begin
-        tag_next = tag_next | ({17{dirty_hit[e][k]}} & done_tag[k]);
+        tag_next = tag_next | ({17{dirty_hit[e][k]}} & taken_tag[k]);
       end
     end
 
@@ -721,7 +760,7 @@ module ccx_linefill import ccx_pkg::*; #(
       );
 
       always_ff @(posedge word_gate_clk) begin
-        stored_word <= done_word[k];
+        stored_word <= taken_word[k];
       end
 
       assign words[e][k] = stored_word;

@@ -1,4 +1,4 @@
-# Views of the tile after its clock tree: its abstract and a timing model for one corner a session
+# Views of the tile: its abstract and a timing model for one corner a session
 
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
@@ -21,9 +21,13 @@ read_sdc $view_sdc
 
 # The arcs count the clock's path through the tile's own tree, so the top sees the real latency.
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # The corner's name goes into the library's, so that the top can load every corner's view.
 write_timing_model -library_name ccx_tile_$::env(VIEW_CORNER) $::env(VIEW_RESULTS)/ccx_tile_$::env(VIEW_CORNER).lib

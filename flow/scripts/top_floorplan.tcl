@@ -29,13 +29,14 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # Register guides
-# Each tile's crossbar output registers, its reset flop and the input buffers and credit registers
-# of both crossbars stand in a band of the spine beside its port edge, and the router port at the
-# west end. Only the registers and clock gates carry these names; the placer puts the logic between
-# them. The arbiters stay free: a grant goes from the arbiter back to the input in the same cycle
-# as the request, so pinned beside the output's tile they would put the whole spine in that loop
-# twice. The event and miss buffers stay with the router port and the line-fill queue, which read
-# them, as the tile's port budgets assume.
+# Each tile's crossbar output registers and its reset flop stand in a band of the spine beside its
+# port edge, and the router port at the west end. Only the registers and clock gates carry these
+# names. Everything that a grant reaches in its own cycle stays free: the input buffers, their
+# traversal stages and credit registers, and the arbiters. A grant goes from an output's arbiter
+# back to the input's pop and credit in the cycle of the request, so with the input buffers pinned
+# beside their own tiles that loop crossed the spine twice and missed by 200 to 300 ps. Left free,
+# they gather in the middle with the arbiters, and only the tile's output flop and the traversal
+# into the output register cross the spine, once each.
 # The detailed placer keeps every other cell out of a guide, so the guides leave strips free along
 # the tiles' edges, at the west edge and between the bands, where port and repair buffers can be
 # legalized.
@@ -60,8 +61,7 @@ for {set k 0} {$k < 8} {incr k} {
   }
   set prefixes {}
   foreach xbar {u_request_xbar u_return_xbar} {
-    lappend prefixes $xbar.g_input\[$k\]. $xbar.g_output\[$k\].word $xbar.g_output\[$k\].valid \
-      $xbar.g_output\[$k\].u_output_gate.
+    lappend prefixes $xbar.g_output\[$k\].word $xbar.g_output\[$k\].valid $xbar.g_output\[$k\].u_output_gate.
   }
   lappend prefixes u_reset.tile_rst_n\[$k\]
   lappend guides [list tile$k $box $prefixes]
