@@ -142,6 +142,7 @@ TOP_SDC := constraints/ccx_top.flow.sdc constraints/ccx_top.func.sdc constraints
 TOP_FLOW := $(FLOW_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(TOP_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 TOP_PLACED_FLOW := $(TOP_FLOW) TILE_VIEWS=$(TILE_RESULTS)
+TOP_ROUTE_FLOW := $(TOP_PLACED_FLOW) DESIGN_CONFIG=flow/ccx_top/route.mk TILE_GDS=$(TILE_RESULTS)/6_final.gds
 
 $(TOP_WORK)/synth.key: FORCE
 	$(call key,$(TOP_JSON) $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_synth.tcl,$(DONT_USE_CELLS))
@@ -151,8 +152,18 @@ $(TOP_WORK)/floorplan.key: $(TOP_WORK)/synth.key $(TILE_WORK)/views.key FORCE
 	  flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_util.tcl,)
 
 $(TOP_WORK)/place.key: $(TOP_WORK)/floorplan.key FORCE
-	$(call key,$(TOP_WORK)/floorplan.key flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \
+	$(call key,$(TOP_WORK)/floorplan.key flow/scripts/top_registers.tcl flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \
 	  flow/scripts/scan_util.tcl flow/scripts/place_checks.tcl,)
+
+$(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
+	$(call key,$(TOP_WORK)/place.key flow/ccx_top/route.mk flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
+	  flow/scripts/post_cts.tcl,)
+
+$(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
+	$(call key,$(TOP_WORK)/cts.key,)
+
+$(TOP_WORK)/final.key: $(TOP_WORK)/route.key $(TILE_WORK)/final.key FORCE
+	$(call key,$(TOP_WORK)/route.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
 
 # The top's netlist is synthesized with the tile as a black box, so it needs no view of the tile.
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
@@ -169,6 +180,22 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/place.key $(TOP_WORK)/floorplan.done
 	$(TOP_PLACED_FLOW) do-place
 	touch $@
 
+$(TOP_WORK)/cts.done: $(TOP_WORK)/cts.key $(TOP_WORK)/place.done
+	$(TOP_ROUTE_FLOW) clean_cts
+	$(TOP_ROUTE_FLOW) do-cts
+	$(call unmatched_constraints,$(TOP_LOGS)/4_1_cts.log)
+	touch $@
+
+$(TOP_WORK)/route.done: $(TOP_WORK)/route.key $(TOP_WORK)/cts.done
+	$(TOP_ROUTE_FLOW) clean_route
+	$(TOP_ROUTE_FLOW) do-route
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/route.done $(TILE_WORK)/final.done
+	$(TOP_ROUTE_FLOW) do-finish
+	$(TOP_ROUTE_FLOW) do-gds
+	touch $@
+
 # Stages by level
 .PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-final ccx_tile-views
 ccx_tile-synth: $(TILE_WORK)/synth.done
@@ -179,15 +206,13 @@ ccx_tile-route: $(TILE_WORK)/route.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
-.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-final
 ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
-
-.PHONY: ccx_top-cts ccx_top-route ccx_top-final
-ccx_top-cts ccx_top-route ccx_top-final:
-	@echo "$@: the flow is written through the tile's clock tree and the top's placement so far" >&2
-	@false
+ccx_top-cts: $(TOP_WORK)/cts.done
+ccx_top-route: $(TOP_WORK)/route.done
+ccx_top-final: $(TOP_WORK)/final.done
 
 # Pictures of the placed levels
 flow_setting = $(shell $(1) print-$(2) | sed -n 's/^$(2): //p')

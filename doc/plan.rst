@@ -644,11 +644,12 @@ Die outline
 -----------
 
 The width is four tiles, three channels and a 2.16 um margin at each edge for the port pins:
-2.16 + 4 x 130.248 + 3 x 10.044 + 2.16 = 555.444 um. The height is two tiles, the spine and the margins:
-2.16 + 123.66 + 64.8 + 123.66 + 2.16 = 316.44 um. The die is thus 555.444 x 316.44 um, 1.76 to 1.
+2.16 + 4 x 125.064 + 3 x 9.72 + 2.16 = 533.736 um. The height is two tiles, the spine and the margins:
+2.16 + 123.66 + 64.8 + 123.66 + 2.16 = 316.44 um. The die is thus 533.736 x 316.44 um, 1.69 to 1.
 
-The channels are a whole number of sites, 186 sites or 10.044 um. That is 0.044 um over the specification's
-10 um, and the outline at four threads must use 185 sites (9.990 um). The router port (132 pins),
+The channels are 180 sites or 9.72 um. The tile pitch (134.784 um) is then a whole number of sites and of M5
+tracks (48 nm), so the tiles' M5 pins lie on the top's M5 tracks. The next wider channel that keeps both is
+10.152 um, over the specification's 10 um. The router port (132 pins),
 ``core_rst_n`` and the 73 scan pins share the 64.8 um of the spine's west edge, on M4, one track in six. The
 memory port has 378 pins on the south edge within 60 um of the centre, on M7, one track in five.
 

@@ -158,6 +158,8 @@ module ccx_linefill import ccx_pkg::*; #(
   logic merge;
   logic any_free;
   logic [ENTRIES-1:0] new_entry;
+  logic line_request;
+  logic [26:0] line_request_line;
   logic flush_wanted;
   entry_kind_t flush_kind;
   logic [26:0] flush_line;
@@ -322,17 +324,36 @@ module ccx_linefill import ccx_pkg::*; #(
   assign merge = merge_hit != '0;
   assign any_free = occupied != '1;
   assign new_entry = lowest(~occupied);
-  assign flush_wanted = line_flush_valid || walk_state == WALK_ALLOCATE;
-  assign flush_kind = entry_kind_t'(line_flush_valid ? KIND_FLUSH_LINE : KIND_FLUSH_INDEX);
-  assign flush_line = line_flush_valid ? line_flush_line : {17'd0, walk_index};
+  assign flush_wanted = line_request || walk_state == WALK_ALLOCATE;
+  assign flush_kind = entry_kind_t'(line_request ? KIND_FLUSH_LINE : KIND_FLUSH_INDEX);
+  assign flush_line = line_request ? line_request_line : {17'd0, walk_index};
   assign miss_possible = lookup_valid && (merge || any_free);
   assign flush_possible = flush_wanted && any_free;
   assign miss_go = miss_possible && (port_turn || !flush_possible);
   assign flush_go = flush_possible && !miss_go;
-  assign line_flush_ready = flush_go && line_flush_valid;
   assign allocate = (miss_go && !merge) || flush_go;
   assign allocate_kind = entry_kind_t'(miss_go ? KIND_FILL : flush_kind);
   assign allocate_line = miss_go ? lookup_line : flush_line;
+
+  // Line flush request register. The request comes from the router port at the west end, so it is
+  // taken into a register here before it competes with the misses for the allocation port.
+  assign line_flush_ready = !line_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_request <= 1'b0;
+    end else if (line_flush_valid && !line_request) begin
+      line_request <= 1'b1;
+    end else if (flush_go && line_request) begin
+      line_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_flush_valid && !line_request) begin
+      line_request_line <= line_flush_line;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,7 +381,7 @@ module ccx_linefill import ccx_pkg::*; #(
           end
         end
         WALK_ALLOCATE: begin
-          if (flush_go && !line_flush_valid) begin
+          if (flush_go && !line_request) begin
             walk_index <= walk_index + 1'b1;
             if (walk_index == LAST_INDEX) begin
               walk_state <= WALK_DRAIN;

@@ -194,11 +194,13 @@ module ccx_router_port #(
   end
 
   // Tile event buffers
+  // Events from the far tiles cross the whole spine, so they are registered here before the merge
+  // and never bypass the buffer.
   for (genvar k = 0; k < CLUSTERS; k++) begin : g_tile
     ccx_credit_buffer #(
       .WIDTH(EVT_W),
       .DEPTH(EVENT_DEPTH),
-      .BYPASS(1'b1)
+      .BYPASS(1'b0)
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),

@@ -48,14 +48,17 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 verdict utilization [expr {abs($utilization - 54.0) <= 2.0}] [format "%.1f%% of %.0f um2 (54%% +/- 2)" $utilization $core_area]
 
-# Macros: on the core edge or at least 14 um from it, turned only by mirroring
+# Macros: on the core edge or at least 14 um from it, turned only by mirroring. A macro moved onto
+# its pins' tracks may stand a fraction of a track off the edge, which leaves no room for a row, so
+# a gap under one row counts as flush.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set misplaced {}
 set turned {}
 foreach inst $macros {
   set box [$inst getBBox]
   foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
                    [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
-    if {$gap != 0 && [um $gap] < 14.0} {
+    if {$gap < 0 || ([um $gap] >= $row_height && [um $gap] < 14.0)} {
       lappend misplaced "[$inst getName] ([format %.2f [um $gap]] um)"
     }
   }

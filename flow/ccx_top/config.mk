@@ -35,8 +35,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1080
 
 # Floorplan
-export DIE_AREA = 0 0 534.546 316.44
-export CORE_AREA = 2.16 2.16 532.386 314.28
+export DIE_AREA = 0 0 533.736 316.44
+export CORE_AREA = 2.16 2.16 531.576 314.28
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -45,6 +45,7 @@ export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export RESET_SYNCHRONIZED_PORTS = core_rst_n mem_rst_n
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/top_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl

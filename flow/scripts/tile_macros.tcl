@@ -20,10 +20,25 @@ proc macros_of {master_name pattern count} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# place_macro moves each macro by less than a track so that its pins lie on the routing tracks of
+# their layer (M4). Placed off track with -exact, a tenth of the SRAM pins had no access point and
+# detailed routing stopped on them (DRT-0419, DRT-0255). A macro that the move pushes past the core's
+# north edge goes back down by one M4 track.
+set track_step [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
+
 proc place_at {inst x y orientation} {
-  global core_x core_y
+  global core_x core_y block track_step
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
-    -orientation $orientation -exact
+    -orientation $orientation
+  set overshoot [expr {[[$inst getBBox] yMax] - [[$block getCoreArea] yMax]}]
+  if {$overshoot > 0} {
+    lassign [$inst getLocation] placed_x placed_y
+    set placed_y [expr {$placed_y - $track_step * int(ceil(double($overshoot) / $track_step))}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] \
+      -location [list [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y]] \
+      -orientation $orientation -exact -allow_overlap
+  }
 }
 
 # Macro sizes

@@ -33,5 +33,8 @@ if {$::env(VIEW_SPEF) ne ""} {
 write_timing_model -library_name ccx_tile_$::env(VIEW_CORNER) $::env(VIEW_RESULTS)/ccx_tile_$::env(VIEW_CORNER).lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_RESULTS)/ccx_tile.lef
 
-# Clock latency at the tile's registers, for the top's constraints
+# Mean clock latency at the tile's registers, which the top's tree must allow for
 report_clock_latency
+set stream [open $::env(VIEW_RESULTS)/ccx_tile_$::env(VIEW_CORNER)_latency.txt w]
+puts $stream [format %.1f [mean_clock_arrival core_clk]]
+close $stream

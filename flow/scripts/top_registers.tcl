@@ -1,0 +1,144 @@
+# Register groups of the spine, placed on legal sites ahead of global placement
+
+# Each tile's crossbar output registers and its reset flop stand in rows of the spine beside its port
+# edge, and the router port's registers at the west end. They are fixed before global placement,
+# which then draws the logic that they connect to. Everything that a grant reaches in its own cycle
+# stays free: the input buffers, their traversal stages and credit registers, and the arbiters. A
+# grant goes from an output's arbiter back to the input's pop and credit in the cycle of the request,
+# so with the input buffers held beside their own tiles that loop crossed the spine twice and missed
+# by 200 to 300 ps. Left free, they gather in the middle with the arbiters, and only the tile's output
+# flop and the traversal into the output register cross the spine, once each.
+# The groups were first placement regions. Global placement stalled in them more than once: after the
+# regions had settled, the rest of the spine stayed at 87% overflow while the density penalty grew
+# without bound.
+
+set block [ord::get_db_block]
+
+# Spine between the two rows of tiles
+set spine_low 0
+set spine_high inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ccx_tile"} continue
+  set box [$inst getBBox]
+  if {[regexp {u_tile[0-3]$} [$inst getName]]} {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  } else {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  }
+}
+
+# Occupied sites in each row: taps and anything else placed so far
+set rows {}
+foreach row [$block getRows] {
+  dict set rows [lindex [$row getOrigin] 1] $row
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![[$inst getPlacementStatus] isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_at {intervals x0 x1} {
+  foreach interval $intervals {
+    lassign $interval low high
+    if {$x0 < $high && $x1 > $low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Places the instances in site order along the rows whose origins are listed, within x0 to x1
+proc place_in_rows {insts row_ys x0 x1} {
+  global rows occupied
+  set remaining $insts
+  foreach y $row_ys {
+    if {![llength $remaining]} break
+    set row [dict get $rows $y]
+    set site_width [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set x [expr {$origin_x + (($x0 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set intervals [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    while {[llength $remaining]} {
+      set inst [lindex $remaining 0]
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $x1} break
+      if {![free_at $intervals $x [expr {$x + $width}]]} {
+        incr x $site_width
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend intervals [list $x [expr {$x + $width}]]
+      set remaining [lrange $remaining 1 end]
+      incr x $width
+    }
+    dict set occupied $y $intervals
+  }
+  if {[llength $remaining]} {
+    utl::error FLW 945 "[llength $remaining] registers found no site, first [[lindex $remaining 0] getName]"
+  }
+}
+
+# Instances whose names start with one of the prefixes, in name order. The database keeps the
+# netlist's escapes before brackets, which the prefixes leave out.
+proc instances_of {prefixes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend found [list $name $inst]
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    utl::error FLW 946 "no instance starts with [lindex $prefixes 0]"
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Bands beside the tiles, inset from the tile's ends and kept off its edge, so that port and repair
+# buffers can still be legalized along the edge
+set margin [ord::microns_to_dbu 2.7]
+set inset [ord::microns_to_dbu 5.4]
+set band [ord::microns_to_dbu 10.8]
+set row_ys [lsort -integer [dict keys $rows]]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_tile(\d)$} [$inst getName]] -> k]} continue
+  set prefixes {}
+  foreach xbar {u_request_xbar u_return_xbar} {
+    lappend prefixes $xbar.g_output\[$k\].word $xbar.g_output\[$k\].valid $xbar.g_output\[$k\].u_output_gate.
+  }
+  lappend prefixes u_reset.tile_rst_n\[$k\]
+  set registers [instances_of $prefixes]
+
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] + $inset}]
+  set x1 [expr {[$box xMax] - $inset}]
+  if {$k < 4} {
+    set band_rows [lsort -integer -decreasing [lmap y $row_ys {
+      expr {$y < $spine_high - $margin && $y >= $spine_high - $margin - $band ? $y : [continue]}
+    }]]
+  } else {
+    set band_rows [lmap y $row_ys {
+      expr {$y >= $spine_low + $margin && $y < $spine_low + $margin + $band ? $y : [continue]}
+    }]
+  }
+  place_in_rows $registers $band_rows $x0 $x1
+  utl::info FLW 942 "u_tile$k: [llength $registers] registers beside the tile"
+}
+
+# Router port registers at the west end of the spine, in the middle rows
+set registers [instances_of {u_router_port.rtr_ u_router_port.second_ u_router_port.u_head_gate.
+  u_router_port.u_second_gate. u_router_port.u_inbound.}]
+set core_x [[$block getCoreArea] xMin]
+set middle [expr {($spine_low + $spine_high) / 2}]
+set middle_rows [lsort -integer -command [list apply {{middle a b} {
+  expr {abs($a - $middle) - abs($b - $middle)}
+}} $middle] [lmap y $row_ys {expr {$y > $spine_low && $y < $spine_high ? $y : [continue]}}]]
+place_in_rows $registers $middle_rows [expr {$core_x + $band}] [expr {$core_x + 4 * $band}]
+utl::info FLW 942 "router port: [llength $registers] registers at the west end"
