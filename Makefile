@@ -176,8 +176,11 @@ $(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.key $(TOP_WORK)/synth.done $(T
 	$(call unmatched_constraints,$(TOP_LOGS)/1_synth.log $(TOP_LOGS)/2_1_floorplan.log)
 	touch $@
 
+# The top's placement ends with a timing repair, whose result goes on to the clock tree.
 $(TOP_WORK)/place.done: $(TOP_WORK)/place.key $(TOP_WORK)/floorplan.done
 	$(TOP_PLACED_FLOW) do-place
+	$(TOP_PLACED_FLOW) do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	touch $@
 
 $(TOP_WORK)/cts.done: $(TOP_WORK)/cts.key $(TOP_WORK)/place.done
@@ -219,18 +222,21 @@ flow_setting = $(shell $(1) print-$(2) | sed -n 's/^$(2): //p')
 flow_lefs = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call flow_setting,$(1),$(name)))
 
 define layout_image
-IMAGE_ODB=$(1)/3_place.odb IMAGE_DEF=$(1)/3_place.def IMAGE_PNG=$@ IMAGE_LEFS="$(2)" \
+IMAGE_ODB=$(1)/$(3).odb IMAGE_DEF=$(1)/$(3)_image.def IMAGE_PNG=$@ IMAGE_LEFS="$(2)" \
   openroad -exit -no_splash scripts/layout_image.tcl
 endef
 
 .PHONY: images
-images: runs/ccx_tile_place.png runs/ccx_top_place.png
+images: runs/ccx_tile_place.png runs/ccx_tile_route.png runs/ccx_top_place.png
 
 runs/ccx_tile_place.png: $(TILE_WORK)/place.done scripts/layout_image.tcl scripts/layout_image.py
-	$(call layout_image,$(TILE_RESULTS),$(call flow_lefs,$(TILE_FLOW)))
+	$(call layout_image,$(TILE_RESULTS),$(call flow_lefs,$(TILE_FLOW)),3_place)
+
+runs/ccx_tile_route.png: $(TILE_WORK)/final.done scripts/layout_image.tcl scripts/layout_image.py
+	$(call layout_image,$(TILE_RESULTS),$(call flow_lefs,$(TILE_FLOW)),6_final)
 
 runs/ccx_top_place.png: $(TOP_WORK)/place.done scripts/layout_image.tcl scripts/layout_image.py
-	$(call layout_image,$(TOP_RESULTS),$(call flow_lefs,$(TOP_PLACED_FLOW)))
+	$(call layout_image,$(TOP_RESULTS),$(call flow_lefs,$(TOP_PLACED_FLOW)),3_place)
 
 # Floorplan and scan targets of the placed tile
 .PHONY: check-floorplan
@@ -255,9 +261,62 @@ early-ccx_tile: $(TILE_WORK)/place.done
 early-ccx_top: $(TOP_WORK)/synth.done
 	signoff run signoff/ccx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/ccx_top.early
 
+# Sign-off of both routed levels, then the project's own checks of what the command does not measure.
+# Every step runs, and the target fails at the end if any step failed.
+SIGNOFF_STEPS := signoff-ccx_tile signoff-ccx_top flat-timing flat-clock flat-ir floorplan-targets \
+  scan-shift-sim four-state-sim
+
+.PHONY: signoff signoff-ccx_tile signoff-ccx_top flat-timing flat-clock flat-ir floorplan-targets \
+  scan-shift-sim four-state-sim
 signoff:
-	@echo "signoff: the flow stops at placement, so there is no routed database or GDS to sign off yet" >&2
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
+
+signoff-ccx_tile: $(TILE_WORK)/final.done
+	signoff run signoff/ccx_tile.toml --out $(BUILD)/signoff/ccx_tile
+
+signoff-ccx_top: $(TOP_WORK)/final.done
+	signoff run signoff/ccx_top.toml --out $(BUILD)/signoff/ccx_top
+
+# Flat timing and clock read the standard cells and SRAMs of the tile's corner lists, never the
+# tile's own Liberty view, so that every tile is timed through its netlist.
+FLAT_INPUTS = FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+  FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+
+flat-timing: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
+	@mkdir -p $(BUILD)/flat
+	@failed=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  libs=$$( [ $$corner = slow ] && echo "$(call tile_libs,SLOW)" || echo "$(call tile_libs,FAST)" ); \
+	  $(FLAT_INPUTS) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
+	    FLAT_REPORT=$(BUILD)/flat/timing_$${corner}_$$mode.txt \
+	    sta -no_splash -exit -threads $(NUM_CORES) scripts/flat_timing.tcl || failed=1; \
+	done; done; exit $$failed
+
+flat-clock: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
+	@mkdir -p $(BUILD)/flat
+	$(FLAT_INPUTS) FLAT_LIBS="$(call tile_libs,SLOW)" FLAT_REPORT=$(BUILD)/flat/clock.txt \
+	  sta -no_splash -exit -threads $(NUM_CORES) scripts/flat_clock.tcl
+
+flat-ir:
+	@echo "FAIL  flat_ir: the flat IR script is not written yet" >&2
 	@false
+
+floorplan-targets: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
+	FLOORPLAN_TILE_ODB=$(TILE_RESULTS)/6_final.odb FLOORPLAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/floorplan_targets.tcl
+
+scan-shift-sim: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
+	SCAN_WORK=$(BUILD)/scan_shift SCAN_TILE_NETLIST=$(TILE_RESULTS)/6_final.v \
+	  SCAN_TILE_CHAINS=$(TILE_WORK)/reports/asap7/ccx_tile/base/scan_chains.txt \
+	  SCAN_TOP_NETLIST=$(TOP_RESULTS)/6_final.v SCAN_TOP_CHAINS=$(TOP_WORK)/reports/asap7/ccx_top/base/scan_chains.txt \
+	  $(PYTHON) scripts/scan_shift_sim.py
+
+four-state-sim: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
+	FOUR_STATE_WORK=$(BUILD)/four_state/rtl scripts/four_state_sim.sh
+	FOUR_STATE_WORK=$(BUILD)/four_state/netlist FOUR_STATE_NETLIST=$(TOP_RESULTS)/6_final.v \
+	  FOUR_STATE_TILE_NETLIST=$(TILE_RESULTS)/6_final.v scripts/four_state_sim.sh
 
 # Model check, outside CI
 .PHONY: model

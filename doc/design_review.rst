@@ -12,9 +12,9 @@ the plan. Each counterexample is described in "Churchill-CCX specification", sec
 Bench runs are named by their plusarg (``+test=NAME``) and run in ``make ci``, as do the floorplan check of the
 placed tile (``scripts/check_floorplan.tcl``) and the early sign-off runs. The Murphi models run in
 ``make model``, each rule under a switch that ``make -C model counterexamples`` turns off to see the model fail.
-The flow is written through placement. Checks that need a routed design (flat timing, the flat clock and IR
-scripts, gate-level runs, the four-state run and the sign-off checks of ``make signoff`` that read the final
-layout) belong to the first full pass and have not been run yet.
+The tile is routed and has had a whole sign-off run, and the top is placed (its clock tree is not finished).
+Checks that need the routed top (flat timing, the flat clock and IR scripts, the top's gate-level and
+four-state runs, and the top's sign-off run) have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +73,9 @@ layout) belong to the first full pass and have not been run yet.
      - The top's crossbar output registers, clocked at the trunk delay, sat about 160 ps before the tile flops
        they feed. That broke the 100 ps skew limit and needed thousands of hold buffers.
      - The top's register groups are clocked at the tile's mean internal latency.
-     - Flat insertion-delay and skew script, flat timing at SS and FF, signoff ``clocks``. All belong to the
-       first full pass and are not run yet.
+     - Flat insertion-delay and skew script (``scripts/flat_clock.tcl``), flat timing at SS and FF
+       (``scripts/flat_timing.tcl``), signoff ``clocks``. The scripts are written but wait for the routed top;
+       the first trials of the top's tree are in ``runs/top_cts_trial.rst``.
    * - R8
      - serious
      - At 1.5 W/mm2 from the SRAMs and one bump per rail per 5,000 um2, the top's share of the drop could not be
@@ -82,8 +83,9 @@ layout) belong to the first full pass and have not been run yet.
      - Bumps alternate by column and each M9 strap carries one rail, fed along the strap under a 16 um pad. The
        2.4% is split as 0.4% tile and 2.0% top, checked early on the top grid at SRAM power and set again after
        the first full IR run.
-     - Signoff ``ir`` at both levels and the flat IR script at 1.25 times the workload's power, in the first full
-       pass, and an early top-grid IR run before it. None of them has been run yet.
+     - The early top-grid IR run (``runs/ir_early_top.rst``: VDD 2.21%, open). Signoff ``ir`` at the tile
+       (``runs/tile_route.rst``: 1.37% against 0.4%, open). Signoff ``ir`` at the top and the flat IR script
+       have not been run yet.
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
@@ -116,8 +118,9 @@ layout) belong to the first full pass and have not been run yet.
      - Clock gates are forced open during reset, and a reset lasts at least four cycles. Port ready and valid
        come from flops cleared by the synchronized reset (see S3).
      - ``+test=reset_core`` and ``+test=reset_mem`` with a transfer offered at the reset edge. Signoff
-       ``gatesim`` from random and all-ones starts and the four-state Icarus run belong to the first full pass
-       and are not run yet.
+       ``gatesim`` from random and all-ones starts passed on the routed tile (``runs/tile_route.rst``). The
+       four-state Icarus run (``scripts/four_state_sim.sh``) passes on the RTL; its gate-level run and the top's
+       ``gatesim`` wait for the routed top.
    * - R13
      - minor
      - Instruction fill words queued in the return buffer and waited for rare free macro cycles, blocking loads
@@ -128,7 +131,7 @@ layout) belong to the first full pass and have not been run yet.
      - minor
      - The count of wires along the spine left out the fill commands, misses, dones and events.
      - The count is redone from the tile ports (now about 2,000 wires). The spine is built at 64.8 um with M2
-       counted for wires along it, and the die is 555.444 x 316.44 um.
+       counted for wires along it, and the die is 533.736 x 316.44 um at four threads.
      - The top's placement (``make ccx_top-place``). Its global route belongs to the first full pass and is not
        run yet.
    * - R15
@@ -150,7 +153,8 @@ layout) belong to the first full pass and have not been run yet.
        worse than the tile alone.
      - Not tightened in the limits. The tile's flow repairs hold to 10 ps of margin (at least 6 ps is needed),
        and flat timing is the check.
-     - Flat timing at FF, which belongs to the first full pass and is not run yet.
+     - Flat timing at FF (``scripts/flat_timing.tcl``), which waits for the routed top. The routed tile alone
+       holds +3.5 ps at FF, under the 6 ps (``runs/tile_route.rst``, open in ``signoff/pending``).
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.

@@ -679,6 +679,9 @@ total, against the limit of 100 ps                   80 ps
 ===================================================  ======
 
 The top groups add nothing as long as they land within the tile's spread, that is within 30 ps of its mean.
+The routed tile spreads 116 ps from its earliest flop to its register-file macros, against the 60 ps above, and
+the first trials of the top's tree took 450 to 510 ps to reach the tile pins, because the corner pin lies under
+tile 4 and the first buffer stands about 130 um from it (``runs/top_cts_trial.rst``). Both budgets are open.
 Hold inside the tile needs at least 6 ps of margin, because flat timing reads it a few ps worse than the tile
 alone, and the tile's flow repairs it to 10 ps. ``mem_clk`` has a small separate tree from the south edge to the
 AXI4 logic.
@@ -785,6 +788,6 @@ model        the cases found by the model check
 ===========  ==============================================================================================
 
 A figure counts the instructions issued over all clusters per 1,000 core_clk cycles. The bench runs from
-``make ci`` and the model check from ``make model``. The flow is written through placement. Flat timing, the flat
-clock and IR scripts, the gate-level runs and the scan and four-state simulations need a routed design and have
-not been run yet.
+``make ci`` and the model check from ``make model``. The tile is routed, and its gate-level runs, its scan flush
+and the RTL four-state run pass. Flat timing, the flat clock and IR scripts and the top's gate-level, scan and
+four-state runs need the routed top and have not been run yet.

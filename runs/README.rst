@@ -51,6 +51,34 @@ latency as the flow does.
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_place_guided_grid    | top   | placement      | -306.6 | -51,280 | -10.5    |          |     |             | 80%    |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_free_inputs    | top   | placement      | -449.0 | -18,219 | -14.8    |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_stalled        | top   | global place   |        |         |          |          |     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_fixed_regs     | top   | placement      | -501.0 | -46,476 | -5.9     |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_timing_driven  | top   | placement      | -6.3   | -13.9   | +47.3    |          |     | 8,934.8     | 80%    | 59,469    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_route_off_track     | tile  | detailed route |        |         |          | 0        |     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_route               | tile  | GDS            | +2.6   | 0       | +13.5,   | 0        | 0   | 8,506.5     | 57.0%  | 27,199    |
+|                          |       |                |        |         | FF +3.5  |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_cts_trunk_70         | top   | clock tree     |        |         |          |          |     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_cts_trunk_100        | top   | clock tree     |        |         |          |          |     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_cts_stock            | top   | clock tree     |        |         |          |          |     |             |        |           |
+|                          |       | (no repair)    |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
-``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements).
+``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements),
+``top_place_spine.rst`` (the loops inside the spine and the register groups on fixed sites),
+``tile_route.rst`` (routing, GDS and the first whole sign-off run of the tile), ``top_cts_trial.rst``
+(the first trials of the top's clock tree). The tile's DRC column counts the router's violations; the
+sign-off run's DRC check passed. Its area is standard cells and macros.

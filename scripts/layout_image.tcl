@@ -1,4 +1,4 @@
-# Picture of a placed level: the database goes out as DEF, and KLayout draws it
+# Picture of a placed or routed level: the database goes out as DEF, and KLayout draws it
 
 read_db $::env(IMAGE_ODB)
 write_def $::env(IMAGE_DEF)

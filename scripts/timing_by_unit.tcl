@@ -1,4 +1,4 @@
-# Slack of a placed or clocked level at one corner, with the worst endpoint of each unit
+# Slack of a placed, clocked or routed level at one corner, with the worst endpoint of each unit
 
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
@@ -15,9 +15,14 @@ if {$::env(TIMING_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Extracted parasitics of a routed level, or the placement estimate
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Totals
 report_tns

@@ -71,6 +71,36 @@ what = "constant_output"
 names = ["evt_out_data[38]"]
 reason = "event causes run from 0 to 6, so the top bit of the 4-bit cause field is always 0"
 
+[[allow]]
+what = "constant_output"
+names = ["rq_out_data[73]", "evt_out_data[34]"]
+reason = "at THREADS = 4 a thread number needs two of the three bits of its field, so the top bit of the thread in requests and events is always 0"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["rq_in_data[32]", "rq_in_data[33]", "rq_in_data[34]"]
+reason = "bits [34:32] of a request are its bank, on which the crossbar routes, so every request that reaches a bank carries that bank's own number"
+
+[[allow]]
+what = "unread_input"
+names = ["rt_in_data[40]", "rt_in_data[41]", "rt_in_data[42]"]
+reason = "bits [42:40] of a return are its destination cluster, on which the crossbar routes, so every return that reaches a cluster carries that cluster's own number"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[0]", "cfg_in_data[1]"]
+reason = "a start PC is word-aligned, so the tile ignores bits [1:0] of THREAD_START as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[32]", "cfg_in_data[33]", "cfg_in_data[34]", "cfg_in_data[35]", "cfg_in_data[36]",
+         "cfg_in_data[37]", "cfg_in_data[38]", "cfg_in_data[39]", "cfg_in_data[40]", "cfg_in_data[41]",
+         "cfg_in_data[42]", "cfg_in_data[43]", "cfg_in_data[44]", "cfg_in_data[45]", "cfg_in_data[46]",
+         "cfg_in_data[47]", "cfg_in_data[48]", "cfg_in_data[49]", "cfg_in_data[50]", "cfg_in_data[51]",
+         "cfg_in_data[52]", "cfg_in_data[53]"]
+reason = "no packet that reaches the tiles (THREAD_START, THREAD_STOP, ICACHE_INVALIDATE) has a field in bits [53:32], which the interface lists as ignored"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -56,9 +56,9 @@ export SCAN_CHAINS = core_clk:32 core_clk:33 core_clk:34 mem_clk:35
 # The routability pass inflated cells and went back to its snapshot again and again in the register
 # guides, so their placement never settled. Routing is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-# The timing-driven pass stopped in its trial buffering of the scan_en port buffer (RSZ-2008, wire
-# step options empty). Placement repair after global placement does the buffering instead.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement weights the nets of the longest paths, which pulls each credit
+# register toward the arbitration logic that feeds it rather than toward its tile.
+export GPL_TIMING_DRIVEN = 1
 # Repair buffers that land over a tile or in a register guide may have to move further than the
 # stock 27 um (500 sites, 100 rows) to a legal row. The limit here is in microns.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}

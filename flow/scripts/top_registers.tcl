@@ -27,16 +27,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Occupied sites in each row: taps and anything else placed so far
-set rows {}
+# Occupied sites in each row: taps and anything else placed so far. The flow sources this file
+# inside a procedure, so what the procedures share is global.
+set ::rows {}
 foreach row [$block getRows] {
-  dict set rows [lindex [$row getOrigin] 1] $row
+  dict set ::rows [lindex [$row getOrigin] 1] $row
 }
-set occupied {}
+set ::occupied {}
 foreach inst [$block getInsts] {
-  if {![[$inst getPlacementStatus] isPlaced] || [[$inst getMaster] isBlock]} continue
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 proc free_at {intervals x0 x1} {
@@ -106,9 +107,9 @@ proc instances_of {prefixes} {
 set margin [ord::microns_to_dbu 2.7]
 set inset [ord::microns_to_dbu 5.4]
 set band [ord::microns_to_dbu 10.8]
-set row_ys [lsort -integer [dict keys $rows]]
+set row_ys [lsort -integer [dict keys $::rows]]
 foreach inst [$block getInsts] {
-  if {![regexp {^u_tile(\d)$} [$inst getName]] -> k]} continue
+  if {![regexp {^u_tile(\d)$} [$inst getName] -> k]} continue
   set prefixes {}
   foreach xbar {u_request_xbar u_return_xbar} {
     lappend prefixes $xbar.g_output\[$k\].word $xbar.g_output\[$k\].valid $xbar.g_output\[$k\].u_output_gate.
@@ -132,9 +133,11 @@ foreach inst [$block getInsts] {
   utl::info FLW 942 "u_tile$k: [llength $registers] registers beside the tile"
 }
 
-# Router port registers at the west end of the spine, in the middle rows
-set registers [instances_of {u_router_port.rtr_ u_router_port.second_ u_router_port.u_head_gate.
-  u_router_port.u_second_gate. u_router_port.u_inbound.}]
+# Router port registers at the west end of the spine, in the middle rows. The tile event buffers are
+# among them, so that an east tile's event crosses the spine as a plain wire into its buffer and the
+# merge stays beside the port. With only the port's own registers held there, the buffers drifted to
+# the middle and the merge into rtr_out_data missed by 458 ps.
+set registers [instances_of {u_router_port.}]
 set core_x [[$block getCoreArea] xMin]
 set middle [expr {($spine_low + $spine_high) / 2}]
 set middle_rows [lsort -integer -command [list apply {{middle a b} {
