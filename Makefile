@@ -299,9 +299,10 @@ flat-clock: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
 	$(FLAT_INPUTS) FLAT_LIBS="$(call tile_libs,SLOW)" FLAT_REPORT=$(BUILD)/flat/clock.txt \
 	  sta -no_splash -exit -threads $(NUM_CORES) scripts/flat_clock.tcl
 
+# Flat IR from the two levels' drop maps, which the sign-off runs above write
 flat-ir:
-	@echo "FAIL  flat_ir: the flat IR script is not written yet" >&2
-	@false
+	FLAT_IR_TILE_DIR=$(BUILD)/signoff/ccx_tile/ir FLAT_IR_TOP_DIR=$(BUILD)/signoff/ccx_top/ir \
+	  $(PYTHON) scripts/flat_ir.py
 
 floorplan-targets: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
 	FLOORPLAN_TILE_ODB=$(TILE_RESULTS)/6_final.odb FLOORPLAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \

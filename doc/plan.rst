@@ -643,9 +643,12 @@ wires), and then add rows to the spine (each row of 0.27 um adds about 7 tracks 
 Die outline
 -----------
 
-The width is four tiles, three channels and a 2.16 um margin at each edge for the port pins:
-2.16 + 4 x 125.064 + 3 x 9.72 + 2.16 = 533.736 um. The height is two tiles, the spine and the margins:
-2.16 + 123.66 + 64.8 + 123.66 + 2.16 = 316.44 um. The die is thus 533.736 x 316.44 um, 1.69 to 1.
+The width is a 2.16 um margin at each edge for the port pins, a 14.256 um strip along the west edge, four tiles
+and three channels: 2.16 + 14.256 + 4 x 125.064 + 3 x 9.72 + 2.16 = 547.992 um. The height is two tiles, the
+spine and the margins: 2.16 + 123.66 + 64.8 + 123.66 + 2.16 = 316.44 um. The die is thus 547.992 x 316.44 um,
+1.73 to 1. The strip runs from the core_clk pin at the south-west corner up past the spine and holds the clock
+trunk's first buffers beside the pin, which would otherwise lie under tile 4 with its nearest site 130 um away.
+At 14.256 um its rows get taps, and the first tile column stays on the M5 tracks.
 
 The channels are 180 sites or 9.72 um. The tile pitch (134.784 um) is then a whole number of sites and of M5
 tracks (48 nm), so the tiles' M5 pins lie on the top's M5 tracks. The next wider channel that keeps both is
@@ -680,8 +683,9 @@ total, against the limit of 100 ps                   80 ps
 
 The top groups add nothing as long as they land within the tile's spread, that is within 30 ps of its mean.
 The routed tile spreads 116 ps from its earliest flop to its register-file macros, against the 60 ps above, and
-the first trials of the top's tree took 450 to 510 ps to reach the tile pins, because the corner pin lies under
-tile 4 and the first buffer stands about 130 um from it (``runs/top_cts_trial.rst``). Both budgets are open.
+the first trials of the top's tree took 450 to 510 ps to reach the tile pins, because the corner pin lay under
+tile 4 and the first buffer stood about 130 um from it. With the west strip the trunk reaches them at 423 ps,
+still 0.67 ps/um against the 0.45 assumed above (``runs/top_cts_trial.rst``). Both budgets are open.
 Hold inside the tile needs at least 6 ps of margin, because flat timing reads it a few ps worse than the tile
 alone, and the tile's flow repairs it to 10 ps. ``mem_clk`` has a small separate tree from the south edge to the
 AXI4 logic.

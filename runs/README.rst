@@ -60,6 +60,8 @@ latency as the flow does.
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_place_timing_driven  | top   | placement      | -6.3   | -13.9   | +47.3    |          |     | 8,934.8     | 80%    | 59,469    |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_strip          | top   | placement      | -5.0   | -13.8   | +47.7    |          |     | 9,059.0     | 78%    | 61,956    |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | tile_route_off_track     | tile  | detailed route |        |         |          | 0        |     |             |        |           |
 |                          |       | (stopped)      |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
@@ -74,6 +76,9 @@ latency as the flow does.
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_cts_stock            | top   | clock tree     |        |         |          |          |     |             |        |           |
 |                          |       | (no repair)    |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_cts_strip            | top   | clock tree     |        |         |          |          |     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,

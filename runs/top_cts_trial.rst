@@ -35,8 +35,25 @@ Figures
 The first run stopped in its balancing step, which read the arrival at the tile pins before the timing graph
 had been updated after an inserted buffer (fixed: the step now updates timing first). In the second, the
 balance came within 2.3 ps, but the timing repair after the tree then worked for more than 20 minutes on
-paths of the ``mem_clk`` side (``u_read_beat_fifo`` entries and ``u_axi_master.axi_wdata``, -616 ps in the
-flow's view) and was stopped. Those paths have not been read yet.
+paths into the ``mem_clk`` side (``u_read_beat_fifo`` entries and ``u_axi_master.axi_wdata``, -616 ps in the
+flow's view) and was stopped.
+
+Read afterwards on the stock tree, with the functional constraints, those endpoints meet (+613.6 ps from
+``axi_rdata[5]``, +386.8 ps on the bounded crossing into ``axi_wdata[28]``). With the flow's constraints,
+which leave ``scan_en`` free, the worst path is ``scan_en`` into the SE pin of a ``mem_clk`` flop::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_axi_master.axi_wdata[78]$_DFF_P_ (rising edge-triggered flip-flop clocked by mem_clk)
+     470.0 1262.1 ^ input external delay
+     8.4 1878.4 ^ u_axi_master.axi_wdata[78]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)
+    1176.5 1176.5   max_delay
+     -777.8   slack (VIOLATED)
+
+The bound on every ``core_clk`` to ``mem_clk`` crossing applies to it, and the eight cycles that the flow's
+constraints give ``scan_en`` do not, since a path delay bound overrides a multicycle. The input delay also
+counts from the mean register arrival (792 ps on this tree). In the functional mode ``scan_en`` is held low
+and this path does not exist, and the shift mode times it at 10 ns. The flow's constraints need to take
+``scan_en`` out of the crossing bound (not done yet), so that the repair after the tree works on real paths.
 
 The stock tree::
 
@@ -64,15 +81,32 @@ repeaters up to the spine take another 150 ps before any tree begins. Every bran
 the flat insertion would reach 750 to 800 ps against the 595 ps cap, and the top's registers (mean 677 to
 775 ps) would sit well after the tiles' registers.
 
-Next steps, none of them run yet:
+Next steps (the first was then run, below):
 
 * a placement strip at least 14 um wide (so that its rows get taps) along the west edge from the corner pin
   up to the spine, to put the first trunk buffer beside the pin;
+
 * the trunk and the upper tree on M6 and M7, with the flow's clock-layer setting, and its estimate on those
   layers;
 * the top's registers hung below the trunk's centre rather than on a tree of their own from the pin, and the
   balance made against that;
-* the ``mem_clk`` paths that the repair could not close.
+* ``scan_en`` taken out of the crossing bound in the flow's constraints (above).
+
+West strip
+----------
+
+``top_cts_strip`` repeated the trunk run on the placement with the west strip (``top_place_strip``), the
+trunk's first buffer beside the corner pin and BUFx16f every 100 um or less (14 buffers)::
+
+    [INFO FLW-0953] core_clk trunk of 14 buffers to the eight tiles
+    [INFO FLW-0954] before balancing: registers 628.9 ps, tile pins 423.2 ps, tile latency 204.1 ps, offset 1.6 ps
+
+The registers came 48 ps and the tile pins 25 to 29 ps earlier than without the strip, and the two sides
+already balance, but with the tile's own tree (up to 298 ps) the flat insertion is still about 720 ps. The
+trunk runs about 630 um from the pin to a tile pin at 0.67 ps/um, against the 0.45 ps/um that the plan's
+300 ps allows. The timing repair after the tree then worked on the ``scan_en`` paths above and was stopped.
+How the 423 ps divide between the buffers and the wire has not been read yet; the trunk's wires are
+estimated at M5's resistance, and routing them on M6 and M7 is the next step.
 
 Until then the top has no clock tree in the flow, and ``make ccx_top-cts`` runs the trunk scripts as they
 stand.

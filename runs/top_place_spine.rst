@@ -25,9 +25,12 @@ Runs
   were held at the west end.
 
 ``top_place_timing_driven``
-  The committed configuration: every router port register at the west end, timing-driven global
-  placement, and a timing repair after detailed placement. Channels are 9.72 um and the die
-  533.736 x 316.44 um.
+  Every router port register at the west end, timing-driven global placement, and a timing repair after
+  detailed placement. Channels are 9.72 um and the die 533.736 x 316.44 um.
+
+``top_place_strip``
+  The committed floorplan: the same with a strip along the west edge for the clock trunk, on a die
+  547.992 um wide.
 
 Free crossbar inputs
 --------------------
@@ -85,7 +88,7 @@ feeds them, pulled toward their tiles. The fix holds every router port register 
 turns on timing-driven global placement, which weights the nets of the longest paths. The timing-driven
 pass ran without the buffering failure (RSZ-2008) that had turned it off in the region runs.
 
-Committed configuration
+Timing-driven placement
 -----------------------
 
 After detailed placement and before the placement-stage repair::
@@ -110,7 +113,7 @@ inputs are timed as functional paths too) and repairs hold with its 10 ps margin
     u_return_xbar.g_input[3]                   0.5  u_return_xbar.g_input[3].u_buffer.credit$_SDFF_PN0_/D
 
 Both are inside the 59 ps (5% of the period) that placement may miss by. The repaired database
-(``3_place.odb``) goes on to the clock tree.
+(``3_place.odb``) is what goes on to the clock tree.
 
 +---------------------------+---------------+---------+----------+---------------+---------------+
 | figure                    | free inputs   | stalled | fixed,   | timing-driven | timing-driven |
@@ -129,8 +132,31 @@ Both are inside the 59 ps (5% of the period) that placement may miss by. The rep
 | top's own area (um2)      |               |         |          |               | 8,934.8       |
 +---------------------------+---------------+---------+----------+---------------+---------------+
 
-The first column's worst path is the unbuffered fill broadcast. The picture ``ccx_top_place.png`` is the
-repaired placement: the router port's registers at the west end, the output registers in rows along each
-tile's port edge, and the crossbars and the line-fill queue in the middle of the spine.
+The first column's worst path is the unbuffered fill broadcast. In the repaired placement the router port's
+registers stand at the west end, the output registers in rows along each tile's port edge, and the crossbars
+and the line-fill queue in the middle of the spine.
+
+West strip
+----------
+
+``top_place_strip`` is the committed floorplan: the same configuration with a 14.256 um strip along the west
+edge for the clock trunk's first buffers (``runs/top_cts_trial.rst``), so the die is 547.992 um wide, and with
+the tile's views written from the routed tile and its extracted parasitics. After detailed placement::
+
+    wns max -13.27
+    worst slack min -36.88
+    u_request_xbar.g_input[4]                -13.3  u_request_xbar.g_input[4].u_buffer.u_fifo.write_select[1]$_SDFFE_PN0P_/D
+
+and after the placement-stage repair::
+
+    tns max -13.78
+    wns max -4.97
+    worst slack min 47.69
+    setup endpoints failing: 6
+    u_request_xbar.g_input[4]                 -5.0  u_request_xbar.g_input[4].u_buffer.u_fifo.write_select[1]$_SDFFE_PN0P_/D
+    u_return_xbar.g_input[4]                  -1.9  u_return_xbar.g_input[4].u_buffer.credit$_SDFF_PN0_/D
+
+The repaired placement has 61,956 instances with the eight tiles, 9,059.0 um2 of the top's own cells and 78%
+utilization. ``ccx_top_place.png`` is this placement.
 
 Not run at this stage: hold at FF, the shift mode, and any figure with the top's clock tree.

@@ -35,8 +35,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1080
 
 # Floorplan
-export DIE_AREA = 0 0 533.736 316.44
-export CORE_AREA = 2.16 2.16 531.576 314.28
+export DIE_AREA = 0 0 547.992 316.44
+export CORE_AREA = 2.16 2.16 545.832 314.28
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54

@@ -14,6 +14,11 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 # columns of pins off track).
 set channel 9.72
 set spine 64.8
+
+# A strip along the west edge, from the core_clk pin at the south-west corner up past the spine, holds
+# the clock trunk's first buffers beside the pin. Without it the pin lies under tile 4 and the nearest
+# site is 130 um away. At 14.256 um the strip's rows get taps, and the tile pitch stays on the M5 tracks.
+set strip 14.256
 if {$channel > 10.0} {
   utl::error FLW 940 "channels wider than the specification's 10 um: $channel um"
 }
@@ -21,11 +26,14 @@ set m5_step [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] ge
 if {[ord::microns_to_dbu [expr {$tile_width + $channel}]] % $m5_step != 0} {
   utl::error FLW 943 "tile pitch [expr {$tile_width + $channel}] um is not a whole number of M5 tracks"
 }
+if {[ord::microns_to_dbu [expr {$core_x + $strip}]] % $m5_step != 0} {
+  utl::error FLW 944 "the first tile column at [expr {$core_x + $strip}] um is not on an M5 track"
+}
 
 # Top row in the tile's own frame, bottom row mirrored, so both port edges face the spine
 for {set k 0} {$k < 8} {incr k} {
   set column [expr {$k % 4}]
-  set x [expr {$core_x + $column * ($tile_width + $channel)}]
+  set x [expr {$core_x + $strip + $column * ($tile_width + $channel)}]
   if {$k < 4} {
     place_macro -macro_name u_tile$k -location [list $x [expr {$core_y + $tile_height + $spine}]] -orientation R0 -exact
   } else {

@@ -17,8 +17,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 # Two M9 straps of one rail lie under each column of the 50 um bump array, whose columns alternate
 # VSS and VDD from the west; the offsets put them under the pads of the array centred on the die.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 11.706
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 17.706
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 18.834
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 24.834
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

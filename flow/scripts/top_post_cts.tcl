@@ -66,12 +66,18 @@ set middle_y [expr {($spine_low + $spine_high) / 2}]
 set centre_x [expr {([dict get $pin_x 1] + [dict get $pin_x 2]) / 2}]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 
-# Trunk along the middle of the spine from its west end to the centre, a buffer every 100 um or less.
-# The wire from the pin at the southwest corner to the first buffer crosses tile 4 on M7.
+# Trunk from the corner pin up the west strip to the middle of the spine, then along it to the centre,
+# a buffer every 100 um or less
 set root [[$block findBTerm core_clk] getNet]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set west_x [expr {$core_x + 2.0}]
-set steps [expr {int(ceil(($centre_x - $west_x) / 100.0))}]
+set start_y [expr {$core_y + 2.0}]
 set net $root
+set steps [expr {int(ceil(($middle_y - $start_y) / 100.0))}]
+for {set i 0} {$i < $steps} {incr i} {
+  set net [trunk_buffer $west_x [expr {$start_y + $i * ($middle_y - $start_y) / $steps}] $net]
+}
+set steps [expr {int(ceil(($centre_x - $west_x) / 100.0))}]
 for {set i 0} {$i <= $steps} {incr i} {
   set net [trunk_buffer [expr {$west_x + $i * ($centre_x - $west_x) / $steps}] $middle_y $net]
 }

@@ -22,19 +22,19 @@ with ideal clocks, so they are not sign-off figures. The design is not signed of
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | routed, sign-off extraction: +2.6 ps setup, +3.5 ps hold (FF); signoff `slack` passes | `tile_route` |
-| core_clk, top | 1.1765 ns, no negative slack | placed: -6.3 ps setup, +47.3 ps hold (ideal clocks); no clock tree yet | `top_place_timing_driven` |
-| placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top -6.3 ps (+20.0 ps before the placement repair) | `tile_place_4threads`, `top_place_timing_driven` |
+| core_clk, top | 1.1765 ns, no negative slack | placed: -5.0 ps setup, +47.7 ps hold (ideal clocks); no clock tree yet | `top_place_strip` |
+| placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top -5.0 ps (-13.3 ps before the placement repair) | `tile_place_4threads`, `top_place_strip` |
 | mem_clk | 1.8762 ns, no negative slack | not yet measured with a tree | |
 | scan shift | 100 MHz (10 ns) on both clocks | tile: signoff `slack` passes in shift mode; top not yet | `tile_route` |
 | router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
 | memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
 | utilization of the tile | 54% | 54.2% placed, 57.0% routed | `tile_route` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
-| top outline | about 2 to 1 | 533.736 x 316.44 um, 1.69 to 1 | top floorplan setting |
-| clock insertion delay | at most 595 ps, corner pin to any flop | tile alone: 182 to 298 ps from its pin (mean 204.1 ps); top tree trials reach the tile pins at 450 to 510 ps, so the cap is not met yet | `tile_route`, `top_cts_trial` |
+| top outline | about 2 to 1 | 547.992 x 316.44 um, 1.73 to 1 | top floorplan setting |
+| clock insertion delay | at most 595 ps, corner pin to any flop | tile alone: 182 to 298 ps from its pin (mean 204.1 ps); the top's trunk reaches the tile pins at 423 ps, so about 720 ps flat: not met | `tile_route`, `top_cts_strip` |
 | clock skew | at most 100 ps | tile alone already spreads 116 ps (flops to register-file macros); flat not measured | `tile_route` |
 | SLVT cells | at most 28% | 0% (the flow maps to RVT and LVT only) | `tile_route` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not yet measured (script not written) | |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not yet measured; the tile alone gives 1.71% per rail at 1.25 times its power | `tile_route`, `scripts/flat_ir.py` |
 | static IR drop, top | 2.0% at the workload's power | at SRAM power alone: VDD 2.21%, VSS 1.00% (534.546 um die) | `ir_early_top` |
 | static IR drop, tile | 0.4% at the workload's power | 1.37% on each rail at 47.1 mW | `tile_route` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 20,814 (THREADS = 4) | `tile_route` |
@@ -57,7 +57,7 @@ make signoff   # rebuild every level from a clean checkout to GDS and run sign-o
 
 `make signoff` runs `signoff` on the tile and the top, then the project's own checks of what `signoff` does not
 measure: flat timing of both levels in both modes at SS and FF (`scripts/flat_timing.tcl`), flat clock insertion
-and skew (`scripts/flat_clock.tcl`), the flat IR check (not written yet, so that step fails), the floorplan
+and skew (`scripts/flat_clock.tcl`), flat IR drop from both levels' drop maps (`scripts/flat_ir.py`), the floorplan
 targets (`scripts/floorplan_targets.tcl`), a scan flush through every chain (`scripts/scan_shift_sim.py`) and the
 four-state reset run in Icarus (`scripts/four_state_sim.sh`). Each level's stages are also targets of their own
 (`ccx_tile-synth` to `ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final`).
@@ -83,18 +83,20 @@ run.
 
 Open:
 
-- The top's clock tree. The `core_clk` pin lies under tile 4, so the first trials reached the tile pins at
-  450 to 510 ps and the top's registers later still, over the 595 ps cap once the tile's own tree is added
-  (`runs/top_cts_trial.rst`). The top is not routed, so every sign-off check of the top that reads a routed
-  database is open.
+- The top's clock tree. With a strip along the west edge for the trunk's first buffers, the trunk reaches the
+  tile pins at 423 ps and the top's registers at 629 ps, balanced, but the flat insertion (about 720 ps) is
+  over the 595 ps cap: the trunk runs at 0.67 ps/um against the 0.45 ps/um that the plan assumes
+  (`runs/top_cts_trial.rst`). The flow's constraints also leave a false `scan_en` path under the crossing
+  bound that the repair after the tree chases. The top is not routed, so every sign-off check of the top that
+  reads a routed database is open.
 - The tile's whole run is OPEN on IR drop (1.37% against its 0.4% share), clock slew (69 ps against 60 ps on
   36 clock pins) and one net's slew (0.344 ns against 0.32 ns). Its hold at FF (+3.5 ps) is under the 6 ps
   margin that the plan keeps.
 - The tile alone spreads 116 ps of clock arrival, over the 100 ps flat skew cap, mostly from its register-file
   macros.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
-  needs a bump decision or a new split, and was not repeated on the narrower die. The flat IR script is not
-  written.
-- The flat timing and flat clock scripts, the floorplan-target script and the scan-shift and four-state
-  simulations are written and run by `make signoff`, but wait for the routed top. `signoff/pending` lists every
+  needs a bump decision or a new split, and was not repeated on the present die. The tile alone already takes
+  1.71% of the flat 3% at 1.25 times its power, more than its share.
+- The flat timing, flat clock and flat IR scripts, the floorplan-target script and the scan-shift and
+  four-state simulations are written and run by `make signoff`, but wait for the routed top. `signoff/pending` lists every
   open item with its figure.
