@@ -131,7 +131,7 @@ four-state runs, and the top's sign-off run) have not been run yet.
      - minor
      - The count of wires along the spine left out the fill commands, misses, dones and events.
      - The count is redone from the tile ports (now about 2,000 wires). The spine is built at 64.8 um with M2
-       counted for wires along it, and the die is 533.736 x 316.44 um at four threads.
+       counted for wires along it, and the die is 547.992 x 316.44 um at four threads.
      - The top's placement (``make ccx_top-place``). Its global route belongs to the first full pass and is not
        run yet.
    * - R15

@@ -528,10 +528,11 @@ spine between the rows. The spine holds the top's logic. Each tile's crossbar ou
 flop are placed in the band of the spine beside its port edge. The crossbar input buffers and arbiters gather in
 the middle of the spine, because a grant returns to its input's pop and credit in the cycle of the request, so
 that loop must not cross the spine. The router logic is at the west end beside the router port, and the
-line-fill queue and AXI4 logic are at the centre above the memory port. The core_clk pin is at the southwest corner. The router port, ``core_rst_n`` and the
-scan ports are on the west edge beside the spine, and the memory port with ``mem_clk`` and ``mem_rst_n`` is on
-the south edge. The AXI4 nets reach the
-spine through the central channel of the bottom row and over the bottom tiles on M7. The tiles route on M1 to M6
+line-fill queue and AXI4 logic are at the centre above the memory port. These register groups are placed on
+legal sites before global placement. The core_clk pin is at the southwest corner, at the foot of a strip along
+the west edge that holds the clock trunk's first buffers. The router port, ``core_rst_n`` and the scan ports are
+on the west edge beside the spine, and the memory port with ``mem_clk`` and ``mem_rst_n`` is on the south edge.
+The AXI4 nets reach the spine through the central channel of the bottom row and over the bottom tiles on M7. The tiles route on M1 to M6
 and the top on M1 to M7, and M8 and M9 carry power only.
 
 Inside the tile the instruction cache data macro (84 um tall) stands in a column at the west edge, because it

@@ -105,8 +105,23 @@ The registers came 48 ps and the tile pins 25 to 29 ps earlier than without the 
 already balance, but with the tile's own tree (up to 298 ps) the flat insertion is still about 720 ps. The
 trunk runs about 630 um from the pin to a tile pin at 0.67 ps/um, against the 0.45 ps/um that the plan's
 300 ps allows. The timing repair after the tree then worked on the ``scan_en`` paths above and was stopped.
-How the 423 ps divide between the buffers and the wire has not been read yet; the trunk's wires are
-estimated at M5's resistance, and routing them on M6 and M7 is the next step.
+To see how the time divides, the trunk alone was built on the placed database (``top_place_strip``,
+before any tree, so the port still drives every register and the first buffer's arrival means nothing) and
+its stages read with clock wires estimated at M5's and at M7's resistance::
+
+                      M5      M7
+    clock_trunk_1    632.5   625.0    (4.2, 81.2)
+    clock_trunk_2    676.9   662.3    (4.2, 158.2), 77 um further
+    clock_trunk_3    726.2   702.6    (96.5, 158.2), 92 um further
+    clock_trunk_5    828.6   786.6    (281.1, 158.2), the centre
+    u_tile0/core_clk 978.5   918.3
+
+A 77 to 92 um stage of BUFx16f takes 44 to 53 ps on M5 and 37 to 44 ps on M7, about 0.55 and 0.45 ps/um,
+and the 400 ps from the first buffer to a tile pin on M5 become 340 ps on M7. With the trunk on M7, stages
+of about 110 um and the port driving only the first buffer (about 25 ps), the tile pins would be reached at
+about 290 ps, and the flat insertion would meet the cap only if the tile's latest clock pins (the
+register-file macros at 298 ps) come about 10 ps earlier. These are estimates; nothing of this is in the
+flow yet.
 
 Until then the top has no clock tree in the flow, and ``make ccx_top-cts`` runs the trunk scripts as they
 stand.
