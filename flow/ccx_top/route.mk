@@ -2,8 +2,9 @@
 include flow/ccx_top/config.mk
 
 # Clock tree
-# The tree builder clocks the top's registers with LVT BUFx12f on M5. The tiles hang on a placed trunk
-# of their own, balanced against that tree.
+# A placed trunk of BUFx16f runs from the pin to the centre of the spine and branches to the tiles
+# (top_pre_cts.tcl); the tree builder clocks the top's registers with LVT BUFx12f from a root at the
+# centre, and top_post_cts.tcl balances them against the tiles.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = flow/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
@@ -15,3 +16,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # M8 and M9 carry only power and the platform gives them no resistance, which stops the final
 # report's grid analysis.
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
+
+# The flow's metric reports after each stage took about 9 minutes at the top's clock tree step. The
+# top's figures come from the sign-off run instead.
+export SKIP_REPORT_METRICS = 1

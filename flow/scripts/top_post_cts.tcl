@@ -1,14 +1,13 @@
-# core_clk trunk to the tiles, balanced against the register tree, then timing repair
+# The top's register tree balanced against the tiles, then timing repair (the trunk: top_pre_cts.tcl)
 
 set block [ord::get_db_block]
-set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set ::trunk_count 0
+set ::delay_count 0
 
-proc trunk_buffer {x y input} {
+proc delay_buffer {master x y input} {
   set block [ord::get_db_block]
-  set name clock_trunk_$::trunk_count
-  incr ::trunk_count
-  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  set name clock_delay_$::delay_count
+  incr ::delay_count
+  set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -19,13 +18,13 @@ proc trunk_buffer {x y input} {
 }
 
 # A delay of count buffers, ahead of the given loads of a net, beside the first of them
-proc delay_loads {net loads count} {
+proc delay_loads {master net loads count} {
   lassign [[lindex $loads 0] getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
   set output $net
   for {set i 0} {$i < $count} {incr i} {
-    set output [trunk_buffer $x $y $output]
+    set output [delay_buffer $master $x $y $output]
   }
   foreach iterm $loads {
     $iterm disconnect
@@ -46,108 +45,105 @@ proc tile_pin_arrival {} {
   return [expr {$total / [llength $::tile_clock_pins]}]
 }
 
-# Geometry from the placed tiles: each clock pin sits at the middle of its tile's port edge.
-set pin_x {}
-set spine_low 0
-set spine_high inf
-foreach entry $::tile_clock_pins {
-  set iterm [lindex $entry 0]
-  regexp {u_tile(\d)} [[$iterm getInst] getName] -> k
-  lassign [$iterm getAvgXY] found x y
-  dict set pin_x [expr {$k % 4}] [ord::dbu_to_microns $x]
-  set box [[$iterm getInst] getBBox]
-  if {$k < 4} {
-    set spine_high [expr {min($spine_high, [ord::dbu_to_microns [$box yMin]])}]
-  } else {
-    set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
-  }
+# Arrival at a pin of a simply named instance at the slow corner (ps)
+proc pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival core_clk slow]]
 }
-set middle_y [expr {($spine_low + $spine_high) / 2}]
-set centre_x [expr {([dict get $pin_x 1] + [dict get $pin_x 2]) / 2}]
-set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 
-# Trunk from the corner pin up the west strip to the middle of the spine, then along it to the centre,
-# a buffer every 100 um or less
-set root [[$block findBTerm core_clk] getNet]
-set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set west_x [expr {$core_x + 2.0}]
-set start_y [expr {$core_y + 2.0}]
-set net $root
-set steps [expr {int(ceil(($middle_y - $start_y) / 100.0))}]
-for {set i 0} {$i < $steps} {incr i} {
-  set net [trunk_buffer $west_x [expr {$start_y + $i * ($middle_y - $start_y) / $steps}] $net]
+# The trunk is routed at twice the width and spacing (top_pre_cts.tcl), which estimates on M5 don't
+# see. So the trunk's side is read with clock wires of half M5's resistance and 1.1 times its
+# capacitance, and the register tree below its root with M5's own: the offset is the registers' mean
+# less the tile pins' mean less the tile's mean internal latency.
+proc balance_offset {id label tile_latency} {
+  set root_input [[[$::register_root getFirstOutput] getInst] findITerm A]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set registers_m5 [mean_clock_arrival core_clk slow]
+  set root_m5 [pin_arrival $root_input]
+  set_wire_rc -clock -resistance $::trunk_resistance -capacitance $::trunk_capacitance
+  estimate_parasitics -placement
+  set tiles [tile_pin_arrival]
+  set root [pin_arrival $root_input]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set registers [expr {$registers_m5 - $root_m5 + $root}]
+  set offset [expr {$registers - $tiles - $tile_latency}]
+  utl::info FLW $id [format "%s: registers %.1f ps (root %.1f ps), tile pins %.1f ps, tile latency %.1f ps, offset %.1f ps" \
+    $label $registers $root $tiles $tile_latency $offset]
+  return [list $offset [expr {$tiles + $tile_latency - $root + $root_m5}]]
 }
-set steps [expr {int(ceil(($centre_x - $west_x) / 100.0))}]
-for {set i 0} {$i <= $steps} {incr i} {
-  set net [trunk_buffer [expr {$west_x + $i * ($centre_x - $west_x) / $steps}] $middle_y $net]
-}
-set trunk_start [[$block findInst clock_trunk_0] findITerm A]
 
-# Symmetric branches from the centre: to the middle of each half, then to each column, where one
-# buffer drives the clock pins of the tile above and the tile below.
-foreach pair {{0 1} {2 3}} {
-  set half_x [expr {([dict get $pin_x [lindex $pair 0]] + [dict get $pin_x [lindex $pair 1]]) / 2}]
-  set half [trunk_buffer [expr {($centre_x + $half_x) / 2}] $middle_y $net]
-  set half [trunk_buffer $half_x $middle_y $half]
-  foreach column $pair {
-    set tap [trunk_buffer [dict get $pin_x $column] $middle_y $half]
-    foreach entry $::tile_clock_pins {
-      set iterm [lindex $entry 0]
-      regexp {u_tile(\d)} [[$iterm getInst] getName] -> k
-      if {$k % 4 == $column} {
-        $iterm connect $tap
-      }
-    }
-  }
-}
-utl::info FLW 953 "core_clk trunk of $::trunk_count buffers to the eight tiles"
-
-# Balance. The top's registers must be clocked at the tiles' clock pins plus the tile's mean internal
-# latency, so the later side gets a delay at its root.
+# The top's registers are clocked at the tiles' clock pins plus the tile's mean internal latency
+# (Churchill-CCX architecture, clock section).
 set stream [open $::env(TILE_VIEWS)/ccx_tile_slow_latency.txt]
 set tile_latency [string trim [read $stream]]
 close $stream
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set register_loads {}
-foreach iterm [$root getITerms] {
-  if {$iterm ne $trunk_start} {
-    lappend register_loads $iterm
-  }
+# M5's values from the platform's own estimate settings
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [read $stream]
+close $stream
+if {![regexp -line {^set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)} $platform_rc -> r c]} {
+  utl::error FLW 959 "no M5 line in the platform's setRC.tcl"
 }
+set ::trunk_resistance [expr {$r * 0.5}]
+set ::trunk_capacitance [expr {$c * 1.1}]
+lassign [balance_offset 954 "tree built" $tile_latency] offset target
 
-set register_arrival [mean_clock_arrival core_clk slow]
-set tile_arrival [tile_pin_arrival]
-set offset [expr {$register_arrival - $tile_arrival - $tile_latency}]
-utl::info FLW 954 [format "before balancing: registers %.1f ps, tile pins %.1f ps, tile latency %.1f ps, offset %.1f ps" \
-  $register_arrival $tile_arrival $tile_latency $offset]
-
-# One buffer first, to measure its delay where it stands, then the rest
+# First the common offset, at the register tree's root or at the tile branches, whichever is early.
+# One buffer is placed first, to measure its delay where it stands, then the rest.
+set root_buffer [[$::register_root getFirstOutput] getInst]
+set centre [[$root_buffer findITerm A] getNet]
+set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 if {abs($offset) > 10.0} {
   if {$offset > 0} {
-    set loads [list $trunk_start]
-    set measure tile_pin_arrival
+    set loads {}
+    foreach iterm [$centre getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $root_buffer} { lappend loads $iterm }
+    }
   } else {
-    set loads $register_loads
-    set measure {mean_clock_arrival core_clk slow}
+    set loads [list [$root_buffer findITerm A]]
   }
-  set before [eval $measure]
-  delay_loads $root $loads 1
-  estimate_parasitics -placement
-  set stage [expr {[eval $measure] - $before}]
-  set count [expr {int(round(abs($offset) / $stage)) - 1}]
+  delay_loads $master $centre $loads 1
+  lassign [balance_offset 955 "one delay buffer" $tile_latency] after target
+  set stage [expr {abs($after - $offset)}]
+  set count [expr {int(round(abs($after) / $stage))}]
   if {$count > 0} {
-    delay_loads [[lindex $loads 0] getNet] $loads $count
+    delay_loads $master [[lindex $loads 0] getNet] $loads $count
   }
-  estimate_parasitics -placement
-  set register_arrival [mean_clock_arrival core_clk slow]
-  set tile_arrival [tile_pin_arrival]
-  utl::info FLW 955 [format "after %d delay buffers of %.1f ps: registers %.1f ps, tile pins %.1f ps, offset %.1f ps" \
-    [expr {$count + 1}] $stage $register_arrival $tile_arrival [expr {$register_arrival - $tile_arrival - $tile_latency}]]
+  lassign [balance_offset 956 "after [expr {$count + 1}] delay buffers of [format %.1f $stage] ps" $tile_latency] offset target
 }
+
+# Then each leaf net whose registers come more than one leaf buffer's delay before the target, such as
+# the ungated leaves, which the tree builder does not balance against the nets behind clock gates.
+# The target is in the terms of M5's estimate (balance_offset).
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set leaves {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  dict lappend leaves $net [list $iterm [expr {[sta::time_sta_ui [dict get $corners slow]]}]]
+}
+set leaf_stage 18.0
+set delayed 0
+set added 0
+dict for {net entries} $leaves {
+  set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
+  set count [expr {min(6, int(floor(($target - $mean) / $leaf_stage)))}]
+  if {$count < 1} continue
+  delay_loads $leaf_master $net [lmap e $entries {lindex $e 0}] $count
+  incr delayed
+  incr added $count
+}
+estimate_parasitics -placement
+utl::info FLW 957 "$added delay buffers on $delayed leaf nets, toward a target of [format %.1f $target] ps"
+balance_offset 958 "leaves balanced" $tile_latency
 
 # Port budgets follow the built tree, then timing repair
 source [file join [file dirname [info script]] post_cts.tcl]

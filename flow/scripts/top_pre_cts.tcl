@@ -1,12 +1,50 @@
-# Tile clock pins off the register tree, ahead of the tree builder
+# core_clk trunk to the tiles and to the root of the top's register tree, ahead of the tree builder
+#
+# The plan's trunk (Churchill-CCX architecture, clock section) runs from the south-west pin up the west
+# strip to the middle of the spine, along it to the centre, and branches symmetrically to the four tile
+# columns, where one buffer drives the clock pins of the tile above and the tile below. The top's
+# registers hang on a tree that the tree builder grows from a buffer at the centre, so that they do
+# not get a second run from the corner pin of their own (629 ps to the registers in top_cts_strip).
+# Stages of BUFx16f are at most 85 um long, on wires of twice the width and spacing: a stage's wire
+# delay grows with the square of its length, and with half the resistance about 85 um is the fastest.
 
-# Clock wires are estimated on M5, where the trunk and the tree are routed.
+# Clock wires are estimated on M5, where the register tree is routed.
 set_wire_rc -clock -layer M5
 
-# The tree builder would hang the eight tiles on its tree as macro sinks. They get a placed trunk of
-# their own instead (top_post_cts.tcl), and the builder clocks only the top's registers.
+set block [ord::get_db_block]
+set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::trunk_count 0
+set ::trunk_stage 85.0
+create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+
+proc trunk_buffer {x y input} {
+  set block [ord::get_db_block]
+  set name clock_trunk_$::trunk_count
+  incr ::trunk_count
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Buffers every trunk_stage um or less from (x0, y0) to (x1, y1), the first at the start
+proc trunk_run {x0 y0 x1 y1 input} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_stage)))}]
+  set net $input
+  for {set i 0} {$i < $steps} {incr i} {
+    set net [trunk_buffer [expr {$x0 + $i * ($x1 - $x0) / $steps}] [expr {$y0 + $i * ($y1 - $y0) / $steps}] $net]
+  }
+  return $net
+}
+
+# Tile clock pins off the net: the tree builder would hang the tiles on its tree as macro sinks.
 set ::tile_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ccx_tile"} continue
   set iterm [$inst findITerm core_clk]
   set net [$iterm getNet]
@@ -19,4 +57,84 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $::tile_clock_pins] != 8} {
   utl::error FLW 951 "found [llength $::tile_clock_pins] tile clock pins, not 8"
 }
-utl::info FLW 952 "8 tile clock pins held off the tree"
+
+# Geometry from the placed tiles: each clock pin sits at the middle of its tile's port edge.
+set pin_x {}
+set spine_low 0
+set spine_high inf
+foreach entry $::tile_clock_pins {
+  set iterm [lindex $entry 0]
+  regexp {u_tile(\d)} [[$iterm getInst] getName] -> k
+  lassign [$iterm getAvgXY] found x y
+  dict set pin_x [expr {$k % 4}] [ord::dbu_to_microns $x]
+  set box [[$iterm getInst] getBBox]
+  if {$k < 4} {
+    set spine_high [expr {min($spine_high, [ord::dbu_to_microns [$box yMin]])}]
+  } else {
+    set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set middle_y [expr {($spine_low + $spine_high) / 2}]
+set centre_x [expr {([dict get $pin_x 1] + [dict get $pin_x 2]) / 2}]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+
+# The root net keeps the port and the registers; the trunk starts beside the pin in the west strip.
+set root [[$block findBTerm core_clk] getNet]
+set register_loads [$root getITerms]
+set west_x [expr {$core_x + 2.0}]
+set net [trunk_run $west_x [expr {$core_y + 2.0}] $west_x $middle_y $root]
+set net [trunk_run $west_x $middle_y $centre_x $middle_y $net]
+set ::trunk_start [[$block findInst clock_trunk_0] findITerm A]
+
+# Symmetric branches from the centre to each column
+foreach pair {{0 1} {2 3}} {
+  set half_x [expr {([dict get $pin_x [lindex $pair 0]] + [dict get $pin_x [lindex $pair 1]]) / 2}]
+  set half [trunk_buffer [expr {($centre_x + $half_x) / 2}] $middle_y $net]
+  set half [trunk_buffer $half_x $middle_y $half]
+  foreach column $pair {
+    set tap [trunk_buffer [dict get $pin_x $column] $middle_y $half]
+    foreach entry $::tile_clock_pins {
+      set iterm [lindex $entry 0]
+      regexp {u_tile(\d)} [[$iterm getInst] getName] -> k
+      if {$k % 4 == $column} {
+        $iterm connect $tap
+      }
+    }
+  }
+}
+
+# Root of the register tree at the centre
+set ::register_root [trunk_buffer $centre_x [expr {$middle_y + 2.0}] $net]
+foreach iterm $register_loads {
+  if {$iterm eq $::trunk_start} continue
+  $iterm disconnect
+  $iterm connect $::register_root
+}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_*_net [$net getName]] && $net ne $::register_root} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+utl::info FLW 952 "core_clk trunk of $::trunk_count buffers to the eight tiles and the register tree's root"
+
+# The nets that the tree builder grows: the register root, mem_clk's net, and every net behind a clock
+# gate under them. Left out, a gated net would get no tree.
+proc gated_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[gated_nets $output]
+    }
+  }
+  return $found
+}
+set mem_root [[$block findBTerm mem_clk] getNet]
+set tree_nets [concat [gated_nets $::register_root] [gated_nets $mem_root]]
+utl::info FLW 953 "[llength $tree_nets] nets for the tree builder"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [lmap n $tree_nets {$n getName}] " "]]
