@@ -244,8 +244,8 @@ check-floorplan: $(TILE_WORK)/place.done
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # Sign-off
-# The bench passes, so its mutants run with it.
-SIGNOFF_FAST := lock,design,bench,mutants
+# The bench passes, so its mutants and its coverage run with it.
+SIGNOFF_FAST := lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-ccx_tile bench-ccx_top early early-ccx_tile early-ccx_top signoff
 bench: bench-ccx_tile bench-ccx_top

@@ -79,12 +79,65 @@ set centre_x [expr {([dict get $pin_x 1] + [dict get $pin_x 2]) / 2}]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 
+# Clock gates whose registers spread over more than 100 um of the spine (the line-fill word and beat
+# gates over 410 um, the read-beat entries over 240 um, the request crossbar's output gates over 110 um)
+# are cloned, one gate for each 100 um of their registers, so that no gated net spans the spine. Each
+# clone takes the original's clock, enable and test enable.
+set cloned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {![llength $sinks]} continue
+  set sinks [lsort -integer -index 0 $sinks]
+  set span [ord::dbu_to_microns [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]]
+  set groups [expr {int(ceil($span / 100.0))}]
+  if {$groups < 2} continue
+  set size [expr {double([llength $sinks]) / $groups}]
+  for {set g 1} {$g < $groups} {incr g} {
+    set members [lrange $sinks [expr {int(round($g * $size))}] [expr {int(round(($g + 1) * $size)) - 1}]]
+    set clone [odb::dbInst_create $block $master "[$inst getName]_clone$g"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_clone$g"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
+}
+global_connect
+utl::info FLW 960 "$cloned clock gate clones for gated nets wider than 100 um"
+
 # The root net keeps the port and the registers; the trunk starts beside the pin in the west strip.
 set root [[$block findBTerm core_clk] getNet]
 set register_loads [$root getITerms]
 set west_x [expr {$core_x + 2.0}]
 set net [trunk_run $west_x [expr {$core_y + 2.0}] $west_x $middle_y $root]
 set net [trunk_run $west_x $middle_y $centre_x $middle_y $net]
+# A buffer at the centre itself, so that both halves' branches start from one point
+set net [trunk_buffer $centre_x $middle_y $net]
 set ::trunk_start [[$block findInst clock_trunk_0] findITerm A]
 
 # Symmetric branches from the centre to each column
@@ -136,5 +189,7 @@ proc gated_nets {net} {
 set mem_root [[$block findBTerm mem_clk] getNet]
 set tree_nets [concat [gated_nets $::register_root] [gated_nets $mem_root]]
 utl::info FLW 953 "[llength $tree_nets] nets for the tree builder"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [lmap n $tree_nets {$n getName}] " "]]
+# Leaf clusters of at most 16 registers within 40 um: with the builder's own limits one gated leaf
+# spread 13 registers far enough for 145 ps of slew at SS.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [lmap n $tree_nets {$n getName}] " "]]
