@@ -9,6 +9,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = flow/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 
+# Routing: M8 is blocked and named a routing layer for the routers, so that M7 keeps its capacity
+# over the tiles (top_pre_grt.tcl), and the blockage goes after detailed routing (top_post_drt.tcl).
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_pre_grt.tcl
+export POST_DETAIL_ROUTE_TCL = flow/scripts/top_post_drt.tcl
+
 # The tiles' layout, merged into the top's GDS
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

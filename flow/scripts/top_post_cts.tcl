@@ -17,9 +17,11 @@ proc delay_buffer {master x y input} {
   return $output
 }
 
-# A delay of count buffers, ahead of the given loads of a net, beside the first of them
+# A delay of count buffers, ahead of the given loads of a net, beside the net's driver, so that the
+# last of them drives the loads over the net's own wire. (Placed beside the first load, the chain's
+# last buffer was legalized away from a leaf and reached some of its registers 108 ps late.)
 proc delay_loads {master net loads count} {
-  lassign [[lindex $loads 0] getAvgXY] found x y
+  lassign [[$net getFirstOutput] getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
   set output $net
