@@ -14,6 +14,11 @@ export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/top_post_drt.tcl
 
+# From the clock tree on, the top's hold repair aims 5 ps over zero rather than the 10 ps of placement:
+# its own hold paths are mostly scan shifts between neighbours, and the tiles keep their own margin
+# for flat timing.
+export HOLD_SLACK_MARGIN = 5
+
 # The tiles' layout, merged into the top's GDS
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

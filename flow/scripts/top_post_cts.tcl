@@ -147,5 +147,9 @@ estimate_parasitics -placement
 utl::info FLW 957 "$added delay buffers on $delayed leaf nets, toward a target of [format %.1f $target] ps"
 balance_offset 958 "leaves balanced" $tile_latency
 
-# Port budgets follow the built tree, then timing repair
+# Port budgets follow the built tree, then timing repair. The scan chains are stitched by place, so
+# each shift path joins two neighbours on different leaves: at FF about 9,400 endpoints, most of them
+# scan inputs, miss hold by some ps, and the repair needed more hold buffers than the resizer's
+# default limit of 20% of the instances (RSZ-0060 at 13,018).
+set ::post_cts_repair_args {-max_buffer_percent 35}
 source [file join [file dirname [info script]] post_cts.tcl]
