@@ -156,8 +156,7 @@ $(TOP_WORK)/place.key: $(TOP_WORK)/floorplan.key FORCE
 	  flow/scripts/scan_util.tcl flow/scripts/place_checks.tcl,)
 
 $(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
-	$(call key,$(TOP_WORK)/place.key flow/ccx_top/route.mk flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
-	  flow/scripts/post_cts.tcl,)
+	$(call key,$(TOP_WORK)/place.key flow/ccx_top/route.mk flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl,)
 
 $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
 	$(call key,$(TOP_WORK)/cts.key,)

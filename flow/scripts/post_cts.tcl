@@ -88,7 +88,6 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A level's post-CTS hook may name extra repair arguments in ::post_cts_repair_args.
-repair_timing_helper {*}[expr {[info exists ::post_cts_repair_args] ? $::post_cts_repair_args : {}}]
+repair_timing_helper
 detailed_placement
 check_placement -verbose

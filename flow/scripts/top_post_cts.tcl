@@ -150,6 +150,12 @@ balance_offset 958 "leaves balanced" $tile_latency
 # Port budgets follow the built tree, then timing repair. The scan chains are stitched by place, so
 # each shift path joins two neighbours on different leaves: at FF about 9,400 endpoints, most of them
 # scan inputs, miss hold by some ps, and the repair needed more hold buffers than the resizer's
-# default limit of 20% of the instances (RSZ-0060 at 13,018).
-set ::post_cts_repair_args {-max_buffer_percent 35}
-source [file join [file dirname [info script]] post_cts.tcl]
+# default limit of 20% of the instances (RSZ-0060 at 13,018). The steps are those of post_cts.tcl,
+# whose macro part the top does not need, with a higher limit.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 35
+detailed_placement
+check_placement -verbose
