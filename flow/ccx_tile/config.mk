@@ -40,17 +40,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/tile_pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
 export PLACE_DENSITY = 0.60
+# A repair net with 62 loads was placed at 0.31 ns of slew and routed at 0.344 ns, over the 0.32 ns limit
+# at SS: slews are repaired to 20% under the limit.
+export SLEW_MARGIN = 20
 export SCAN_CHAINS = core_clk:0 core_clk:1 core_clk:2 core_clk:3
 
 # Clock tree and repair
 # A tree of LVT BUFx12f on M5, to keep the insertion near the 200 ps that the tile is given
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Leaf clusters of at most 16 sinks within 30 um: with the tree builder's defaults one gated leaf net
+# spanned 23 by 50 um and gave 69 ps of clock slew at TT, against 60 ps.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export TIMING_SDC = $(SDC_FILE)
-# Flat timing reads hold inside the tile a few ps worse than the tile alone.
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside the tile a few ps worse than the tile alone, and the plan keeps 6 ps.
+# A margin of 10 ps in repair left +3.5 ps after routing (2,871 hold buffers); 20 ps stopped at the
+# resizer's buffer limit after 4,830.
+export HOLD_SLACK_MARGIN = 14
 
 # Routing
 export MIN_ROUTING_LAYER = M2

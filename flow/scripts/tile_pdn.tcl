@@ -1,4 +1,11 @@
 # Tile power grid: M1 and M2 rails, M5 and M6 straps, M6 straps as the tile's power pins
+#
+# The tile's share of the static drop is 0.4% (2.5 mV at SS). At a 5.4 um strap pitch the routed tile
+# dropped 8.6 mV: about 1 to 2 mV among the standard cells (rail segments, via stacks from M2 to M5,
+# and V5 cuts each carrying a 5.4 um square), 5 mV in hot spots, and 6 to 9 mV at the register-file
+# and tag macros, whose M4 pins met only one M5 strap or two. The straps are now at 2.7 um, which
+# quarters the current through each M5-to-M6 crossing and halves the rail span, and every macro has
+# M5 straps at 1.35 um over its M4 pins. Routing used M5 and M6 for 12% and 6% of the tile's wire.
 
 # Supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -10,22 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# Extra M6 straps between the regular ones along the port edge, where the port registers switch
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213 -number_of_straps 3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Bank macros, with M5 straps at twice the core density over them
-define_pdn_grid -name bank_macros -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid bank_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid bank_macros -layers {M4 M5}
-add_pdn_connect -grid bank_macros -layers {M5 M6}
-
-# Other macros
-define_pdn_grid -name other_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid other_macros -layers {M4 M5}
+# Macros, with M5 straps at twice the core density over their M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
