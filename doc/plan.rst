@@ -533,7 +533,9 @@ legal sites before global placement. The core_clk pin is at the southwest corner
 the west edge that holds the clock trunk's first buffers. The router port, ``core_rst_n`` and the scan ports are
 on the west edge beside the spine, and the memory port with ``mem_clk`` and ``mem_rst_n`` is on the south edge.
 The AXI4 nets reach the spine through the central channel of the bottom row and over the bottom tiles on M7. The tiles route on M1 to M6
-and the top on M1 to M7, and M8 and M9 carry power only.
+and the top on M1 to M7, and M8 and M9 carry power only. The global router counts only about half of its top
+layer's resources, and none over the tiles, so the top's flow names M8 a routing layer for the routers and
+blocks it over the whole die, and takes the blockage away after detailed routing.
 
 Inside the tile the instruction cache data macro (84 um tall) stands in a column at the west edge, because it
 does not fit behind the 42 um bank macros. East of it the four bank macros sit along the port edge in two pairs
@@ -683,12 +685,20 @@ total, against the limit of 100 ps                   80 ps
 ===================================================  ======
 
 The top groups add nothing as long as they land within the tile's spread, that is within 30 ps of its mean.
-The routed tile spreads 116 ps from its earliest flop to its register-file macros, against the 60 ps above, and
-the first trials of the top's tree took 450 to 510 ps to reach the tile pins, because the corner pin lay under
-tile 4 and the first buffer stood about 130 um from it. With the west strip the trunk reaches them at 423 ps,
-still 0.67 ps/um against the 0.45 assumed above (``runs/top_cts_trial.rst``). Both budgets are open.
+The first trials of the top's tree took 450 to 510 ps to reach the tile pins, because the corner pin lay under
+tile 4 and the first buffer stood about 130 um from it, and 423 ps with the west strip (``runs/top_cts_trial.rst``).
+
+As built in the flow (``runs/top_clock_route.rst``), the trunk is a chain of BUFx16f at most 85 um apart on
+wires of twice the width and spacing, with a buffer at the spine's centre from which both halves branch, and
+the top's registers hang on a tree that the tree builder grows from a second buffer at the centre. Clock gates
+whose registers spread over more than 100 um of the spine are cloned, one gate for each further 100 um, so
+that no gated tree crosses the spine, and leaf nets whose registers come early are delayed toward the tiles'
+mean. On the clock-tree stage's estimates this reaches the tile pins at 371 to 437 ps and spreads the top's
+registers over 110 ps, so the insertion budget above is not met; a routed top has not been measured yet.
+The routed tile (``runs/tile_grid.rst``) spreads 49 ps by the sign-off figure and clocks its registers
+203 ps after its pin on average.
 Hold inside the tile needs at least 6 ps of margin, because flat timing reads it a few ps worse than the tile
-alone, and the tile's flow repairs it to 10 ps. ``mem_clk`` has a small separate tree from the south edge to the
+alone, and the tile's flow repairs it to 14 ps, which leaves +6.8 ps at FF after routing. ``mem_clk`` has a small separate tree from the south edge to the
 AXI4 logic.
 
 Tile port budgets

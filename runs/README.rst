@@ -5,8 +5,8 @@ Every run that decided something, with its record beside this file. Slack and ho
 SS (0.63 V, 100 C) unless marked FF, one corner a session, with the functional constraints and
 placement parasitics (``scripts/timing_by_unit.tcl``). Clocks are ideal before the tree. Area is
 cells, taps and macros; at the top it leaves out the eight tiles (16,106.5 um2 each at 6 threads,
-15,465.4 um2 at 4), which utilization and the instance count include. Overflow and DRC count wait
-for global and detailed routing, which no run has reached yet.
+15,465.4 um2 at 4), which utilization and the instance count include. Overflow counts the global
+router's overflow, DRC the detailed router's violations.
 
 The timing script takes the corner's Liberty files (the flow's ``SLOW_LIB_FILES`` or
 ``FAST_LIB_FILES``), the database and the constraints, for example after the tile's clock tree::
@@ -80,10 +80,25 @@ latency as the flow does.
 | top_cts_strip            | top   | clock tree     |        |         |          |          |     |             |        |           |
 |                          |       | (stopped)      |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_grid                | tile  | GDS            | -5.7   | -5.7    | +32.9,   | 0        | 0   | 8,508.4     | 57.5%  | 25,619    |
+|                          |       |                |        |         | FF +6.8  |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_place_scan_bound     | top   | placement      | 0 viol.| 0       |          |          |     |             | 78%    |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_cts_centre           | top   | clock tree     | -51.6  | -2,782  | -93.1    |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_cts_centre_grt       | top   | global route   |        |         |          | 19,000   |     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_cts_clones           | top   | clock tree     | -110.9 | -3,426  | -83.5    |          |     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements),
 ``top_place_spine.rst`` (the loops inside the spine and the register groups on fixed sites),
 ``tile_route.rst`` (routing, GDS and the first whole sign-off run of the tile), ``top_cts_trial.rst``
-(the first trials of the top's clock tree). The tile's DRC column counts the router's violations; the
+(the first trials of the top's clock tree), ``tile_grid.rst`` (the tile's denser grid and its second
+whole sign-off run), ``top_clock_route.rst`` (the top's trunk in the flow, clock-gate clones, hold after
+the tree and the global router's M7 capacity). The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.
