@@ -62,4 +62,4 @@ clocked 100 ps before the registers. The flow's final report read -0.02 ps on it
 or a resize on that path, on the routed database) is not written yet.
 
 The views that the top reads were written from this layout (``ccx_tile_slow_latency.txt``: 203.0 ps). The
-top's runs of this session (``top_clock_route.rst``) still used the views of ``tile_route``.
+top's runs in ``top_clock_route.rst`` still used the views of ``tile_route``.

@@ -1,7 +1,7 @@
 Top: clock trunk in the flow, clock-gate clones and M7 over the tiles
 =====================================================================
 
-Runs of this session on the top, all from the placement ``top_place_scan_bound`` and the views of the tile
+Runs on the top, all from the placement ``top_place_scan_bound`` and the views of the tile
 of ``tile_route``. Clock arrivals are at SS with 5% late derate and placement parasitics (clock wires at
 M5's resistance unless said otherwise), read with OpenSTA on the flow's databases.
 

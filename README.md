@@ -102,7 +102,7 @@ Open:
   probe's overflow from 11,650 to 219 gcells. No top run has reached detailed routing with it yet, so every
   sign-off check of the top that reads a routed database is open, and so are the flat timing, flat clock,
   flat IR, floorplan-target, scan-shift and four-state checks on the routed top.
-- The tile's views that the top's runs of this session read come from `tile_route`, not `tile_grid`.
+- The tile's views that the top's runs in `runs/top_clock_route.rst` read come from `tile_route`, not `tile_grid`.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
   was not repeated on the present die.
 - `signoff/pending` lists every open item with its figure.
