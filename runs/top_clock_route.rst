@@ -97,3 +97,22 @@ So the global router counts about half of M7's resources when M7 is its top laye
 tiles. ``flow/scripts/top_pre_grt.tcl`` names M8 a routing layer and blocks it over the whole die (no signal
 can use it; the top's limit is M7), and ``flow/scripts/top_post_drt.tcl`` removes the blockage after
 detailed routing.
+
+Full run (``top_clock_route``)
+------------------------------
+
+The top's flow from the clock tree on with all of the above: clones, centre buffer, leaf clusters, leaf delay
+chains beside their drivers, a 5 ps hold margin with a 35% buffer limit, and the M8 blockage::
+
+    [INFO FLW-0958] leaves balanced: registers 587.6 ps (root 269.9 ps), tile pins 371.1 ps, ..., offset 12.5 ps
+    repair after the tree: setup -110.883 ps (TNS -3,426 ps, 37 endpoints, worst u_tile7/cfg_in_data[25]);
+    hold +5.000 ps after 12,283 hold buffers; 77,414 instances with the eight tiles
+
+Global routing then had M7's full resources (2,114,581) and M8 none, but still ran extra iterations for
+overflow: 15,229 after five, 6,236 of the gcells horizontal. The overflow has moved from the bottom row's tiles
+into the spine: 4,013 in the band y = 120 to 130 um at x = 200 to 250 um (the bottom of the spine beside the
+central channel, where the memory port's nets turn along the spine), about 300 to 1,250 per 10 um band
+elsewhere in the spine between x = 200 and 350 um, and 1,367 at the west end of the spine (x = 0 to 50 um, y = 150 to
+160 um), beside the router port's registers and pins. 1,352 of the overflowing gcells have no capacity at all. The spine's height
+(64.8 um) carries every horizontal wire of both crossbars and the line fill on M2, M4 and M6, less 25% of
+each for the platform's layer adjustment.

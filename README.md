@@ -25,7 +25,7 @@ design is not signed off.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | routed, sign-off extraction: -5.7 ps setup at SS on one endpoint (reset input to a clock-gate enable), +6.8 ps hold at FF; signoff `slack` open | `tile_grid` |
-| core_clk, top | 1.1765 ns, no negative slack | placed: no setup violation (ideal clocks); after the clock tree and its repair, in the flow's view: -110.9 ps setup, hold not repaired within the buffer limit (-83.5 ps); not routed | `top_place_scan_bound`, `top_cts_clones` |
+| core_clk, top | 1.1765 ns, no negative slack | placed: no setup violation (ideal clocks); after the clock tree and its repair, in the flow's view: -110.9 ps setup, +5.0 ps hold with 12,283 hold buffers; not routed | `top_place_scan_bound`, `top_clock_route` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
 | mem_clk | 1.8762 ns, no negative slack | not yet measured with a tree | |
 | scan shift | 100 MHz (10 ns) on both clocks | tile: signoff `slack` passes in shift mode; top not yet | `tile_route` |
@@ -95,13 +95,15 @@ Open:
   clock-tree stage's estimates the flat insertion is about 560 to 700 ps against the 595 ps cap, and the
   repair after the tree leaves about -110 ps of setup (configuration data to the far tiles, and tile outputs
   into the crossbars' clock-gate enables, whose gates are clocked about 100 ps before their registers).
-  Hold after the tree needs about 9,000 hold buffers at FF, mostly on scan shifts between neighbours
-  (`runs/top_clock_route.rst`).
+  Hold after the tree took 12,283 hold buffers to reach +5 ps, mostly on scan shifts between neighbours
+  on different leaves (`runs/top_clock_route.rst`).
 - The top is not routed. The global router saw no M7 capacity over the tiles while M7 was its top layer;
   the flow now names M8 a routing layer for the routers and blocks it over the whole die, which took a
-  probe's overflow from 11,650 to 219 gcells. No top run has reached detailed routing with it yet, so every
-  sign-off check of the top that reads a routed database is open, and so are the flat timing, flat clock,
-  flat IR, floorplan-target, scan-shift and four-state checks on the routed top.
+  probe's overflow from 11,650 to 219 gcells. With that, the full run's global route (`top_clock_route`)
+  still overflowed in 15,229 gcells after five extra iterations, now inside the spine's centre and at its
+  west end, horizontally: the 64.8 um spine carries both crossbars and the line fill. No top run has reached
+  detailed routing, so every sign-off check of the top that reads a routed database is open, and so are the
+  flat timing, flat clock, flat IR, floorplan-target, scan-shift and four-state checks on the routed top.
 - The tile's views that the top's runs in `runs/top_clock_route.rst` read come from `tile_route`, not `tile_grid`.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
   was not repeated on the present die.
