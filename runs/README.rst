@@ -93,8 +93,8 @@ latency as the flow does.
 | top_cts_clones           | top   | clock tree     | -110.9 | -3,426  | -83.5    |          |     |             |        |           |
 |                          |       | (stopped)      |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
-| top_clock_route          | top   | global route   | -110.9 | -3,426  | +5.0     | 15,229   |     |             |        | 77,414    |
-|                          |       | (running)      |        |         |          | (iter. 5)|     |             |        |           |
+| top_clock_route          | top   | global route   | -110.9 | -3,426  | +5.0     | 7,986    |     |             |        | 77,414    |
+|                          |       | (running)      |        |         |          | (iter.10)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,

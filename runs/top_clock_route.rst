@@ -109,7 +109,8 @@ chains beside their drivers, a 5 ps hold margin with a 35% buffer limit, and the
     hold +5.000 ps after 12,283 hold buffers; 77,414 instances with the eight tiles
 
 Global routing then had M7's full resources (2,114,581) and M8 none, but still ran extra iterations for
-overflow: 15,229 after five, 6,236 of the gcells horizontal. The overflow has moved from the bottom row's tiles
+overflow: 15,229 after five (6,236 of the gcells horizontal) and 7,986 after ten (5,805 horizontal, 28
+vertical). The run was still in its extra iterations when this record was written. The overflow has moved from the bottom row's tiles
 into the spine: 4,013 in the band y = 120 to 130 um at x = 200 to 250 um (the bottom of the spine beside the
 central channel, where the memory port's nets turn along the spine), about 300 to 1,250 per 10 um band
 elsewhere in the spine between x = 200 and 350 um, and 1,367 at the west end of the spine (x = 0 to 50 um, y = 150 to

@@ -100,8 +100,8 @@ Open:
 - The top is not routed. The global router saw no M7 capacity over the tiles while M7 was its top layer;
   the flow now names M8 a routing layer for the routers and blocks it over the whole die, which took a
   probe's overflow from 11,650 to 219 gcells. With that, the full run's global route (`top_clock_route`)
-  still overflowed in 15,229 gcells after five extra iterations, now inside the spine's centre and at its
-  west end, horizontally: the 64.8 um spine carries both crossbars and the line fill. No top run has reached
+  still overflowed in 15,229 gcells after five extra iterations and 7,986 after ten, now inside the spine's
+  centre and at its west end, horizontally: the 64.8 um spine carries both crossbars and the line fill. No top run has reached
   detailed routing, so every sign-off check of the top that reads a routed database is open, and so are the
   flat timing, flat clock, flat IR, floorplan-target, scan-shift and four-state checks on the routed top.
 - The tile's views that the top's runs in `runs/top_clock_route.rst` read come from `tile_route`, not `tile_grid`.
