@@ -86,15 +86,22 @@ latency as the flow does.
 | top_place_scan_bound     | top   | placement      | 0 viol.| 0       |          |          |     |             | 78%    |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_cts_centre           | top   | clock tree     | -51.6  | -2,782  | -93.1    |          |     |             |        |           |
+|                          |       |                | (a)    | (a)     | (a)      |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_cts_centre_grt       | top   | global route   |        |         |          | 19,000   |     |             |        |           |
 |                          |       | (stopped)      |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_cts_clones           | top   | clock tree     | -110.9 | -3,426  | -83.5    |          |     |             |        |           |
-|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
+|                          |       | (stopped)      | (a)    | (a)     | (a)      |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_clock_route          | top   | global route   | -110.9 | -3,426  | +5.0     | 7,986    |     |             |        | 77,414    |
-|                          |       | (running)      |        |         |          | (iter.10)|     |             |        |           |
+|                          |       | (stopped)      | (a)    | (a)     | (a)      | (iter.10)|     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_spread_stale         | top   | global route   | -123.4 |         | +5.0 (a) |          |     |             |        |           |
+|                          |       | (stopped)      | (a)    |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_spread               | top   | global route   | -164.1 | -2,855  | +5.0     | 28,591   |     |             |        | 66,343    |
+|                          |       | (stopped)      |        |         |          | (iter. 5)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
@@ -103,5 +110,7 @@ Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_route.rst`` (routing, GDS and the first whole sign-off run of the tile), ``top_cts_trial.rst``
 (the first trials of the top's clock tree), ``tile_grid.rst`` (the tile's denser grid and its second
 whole sign-off run), ``top_clock_route.rst`` (the top's trunk in the flow, clock-gate clones, hold after
-the tree and the global router's M7 capacity). The tile's DRC column counts the router's violations; the
+the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spread placement, chains
+by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route). Figures
+marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.

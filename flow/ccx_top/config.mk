@@ -51,7 +51,10 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
-export PLACE_DENSITY = 0.60
+# At 0.60 the spine's centre held cells at 56 to 67% of its area from x = 200 to 375 um while its east
+# quarter held under 10%, and the global router overflowed there, mostly on nets shorter than 100 um
+# (run top_clock_route). At 0.40 the same cells spread over about half again as much of the spine.
+export PLACE_DENSITY = 0.40
 export SCAN_CHAINS = core_clk:32 core_clk:33 core_clk:34 mem_clk:35
 # The routability pass inflated cells and went back to its snapshot again and again in the register
 # guides, so their placement never settled. Routing is judged at global route instead.

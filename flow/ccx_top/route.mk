@@ -13,6 +13,9 @@ export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 # over the tiles (top_pre_grt.tcl), and the blockage goes after detailed routing (top_post_drt.tcl).
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/top_post_drt.tcl
+# An extra iteration of the global router took about four minutes on the top. It stops after 20 and
+# hands what overflow is left to the detailed router rather than failing the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # From the clock tree on, the top's hold repair aims 5 ps over zero rather than the 10 ps of placement:
 # its own hold paths are mostly scan shifts between neighbours, and the tiles keep their own margin

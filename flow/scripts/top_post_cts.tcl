@@ -86,6 +86,14 @@ close $stream
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+
+# The placement's constraints gave the tiles' clock pins a latency of zero (ccx_top.tile_latency.sdc),
+# and reading the constraints again does not remove it. Left in place, it made each tile pin an ideal
+# clock at 0 ps rather than the trunk's 370 ps: the repair after the tree then saw every tile-to-top
+# path about 370 ps early (7,703 hold buffers, mostly on the crossbars' input buffers) and every
+# top-to-tile path as late (-123 ps on the configuration bus to the far tiles).
+unset_clock_latency [get_pins u_tile*/core_clk]
+unset_clock_latency [get_clocks core_clk]
 # M5's values from the platform's own estimate settings
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_rc [read $stream]
@@ -147,11 +155,12 @@ estimate_parasitics -placement
 utl::info FLW 957 "$added delay buffers on $delayed leaf nets, toward a target of [format %.1f $target] ps"
 balance_offset 958 "leaves balanced" $tile_latency
 
-# Port budgets follow the built tree, then timing repair. The scan chains are stitched by place, so
-# each shift path joins two neighbours on different leaves: at FF about 9,400 endpoints, most of them
-# scan inputs, miss hold by some ps, and the repair needed more hold buffers than the resizer's
-# default limit of 20% of the instances (RSZ-0060 at 13,018). The steps are those of post_cts.tcl,
-# whose macro part the top does not need, with a higher limit.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# Port budgets follow the built tree, then timing repair. Stitched by place alone, the chains had
+# about 9,400 hold endpoints at FF, and the repair needed more hold buffers than the resizer's default
+# limit of 20% of the instances (RSZ-0060 at 13,018), so the limit stays raised. The steps are those of
+# post_cts.tcl, whose macro part the top does not need.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]

@@ -13,3 +13,24 @@ set ::m8_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLaye
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 utl::info FLW 970 "M8 blocked over the die and named a routing layer for global routing"
+
+# Clock nets without the tree builder's non-default rules
+#
+# The tree builder gives the root net of every gated tree a rule of double spacing. Where such a net had
+# to cross a gcell with little room, the global router counted about 200 tracks of use for it: two of
+# those nets, mem_clk's root in the central channel and a line-fill gate's root, made 17,927 of the
+# 28,591 overflow after five extra iterations. The trunk keeps its own rule.
+set stripped 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+    incr stripped
+  }
+}
+utl::info FLW 971 "non-default rules taken off $stripped clock nets of the tree builder"
+
+# The rest of the overflow lay on the horizontal layers of the spine's centre. The platform derates every
+# layer by a quarter; M4 to M7 are derated by 15% here, since pin access, which the derating mostly
+# stands for, happens on M2 and M3.
+set_global_routing_layer_adjustment M4-M7 0.15
