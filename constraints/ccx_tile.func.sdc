@@ -28,13 +28,19 @@ source /opt/signoff/sdc.tcl
 set boundary [at_mean_arrival core_clk]
 
 # Request crossbar
-set_output_delay {*}$boundary -max 630 [get_ports {rq_out_valid rq_out_data rq_in_credit}]
+# A request word goes straight into the top's arbitration when the input buffer is empty (bypass,
+# arbiter, grant and the stage's clock-gate enable in the same cycle), so the tile keeps 180 ps for
+# the flop, the wire to the edge and the port buffer. At 630 ps the routed tile took 533 ps from
+# its clock pin to rq_out_data at SS, and the top's arbitration missed setup by 164 ps.
+set_output_delay {*}$boundary -max 960 [get_ports {rq_out_valid rq_out_data}]
+set_output_delay {*}$boundary -max 630 [get_ports rq_in_credit]
 set_output_delay {*}$boundary -min 0 [get_ports {rq_out_valid rq_out_data rq_in_credit}]
 set_input_delay {*}$boundary -max 550 [get_ports {rq_in_valid rq_in_data rq_out_credit}]
 set_input_delay {*}$boundary -min 0 [get_ports {rq_in_valid rq_in_data rq_out_credit}]
 
-# Return crossbar
-set_output_delay {*}$boundary -max 630 [get_ports {rt_out_valid rt_out_data rt_in_credit}]
+# Return crossbar, whose input buffers are bypassed into arbitration in the same way
+set_output_delay {*}$boundary -max 960 [get_ports {rt_out_valid rt_out_data}]
+set_output_delay {*}$boundary -max 630 [get_ports rt_in_credit]
 set_output_delay {*}$boundary -min 0 [get_ports {rt_out_valid rt_out_data rt_in_credit}]
 set_input_delay {*}$boundary -max 550 [get_ports {rt_in_valid rt_in_data rt_out_credit}]
 set_input_delay {*}$boundary -min 0 [get_ports {rt_in_valid rt_in_data rt_out_credit}]

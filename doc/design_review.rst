@@ -84,8 +84,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
        2.4% is split as 0.4% tile and 2.0% top, checked early on the top grid at SRAM power and set again after
        the first full IR run.
      - The early top-grid IR run (``runs/ir_early_top.rst``: VDD 2.21%, open). Signoff ``ir`` at the tile
-       (``runs/tile_route.rst``: 1.37% against 0.4%, open). Signoff ``ir`` at the top and the flat IR script
-       have not been run yet.
+       (``runs/tile_budget.rst``: VDD 0.364%, VSS 0.405% against 0.4%, open; 1.37% in ``runs/tile_route.rst``).
+       Signoff ``ir`` at the top and the flat IR script have not been run yet.
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
@@ -132,8 +132,10 @@ four-state runs, and the top's sign-off run) have not been run yet.
      - The count of wires along the spine left out the fill commands, misses, dones and events.
      - The count is redone from the tile ports (now about 2,000 wires). The spine is built at 64.8 um with M2
        counted for wires along it, and the die is 547.992 x 316.44 um at four threads.
-     - The top's placement (``make ccx_top-place``). Its global route belongs to the first full pass and is not
-       run yet.
+     - The top's placement (``make ccx_top-place``) and its global routes (``runs/top_spread_route.rst``): the
+       overflow came from local wiring in the spine's centre, the tree builder's spacing rules and the memory
+       port's packed pins, not from the buses along the spine; a global route of the placement with those
+       fixed ended without overflow. No top run has been routed in detail yet.
    * - R15
      - minor
      - An invalidate could report its end while an older fill was still on its way, which later installed data
@@ -154,7 +156,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
      - Not tightened in the limits. The tile's flow repairs hold to 10 ps of margin (at least 6 ps is needed),
        and flat timing is the check.
      - Flat timing at FF (``scripts/flat_timing.tcl``), which waits for the routed top. The routed tile alone
-       holds +3.5 ps at FF, under the 6 ps (``runs/tile_route.rst``, open in ``signoff/pending``).
+       holds +1.1 ps at FF on an input port, under the 6 ps (``runs/tile_budget.rst``, open in
+       ``signoff/pending``); ``tile_grid`` held +6.8 ps.
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.

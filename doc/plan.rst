@@ -532,7 +532,7 @@ line-fill queue and AXI4 logic are at the centre above the memory port. These re
 legal sites before global placement. The core_clk pin is at the southwest corner, at the foot of a strip along
 the west edge that holds the clock trunk's first buffers. The router port, ``core_rst_n`` and the scan ports are
 on the west edge beside the spine, and the memory port with ``mem_clk`` and ``mem_rst_n`` is on the south edge.
-The AXI4 nets reach the spine through the central channel of the bottom row and over the bottom tiles on M7. The tiles route on M1 to M6
+The AXI4 nets reach the spine over the bottom tiles on M7. The tiles route on M1 to M6
 and the top on M1 to M7, and M8 and M9 carry power only. The global router counts only about half of its top
 layer's resources, and none over the tiles, so the top's flow names M8 a routing layer for the routers and
 blocks it over the whole die, and takes the blockage away after detailed routing.
@@ -657,7 +657,11 @@ The channels are 180 sites or 9.72 um. The tile pitch (134.784 um) is then a who
 tracks (48 nm), so the tiles' M5 pins lie on the top's M5 tracks. The next wider channel that keeps both is
 10.152 um, over the specification's 10 um. The router port (132 pins),
 ``core_rst_n`` and the 73 scan pins share the 64.8 um of the spine's west edge, on M4, one track in six. The
-memory port has 378 pins on the south edge within 60 um of the centre, on M7, one track in five.
+memory port has 380 pins on the south edge within 90 um of the centre, on M7, at least five tracks apart.
+The placer's own choice packed them at about eight a micron at the ends of a 120 um region, more than M7
+carries over the tiles between the top's straps. The channels between the bottom tiles have no rows, so no
+port buffer, repeater or tie cell stands at their foot with a wire that would have to run along the die's
+edge to its pin.
 
 Clock tree
 ==========
@@ -718,7 +722,12 @@ port buffer, up to 100 um of wire, one mux level and setup take about 30 + 60 + 
 the centre and the configuration broadcast leaves the router logic at the west end, so both cross up to 500 um
 of spine (70 + 250 + 30 = 350 ps outside). An output needs 70 + 60 + 30 = 160 ps inside (clock to output, 100 um
 to the port edge, port buffer) and 150 + 40 + 40 + 30 = 260 ps outside (300 um of spine, the input buffer mux,
-setup, skew). Events are budgeted for the 500 um to the router logic (360 ps outside).
+setup, skew). Events are budgeted for the 500 um to the router logic (360 ps outside). The crossbar words are
+the exception. An empty input buffer in the top is bypassed, so a word from the tile is compared, arbitrated
+and granted in the cycle it arrives, and the grant opens the input stage's clock gate, whose clock comes
+about 100 ps before its registers'. With 630 ps of output delay the routed tile took 533 ps from its clock pin
+to ``rq_out_data`` and the top missed setup by 164 ps on that path, so those outputs keep only the 160 ps
+that the tile needs, with a little margin.
 
 =============================================================  =========  ========  ======  ==============
 ports                                                          direction  outside   budget  left to tile
@@ -726,8 +735,9 @@ ports                                                          direction  outsid
 ``rq_in_*``, ``rt_in_*``, credits, ``tile_rst_n``,             in         140 ps    550 ps  591 ps
 ``tile_id``, ``scan_*``
 ``lf_fill_*``, ``cfg_in_*``                                    in         350 ps    700 ps  441 ps
-``rq_out_*``, ``rt_out_*``, credits, ``lf_miss_*``,            out        260 ps    630 ps  511 ps
-``lf_done_*``, ``scan_out``
+``rq_out_valid``, ``rq_out_data``, ``rt_out_valid``,           out        950 ps    960 ps  181.5 ps
+``rt_out_data``
+credits, ``lf_miss_*``, ``lf_done_*``, ``scan_out``            out        260 ps    630 ps  511 ps
 ``evt_out_*``                                                  out        360 ps    700 ps  441 ps
 =============================================================  =========  ========  ======  ==============
 

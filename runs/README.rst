@@ -103,12 +103,24 @@ latency as the flow does.
 | top_spread               | top   | global route   | -164.1 | -2,855  | +5.0     | 28,591   |     |             |        | 66,343    |
 |                          |       | (stopped)      |        |         |          | (iter. 5)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_spread_route         | top   | global route   | -164.1 | -2,855  | +5.0     | 1,031    |     |             |        | 66,343    |
+|                          |       | (stopped)      |        |         |          | (iter.15)|     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_channels             | top   | clock tree     | -175.9 | -2,943  | +5.0     |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_pins_apart           | top   | global route   |        |         |          | 0        |     |             |        |           |
+|                          |       | (placement)    |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_budget              | tile  | GDS            | -16.4  | -21.0   | +24.6,   | 0        | 0   |             | 58.2%  |           |
+|                          |       |                | (port) |         | FF +1.1  |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements),
 ``top_place_spine.rst`` (the loops inside the spine and the register groups on fixed sites),
 ``tile_route.rst`` (routing, GDS and the first whole sign-off run of the tile), ``top_cts_trial.rst``
 (the first trials of the top's clock tree), ``tile_grid.rst`` (the tile's denser grid and its second
+whole sign-off run), ``tile_budget.rst`` (the crossbar outputs' budgets, the macro halo and the third
 whole sign-off run), ``top_clock_route.rst`` (the top's trunk in the flow, clock-gate clones, hold after
 the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spread placement, chains
 by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route). Figures

@@ -2,10 +2,10 @@ Top: spread placement, chains by clock leaf, true tile latency and the global ro
 ====================================================================================
 
 Runs on the top with the tile of ``tile_grid`` (its views and GDS), from synthesis on. Clock arrivals and
-slack are at SS with 5% late derate and placement parasitics unless marked FF. The runs follow each other
-in one build: ``top_spread_stale`` was stopped in global route once its cause below was found,
-``top_spread`` was stopped in global route after five extra iterations, and ``top_spread_route`` is the
-run of this record's last section.
+slack are at SS with 5% late derate and placement parasitics unless marked FF. ``top_spread_stale``,
+``top_spread`` and ``top_spread_route`` follow each other in one build and were each stopped in global
+route once the cause below was found. ``top_channels`` and ``top_pins_apart`` are the placements of the last
+section, judged by a global route without the clock tree.
 
 Placement at a density of 0.40 (``top_spread_stale``)
 -----------------------------------------------------
@@ -52,7 +52,7 @@ path from ``u_tile5/rt_out_data[19]`` read at FF on the database after the tree 
   202.3  202.3 ^ u_tile5/rt_out_data[19] (ccx_tile)
     ... four hold buffers ...
 
-The placement's constraints give the tile pins a latency of zero (``ccx_tile.tile_latency.sdc``, so that the
+The placement's constraints give the tile pins a latency of zero (``constraints/ccx_top.tile_latency.sdc``, so that the
 tile's views carry their own trees while the clocks are ideal), and ``4_cts.sdc`` still had
 ``set_clock_latency 0.0000 [get_pins {u_tile0/core_clk}]`` and its seven siblings: ``read_sdc`` after the
 tree adds constraints and removes none. Each tile pin was therefore an ideal clock at 0 ps instead of the
@@ -118,3 +118,39 @@ The memory port's nets at the south edge are those of ``axi_wdata``, ``axi_wstrb
 size and burst fields: their port buffers, long-wire repeaters and the tie cells of the constant fields
 were placed at the foot of the channels beside tile 5 (x = 140 and 270 um), and from there a wire must
 run along the die's edge over the tile to a pin, where no horizontal layer is free.
+
+That run was stopped after its twentieth extra iteration with 1,031 overflow (717 of it at the memory
+port, after 15), since the global router then took the trunk's rule off one net at a time and started its
+iterations again.
+
+The memory port's edge (``top_channels``, ``top_pins_apart``)
+-------------------------------------------------------------
+
+Two fixes were judged by a global route of the placement alone (ten extra iterations, no clock tree):
+
+=========================================================  ==========================================
+placement                                                  overflow after ten extra iterations
+=========================================================  ==========================================
+``top_channels``: no rows in the channels between the      545, of which 502 at the south edge beside
+bottom tiles (``top_registers.tcl``), so nothing is        tile 5 (``axi_wdata``, ``axi_wstrb``,
+placed at their foot                                       ``axi_araddr``)
+``top_pins_apart``: the same, and the port's pins at       0 (final report: no overflow on any layer,
+least five M7 tracks apart within 90 um of the centre      1,270,983 um of wire)
+=========================================================  ==========================================
+
+The first placement still had the port's 380 pins packed at 39 to 40 in every 5 um from x = 215 to 250 um
+and 30 in every 5 um from x = 325 to 334 um, and none between. M7 over the tiles carries about five
+wires a micron between the top's straps after its 15% derating, so the wires that found no track above
+their pin ran along the die's edge to another one. In the second, ``place_pins`` got
+``-min_distance 5 -min_distance_in_tracks`` (``PLACE_PINS_ARGS``) and the region grew from 60 to 90 um on
+each side of the centre; with 60 um the 380 pins did not fit at five tracks (PPL-0111, 375 slots).
+
+After ``top_channels``' clock tree the repair left -175.9 ps of setup on 134 endpoints, again all in the
+request crossbar's arbitration cycle, and needed 657 hold buffers. Its global route was not run, since the
+pin fix changes the placement.
+
+Not run
+-------
+
+No top run with both fixes and the tile of the new port budgets has reached global route yet, and none
+has reached detailed routing, so there is no routed top, GDS or sign-off run of the top.

@@ -60,6 +60,9 @@ export TIMING_SDC = $(SDC_FILE)
 # A margin of 10 ps in repair left +3.5 ps after routing (2,871 hold buffers); 20 ps stopped at the
 # resizer's buffer limit after 4,830.
 export HOLD_SLACK_MARGIN = 14
+# The flow's final report read -0.02 ps on the reset input's path to a clock-gate enable where sign-off read
+# -5.7 ps (run tile_grid): setup is repaired to 10 ps over zero.
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -51,6 +51,11 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
+# The memory port's 380 pins were packed at about 8 a micron at both ends of their region, more than
+# M7 carries over the bottom tiles between the top's straps, and their wires overflowed along the die's
+# edge (run top_spread_route). Five tracks apart they spread out, and a global route of the placement
+# then ended without overflow.
+export PLACE_PINS_ARGS = -min_distance 5 -min_distance_in_tracks
 # At 0.60 the spine's centre held cells at 56 to 67% of its area from x = 200 to 375 um while its east
 # quarter held under 10%, and the global router overflowed there, mostly on nets shorter than 100 um
 # (run top_clock_route). At 0.40 the same cells spread over about half again as much of the spine.

@@ -25,7 +25,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros, with M5 straps at twice the core density over their M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+# The halo is 0.5 um above and below each macro: at 1 um the core's M5 straps stopped short of the first two
+# rows above the bank macros, whose rails then ran up to 17 um to a strap (the worst rows of run tile_grid).
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 0.5 1.0 0.5} -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -35,7 +35,7 @@ set spine_high [expr {$spine_low + $spine}]
 set_io_pin_constraint -region left:$spine_low-$spine_high \
   -pin_names [port_names {rtr_* core_rst_n scan_*}]
 
-# Memory port on the south edge, below the central channel; its wires cross the bottom row on M7.
+# Memory port on the south edge, around the central channel; its wires cross the bottom row on M7.
 set middle [expr {$die_x + $die_width / 2}]
-set_io_pin_constraint -region bottom:[expr {$middle - 60}]-[expr {$middle + 60}] \
+set_io_pin_constraint -region bottom:[expr {$middle - 90}]-[expr {$middle + 90}] \
   -pin_names [port_names {axi_* mem_clk mem_rst_n}]

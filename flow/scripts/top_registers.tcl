@@ -27,6 +27,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The channels between the bottom row's tiles lose their rows and taps. Port buffers, repeaters and
+# tie cells of the memory port were placed at the channels' foot, and from there a wire could reach its
+# pin over the neighbouring tile only along the die's edge, where no horizontal layer is free (run
+# top_spread_route). The west strip keeps its rows for the clock trunk.
+set first_tile_x inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ccx_tile"} {
+    set first_tile_x [expr {min($first_tile_x, [[$inst getBBox] xMin])}]
+  }
+}
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $spine_low && [$box xMin] >= $first_tile_x} {
+    lappend channel_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbRow_destroy $row
+  }
+}
+set channel_taps 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach box $channel_rows {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      odb::dbInst_destroy $inst
+      incr channel_taps
+      break
+    }
+  }
+}
+utl::info FLW 946 "[llength $channel_rows] rows and $channel_taps taps taken out of the channels below the spine"
+
 # Occupied sites in each row: taps and anything else placed so far. The flow sources this file
 # inside a procedure, so what the procedures share is global.
 set ::rows {}
