@@ -154,3 +154,19 @@ Not run
 
 No top run with both fixes and the tile of the new port budgets has reached global route yet, and none
 has reached detailed routing, so there is no routed top, GDS or sign-off run of the top.
+
+Both fixes with the tile of ``tile_budget`` (``top_budget_route``)
+------------------------------------------------------------------
+
+The top was built again from synthesis with both fixes above and the views of ``tile_budget``, whose
+crossbar outputs leave the tile about 110 ps sooner (``tile_budget.rst``). After the tree::
+
+    [INFO FLW-0958] leaves balanced: registers 581.8 ps ..., tile pins 370.5 ps, tile latency 210.8 ps
+    repair after the tree: setup -553.2 ps on 673 endpoints before, -79.5 ps on 31 endpoints after;
+    hold +5 ps with 795 hold buffers
+
+The worst path is still a tile's request into the request crossbar's arbitration, now from
+``u_tile4/rq_out_valid`` (419.7 ps after the tile's clock pin) through two repeaters across the spine and
+13 levels to an entry gate's enable, -79.6 ps. Next in line is ``axi_rvalid`` into a read-beat entry gate
+of ``mem_clk``, -12.3 ps. The run was in global route when this record was written; its result is not
+in this record.

@@ -25,7 +25,7 @@ design is not signed off.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | routed, sign-off extraction: internal paths meet setup; 5 of 253 output ports miss their budget at SS by up to 16.4 ps (`rq_out_valid`, against the new 960 ps output delay); +1.1 ps hold at FF (an input port, under the plan's 6 ps); signoff `slack` open | `tile_budget` |
-| core_clk, top | 1.1765 ns, no negative slack | placed: no setup violation (ideal clocks); after the clock tree and its repair, in the flow's view with the tiles' clock latency: -164.1 ps setup on 121 endpoints, all in the request crossbar's arbitration cycle behind the tiles' `rq_out` (533 ps from the tile's clock pin), +5.0 ps hold with 710 hold buffers; not routed | `top_spread` |
+| core_clk, top | 1.1765 ns, no negative slack | placed: no setup violation (ideal clocks); after the clock tree and its repair, in the flow's view with the tiles' clock latency: -79.5 ps setup on 31 endpoints, in the request crossbar's arbitration cycle behind the tiles' `rq_out` (420 ps from the tile's clock pin; -164.1 ps with the views of `tile_grid`), +5.0 ps hold with 795 hold buffers; not routed | `top_budget_route`, `top_spread` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
 | mem_clk | 1.8762 ns, no negative slack | not yet measured with a tree | |
 | scan shift | 100 MHz (10 ns) on both clocks | tile: signoff `slack` passes in shift mode; top not yet | `tile_route` |
@@ -99,16 +99,17 @@ Open:
   earlier top figures after the tree were wrong by the trunk's 370 ps. With that fixed, the chains
   restitched by clock leaf and a placement density of 0.40, the repair after the tree leaves -164.1 ps of
   setup, all in the request crossbar's arbitration cycle, and needs 710 hold buffers
-  (`runs/top_spread_route.rst`). The cause is the tiles' port budget for `rq_out_*` and `rt_out_*`, which
+  (`runs/top_spread_route.rst`). The cause was the tiles' port budget for `rq_out_*` and `rt_out_*`, which
   let the routed tile take 533 ps from its clock pin to the port, while the top bypasses an empty input
-  buffer straight into arbitration and a clock-gate enable.
+  buffer straight into arbitration and a clock-gate enable. With the tighter budget of `tile_budget` the
+  same repair leaves -79.5 ps on 31 endpoints (`top_budget_route`), still on that path.
 - The top is not routed. Its global route now has M7's capacity over the tiles (M8 named a routing layer
   and blocked), the tree builder's spacing rules off (two clock nets made 17,927 of 28,591 overflow) and
   M4 to M7 derated by 15%. The run `top_spread_route` still ended its twenty extra iterations with 1,031
   overflow, 717 of it at the memory port's pins, which the placer had packed at eight a micron. With the
   pins five M7 tracks apart within 90 um of the centre and no rows in the channels between the bottom
-  tiles, a global route of the placement ended without overflow (`top_pins_apart`); no run with the clock
-  tree has been routed with these settings yet. No top run has reached detailed routing, so every
+  tiles, a global route of the placement ended without overflow (`top_pins_apart`). The run with both
+  fixes and the clock tree (`top_budget_route`) was in global route at this landing. No top run has reached detailed routing, so every
   sign-off check of the top that reads a routed database is open, and so are the flat timing, flat
   clock, flat IR, floorplan-target, scan-shift and four-state checks on the routed top.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
