@@ -114,4 +114,8 @@ Open:
   clock, flat IR, floorplan-target, scan-shift and four-state checks on the routed top.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
   was not repeated on the present die.
+- RTL freeze is not declared. The last RTL change is commit 0ebcaee, and no run since has called for
+  one, but the top is not routed and its remaining setup miss lies in the crossbars' same-cycle
+  arbitration, whose only RTL remedy (no bypass of an empty input buffer) would cost a cycle of the
+  load latency, which is at its 11-cycle limit.
 - `signoff/pending` lists every open item with its figure.
