@@ -114,8 +114,8 @@ latency as the flow does.
 | tile_budget              | tile  | GDS            | -16.4  | -21.0   | +24.6,   | 0        | 0   |             | 58.2%  |           |
 |                          |       |                | (port) |         | FF +1.1  |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
-| top_budget_route         | top   | global route   | -79.5  | -3,109  | +5.0     |          |     |             |        |           |
-|                          |       | (unfinished)   |        |         |          |          |     |             |        |           |
+| top_budget_route         | top   | global route   | -79.5  | -3,109  | +5.0     | 552      |     |             |        |           |
+|                          |       | (unfinished)   |        |         |          | (iter. 5)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,

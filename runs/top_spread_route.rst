@@ -168,5 +168,7 @@ crossbar outputs leave the tile about 110 ps sooner (``tile_budget.rst``). After
 The worst path is still a tile's request into the request crossbar's arbitration, now from
 ``u_tile4/rq_out_valid`` (419.7 ps after the tile's clock pin) through two repeaters across the spine and
 13 levels to an entry gate's enable, -79.6 ps. Next in line is ``axi_rvalid`` into a read-beat entry gate
-of ``mem_clk``, -12.3 ps. The run was in global route when this record was written; its result is not
-in this record.
+of ``mem_clk``, -12.3 ps. Its global route had 552 overflow after five extra iterations, all horizontal
+in the spine's centre (x = 250 to 300 um) and none at the memory port (802 after five in
+``top_spread_route``). The run was still in its extra iterations when this record was written; its end
+is not in this record.
