@@ -32,5 +32,11 @@ utl::info FLW 971 "non-default rules taken off $stripped clock nets of the tree 
 
 # The rest of the overflow lay on the horizontal layers of the spine's centre. The platform derates every
 # layer by a quarter; M4 to M7 are derated by 15% here, since pin access, which the derating mostly
-# stands for, happens on M2 and M3.
-set_global_routing_layer_adjustment M4-M7 0.15
+# stands for, happens on M2 and M3. With that, run top_budget_route still overflowed by one track in 258
+# gcells of 16 to 25 tracks after fifteen extra iterations, all horizontal and all in the spine's centre,
+# and the router then began to take the trunk's rule off one net at a time, twenty iterations each
+# (GRT-0273). The horizontal layers above M3 are derated by 10%, which gives those gcells about 6% more.
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
