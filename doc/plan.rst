@@ -45,9 +45,12 @@ Crossbars
 
 Both crossbars work alike. Every input has a four-entry buffer in the top that is bypassed when empty. Every
 output has a round-robin arbiter that picks one of the inputs whose head word is for that output, provided it
-holds a credit for the receiver behind the output. In the arbitration cycle the winning word is registered in a
-stage register beside its input. In the next cycle it traverses the spine through a single AND-OR into an output
-register that is placed beside the destination tile. The request crossbar routes on the bank number (request bits
+holds a credit for the receiver behind the output. Every input has a stage register beside it that takes the
+input's head word in each cycle that there is one, so at the end of the arbitration cycle it holds the winning
+word. In the next cycle that word traverses the spine through a single AND-OR into an output register that is
+placed beside the destination tile. Neither the stage register's clock gate nor the input buffer's entry gates
+wait on the arbitration: an arriving word is written into the buffer's free entry whether or not it is stored,
+and the arbitration only decides the buffer's pointers. The request crossbar routes on the bank number (request bits
 [34:32], which are address bits [4:2]) and the return crossbar on the destination cluster (return bits
 [42:40]). Each tile can send one word and receive one word per cycle on each crossbar. Words from one input to
 one output keep their order.
@@ -724,10 +727,12 @@ of spine (70 + 250 + 30 = 350 ps outside). An output needs 70 + 60 + 30 = 160 ps
 to the port edge, port buffer) and 150 + 40 + 40 + 30 = 260 ps outside (300 um of spine, the input buffer mux,
 setup, skew). Events are budgeted for the 500 um to the router logic (360 ps outside). The crossbar words are
 the exception. An empty input buffer in the top is bypassed, so a word from the tile is compared, arbitrated
-and granted in the cycle it arrives, and the grant opens the input stage's clock gate, whose clock comes
-about 100 ps before its registers'. With 630 ps of output delay the routed tile took 533 ps from its clock pin
-to ``rq_out_data`` and the top missed setup by 164 ps on that path, so those outputs keep only the 160 ps
-that the tile needs, with a little margin.
+and granted in the cycle it arrives. At first the grant also opened the input stage's clock gate and the
+buffer's entry gates, whose clock comes about 110 ps before their registers' and which need 55 ps of setup. With
+630 ps of output delay the routed tile took 533 ps from its clock pin to ``rq_out_data`` and the top missed
+setup by 164 ps on that path, so those outputs keep only the 160 ps that the tile needs, with a little margin.
+The gates now wait on the arriving word alone, and the arbitration ends at plain registers (the buffer's
+pointers and count, the arbiter, the credits).
 
 =============================================================  =========  ========  ======  ==============
 ports                                                          direction  outside   budget  left to tile

@@ -25,6 +25,9 @@ module ccx_credit_buffer #(
   assign bypass = BYPASS && !stored_valid;
   assign head_valid = stored_valid || (bypass && in_valid);
   assign head_data = stored_data | ({WIDTH{bypass}} & in_data);
+  // Every arriving word is written into the FIFO's free entry, so that the entry's clock gate waits on
+  // in_valid alone and not on this cycle's arbitration; it is stored (counted) unless it is bypassed and
+  // popped at once. The FIFO is then empty, so the write overwrites no stored word.
   assign store = in_valid && !(bypass && pop);
 
   ccx_fifo #(
@@ -34,6 +37,7 @@ module ccx_credit_buffer #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .write(in_valid),
     .push(store),
     .push_data(in_data),
     .pop(pop && stored_valid),

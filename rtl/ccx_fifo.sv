@@ -1,4 +1,6 @@
-// Synchronous FIFO with clock-gated storage and one-hot pointers; the output reads zero when empty
+// Synchronous FIFO with clock-gated storage and one-hot pointers; the output reads zero when empty.
+// write puts push_data into the free entry at the write pointer, and push stores it there (advances the
+// pointer). A word written but not pushed is never read: the entry stays free and is written again.
 module ccx_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -6,6 +8,7 @@ module ccx_fifo #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic write,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -46,7 +49,7 @@ module ccx_fifo #(
 
     ccx_clock_gate u_gate (
       .clk(clk),
-      .enable((push && write_select[e]) || !rst_n),
+      .enable((write && write_select[e]) || !rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

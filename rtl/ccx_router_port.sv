@@ -114,6 +114,7 @@ module ccx_router_port #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .write(queue_push),
     .push(queue_push),
     .push_data(rtr_in_data),
     .pop(inbound_pop),

@@ -1,7 +1,8 @@
 // Crossbar between the eight tiles with credit flow control in both directions.
 // Each input has a credit buffer, bypassed when empty. In the arbitration cycle every output
-// grants one requesting input round-robin, if it holds a credit for its receiver, and the winner's
-// word is registered at the input. In the traversal cycle the granted words cross to the output
+// grants one requesting input round-robin, if it holds a credit for its receiver. Each input registers
+// its head word in every cycle that it has one, and the register is read only in the cycle after a grant,
+// so its clock gate waits on the head alone and not on this cycle's arbitration. In the traversal cycle the granted words cross to the output
 // registers, which are placed beside the destination tiles and fed by nothing but the final mux.
 module ccx_xbar import ccx_pkg::*; #(
   parameter int WIDTH = 80,
@@ -51,7 +52,7 @@ module ccx_xbar import ccx_pkg::*; #(
 
     ccx_clock_gate u_stage_gate (
       .clk(clk),
-      .enable(granted[i] || !rst_n),
+      .enable(head_valid[i] || !rst_n),
       .test_enable(scan_en),
       .gated_clk(stage_clk)
     );
