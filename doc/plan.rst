@@ -799,7 +799,8 @@ Verification
 A Python reference model runs the RV32I programs of all clusters and predicts the final memory image and the
 event packets. The self-checking top-level testbench drives the router port, models the AXI4 memory with latency,
 back-pressure and error responses, and compares the results with the model. It is written from this document
-and "Churchill-CCX interface", not from the RTL.
+and "Churchill-CCX interface", not from the RTL. The memory model also answers at 0x7FFC0000, where it decodes
+only the low 18 address bits, so that code and loads can reach the high tag bits of both caches.
 
 ===========  ==============================================================================================
 run          what it covers
@@ -809,10 +810,13 @@ workload     the power virus: every thread stores, all banks in read-modify-writ
              0x55555555 and 0xAAAAAAAA. FIGURE ``issue_per_kcycle``, at least 6,000, and the activity for power.
 misses       misses, dirty evictions, merges across banks, two lines on one index
 remote       remote writes, window loads, FENCE, sustained remote writes into one cluster, load latency
+             beside a thread that keeps issuing, load chains timed against a remote-write flood that keeps
+             their return output busy
 reset_core   a core reset alone in mid-traffic, then an access in the first cycle it is allowed
 reset_mem    a mem reset alone in mid-traffic, then an access in the first cycle after it
 config       thread start and stop, instruction cache invalidate, line and cache flush in mid-traffic
-faults       each halt cause, unknown packets, AXI read and write errors, restart after a fault
+faults       each halt cause, unknown packets, AXI read and write errors, restart after a fault, code and
+             loads at high addresses
 stress       AXI and router back-pressure and latency, also on the misses and faults cases
 model        the cases found by the model check
 ===========  ==============================================================================================

@@ -12,6 +12,10 @@ CLUSTERS = 8
 MEMORY_WORDS = 65536
 MEMORY_BYTES = MEMORY_WORDS * 4
 INDEXES = 1024
+
+# The bench memory also answers at MIRROR_BASE, decoding only its low address bits there, so that code and
+# loads reach addresses whose high tag bits are set. The cache holds a mirrored line apart from its original.
+MIRROR_BASE = 0x7FFC0000
 WINDOW_BASE = 0xFFFF0000
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
@@ -54,6 +58,14 @@ CYCLE_LIMIT = 400000
 
 class CaseError(Exception):
     """The case depends on timing or leaves the architecture's defined behaviour."""
+
+
+def word_index(address):
+    return (address & (MEMORY_BYTES - 1)) >> 2
+
+
+def mirrored(address):
+    return MIRROR_BASE <= address < MIRROR_BASE + MEMORY_BYTES
 
 
 def sign_extend(value, bits):
@@ -389,7 +401,7 @@ class Complex:
     # Line states
 
     def check_address(self, address, thread):
-        if address >= MEMORY_BYTES:
+        if address >= MEMORY_BYTES and not mirrored(address):
             raise CaseError("%s accesses 0x%08x outside the bench memory" % (thread.name(), address))
 
     def read_error(self, line, accesses=1):
@@ -452,7 +464,7 @@ class Complex:
             self.read_error(address >> 5)
             self.halt(thread, CAUSE_MEM_ERROR, address)
             return
-        word = self.words[address >> 2]
+        word = self.words[word_index(address)]
         if word is None:
             raise CaseError("%s loads 0x%08x, which is not predictable" % (thread.name(), address))
         shift = (address & 3) * 8
@@ -472,6 +484,9 @@ class Complex:
         if entry.read_only:
             self.halt(thread, CAUSE_STORE_READ_ONLY, address, own_store=1)
             return
+        if mirrored(address):
+            raise CaseError("%s stores to 0x%08x in the mirror, where the model would merge two cache lines"
+                            % (thread.name(), address))
         word_address = address >> 2
         size = ACCESS_SIZE[instruction.name]
         old = self.words[word_address]
@@ -571,11 +586,11 @@ class Complex:
                 value_mask = 0x3C if len(failing) == 2 else 0x1C
                 self.halt(thread, CAUSE_MEM_ERROR, failing[0] << 5, MASK64 & ~value_mask)
                 return False
-            first = (pc >> 6) << 4
+            first = word_index(pc) & ~15
             held = (pc >> 12, self.words[first:first + 16])
             icache[key] = held
         word = held[1][(pc >> 2) & 15]
-        if word != self.words[pc >> 2]:
+        if word != self.words[word_index(pc)]:
             raise CaseError("%s runs a stale instruction at 0x%08x: the code changed after its fetch "
                             "and no instruction-cache invalidate came between" % (thread.name(), pc))
         if word is None:

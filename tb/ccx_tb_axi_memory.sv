@@ -57,6 +57,9 @@ module ccx_tb_axi_memory (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
+  // The memory answers here too, from its low address bits, so that tests reach the high tag bits
+  localparam logic [31:0] MIRROR_BASE = 32'h7FFC_0000;
+
   // A read counts as owed for a core reset while its first beat is still this far away
   localparam int READ_OWED_AHEAD = 24;
 
@@ -172,7 +175,7 @@ module ccx_tb_axi_memory (
     if (address[4:0] != 5'd0) begin
       fail($sformatf("%s address %h not line-aligned", channel, address));
     end
-    if (address >= MEMORY_BYTES) begin
+    if (address >= MEMORY_BYTES && !(address >= MIRROR_BASE && address - MIRROR_BASE < MEMORY_BYTES)) begin
       fail($sformatf("%s address %h outside memory", channel, address));
     end
   endtask

@@ -734,6 +734,9 @@ def case_misses(threads):
 
 LATENCY_LOADS = 128
 LATENCY_LIMIT = 11
+LATENCY_SPINS = 45
+CONTENDED_LOADS = 32
+CLUSTER_RETURN_ENTRIES = 5
 
 REMOTE = """
 ring:
@@ -981,6 +984,18 @@ latency:
 """ + "    lw   x5, 0(x5)\n" * LATENCY_LOADS + """
     add  x6, x5, x5
     ecall
+
+latency_spin:
+    # ALU work beside a timed chain, ending well before it. Three NOPs lie between the count's write and
+    # its read, so a write held back by a load return does not move this thread's issue slots.
+    li   t0, LATENCY_SPINS
+latency_spin_loop:
+    addi t0, t0, -1
+    nop
+    nop
+    nop
+    bnez t0, latency_spin_loop
+    ecall
 """
 
 
@@ -990,7 +1005,8 @@ def case_remote(threads):
     chain = 0x4000
     case.code(0x0000, REMOTE, ring_results=0x3000, final_flag=0x3200, final_result=0x3204,
               DROP_X0=window(1, 0, 0), DROP_THREAD_A=window(2, threads % 8, 26), DROP_THREAD_B=window(3, 7, 26),
-              FINAL_TOKEN=window(1, 0, 26), FINAL_WINDOW=window(1, 0, 26), FLOOD_WORKERS=2, FLOOD_ROUNDS=4)
+              FINAL_TOKEN=window(1, 0, 26), FINAL_WINDOW=window(1, 0, 26), FLOOD_WORKERS=2, FLOOD_ROUNDS=4,
+              LATENCY_SPINS=LATENCY_SPINS)
 
     # Every cluster follows its own chain of hitting loads through all eight banks. Step i of cluster c
     # reads word (c + i) mod 8 of line i, so the eight chains share their lines and no two clusters
@@ -1018,23 +1034,120 @@ def case_remote(threads):
             ("s7", int(cluster == 0)), ("s8", window(cluster, thread, 25))], "ring")
     case.code(0x1000, "\n".join(lines))
 
-    # load-to-use time: the second, warm run of the eight chains is timed
+    # Load-to-use time: the second, warm run of the eight chains is timed, on threads 1 to 3 beside a
+    # thread 0 that keeps issuing. Round robin lets the chain go first whenever both are ready, since
+    # thread 0 issued last, so the spinning costs the chain nothing.
     for cluster in range(CLUSTERS):
         case.start(cluster, 0, "latency_%d" % cluster)
     case.action(ref.ACTION_PHASE_START, 0, "latency chains")
     for cluster in range(CLUSTERS):
-        packet = ref.thread_start(cluster, 0, case.symbol("latency_%d" % cluster))
+        thread = 1 + cluster % 3
+        packet = ref.thread_start(cluster, thread, case.symbol("latency_%d" % cluster))
         if cluster == 0:
-            case.send_after(CLUSTERS, packet, "start c0 t0 at latency_0")
+            case.send_after(CLUSTERS, packet, "start c0 t1 at latency_0")
         else:
-            case.start(cluster, 0, "latency_%d" % cluster)
-    case.send_after(CLUSTERS, ref.thread_start(0, 0, case.symbol("ring_0_0")), "start c0 t0 at ring_0_0")
+            case.start(cluster, thread, "latency_%d" % cluster)
+    for cluster in range(CLUSTERS):
+        case.start(cluster, 0, "latency_spin")
+    case.send_after(2 * CLUSTERS, ref.thread_start(0, 0, case.symbol("ring_0_0")), "start c0 t0 at ring_0_0")
     case.action(ref.ACTION_PHASE_END, latency_bound(threads), "latency chains")
 
     for cluster, thread in all_threads(threads)[1:]:
         case.start(cluster, thread, "ring_%d_%d" % (cluster, thread))
-    case.finish(flood(case, threads, CLUSTERS * threads))
+    case.code(0x7000, CONTENDED)
+    after = contended_chain(case, threads, flood(case, threads, CLUSTERS * threads), 1, 4, 0xD000)
+    case.finish(contended_chain(case, threads, after, 7, 2, 0xD800))
     return case
+
+
+CONTENDED = """
+contended_warm:
+    # a1 first word of the chain; fills its lines
+""" + "".join("    lw   t0, %d(a1)\n" % (32 * step) for step in range(CONTENDED_LOADS)) + """
+    fence
+    ecall
+
+contended_chain:
+    # a1 first word of the chain, a2 the stop flag
+    mv   x5, a1
+""" + "    lw   x5, 0(x5)\n" * CONTENDED_LOADS + """
+    sw   x5, 0(a2)
+    fence
+    ecall
+
+contended_flood:
+    # a1 a register of a halted thread in the window, a2 the stop flag
+    li   t0, 1
+contended_flood_loop:
+""" + "    sw   t0, 0(a1)\n" * 8 + """
+    lw   t1, 0(a2)
+    beqz t1, contended_flood_loop
+    j    contended_wait
+
+contended_alu:
+    # a2 the stop flag; keeps ALU results waiting for the write port
+""" + "".join("    li   s%d, %d\n" % (register, register) for register in range(1, 9)) + """
+    lw   t1, 0(a2)
+    beqz t1, contended_alu
+
+contended_wait:
+    # stay clear of the chain's HALT, which ends the timed phase
+    li   t2, 64
+contended_wait_loop:
+    addi t2, t2, -1
+    bnez t2, contended_wait_loop
+    ecall
+"""
+
+
+def contended_chain(case, threads, after, target, bank, origin):
+    """A chain of loads from cluster target to bank while every thread of the other clusters floods the
+    target with remote writes through its own bank, so that two inputs keep asking for one return output.
+    Round robin serves them in turn, and the chain stays within its timed bound. The flood stops only
+    when the chain ends, so an arbiter that passes over the chain's input hangs the run. Thread 0 of the
+    target keeps ALU results waiting, so that the write port goes to them once in nine cycles and returns
+    queue behind the head of the return buffer. Returns the events of the last step."""
+    chain = origin + 0x100 + 4 * bank
+    flag = origin + 0x600 + 4 * 6
+    for step in range(CONTENDED_LOADS):
+        case.data(chain + 32 * step, [chain + 32 * (step + 1) if step < CONTENDED_LOADS - 1 else 0x55AA])
+    lines = stub_lines("contended_warm_%d" % target, [("a1", chain)], "contended_warm")
+    lines += stub_lines("contended_chain_%d" % target, [("a1", chain), ("a2", flag)], "contended_chain")
+    lines += stub_lines("contended_alu_%d" % target, [("a2", flag)], "contended_alu")
+    lines += stub_lines("contended_flood_%d" % target, [("a1", window(target, 3, 9)), ("a2", flag)],
+                        "contended_flood")
+    case.code(origin, "\n".join(lines))
+
+    case.send_after(after, ref.thread_start(target, 1, case.symbol("contended_warm_%d" % target)),
+                    "start c%d t1 at contended_warm_%d" % (target, target))
+    case.action(ref.ACTION_PHASE_START, 0, "contended chain")
+    senders = [(cluster, thread) for cluster, thread in all_threads(threads) if cluster != target]
+    for number, (cluster, thread) in enumerate(senders):
+        label = "contended_flood_%d" % target
+        packet = ref.thread_start(cluster, thread, case.symbol(label))
+        note = "start c%d t%d at %s" % (cluster, thread, label)
+        if number == 0:
+            case.send_after(1, packet, note)
+        else:
+            case.send(packet, 0, note)
+    case.start(target, 0, "contended_alu_%d" % target)
+    case.start(target, 1, "contended_chain_%d" % target)
+
+    # A stop of the halted target thread does nothing and carries the wait
+    case.send_after(1, ref.thread_stop(target, 3), "stop c%d t3 while halted (no effect)" % target)
+    case.action(ref.ACTION_PHASE_END, contended_bound(threads, len(senders)), "contended chain")
+    return len(senders) + 1
+
+
+def contended_bound(threads, senders):
+    """Cycles allowed from the first start packet to the chain's HALT.
+
+    Each load of the chain may wait behind one word of each other input of its return output and then,
+    at worst, behind a full return buffer, which the ALU results slow down by one cycle in nine. The start
+    packets reach the clusters one a cycle, and the stub and the end of the chain take a few issue slots.
+    """
+    per_load = LATENCY_LIMIT + (CLUSTERS - 1) + CLUSTER_RETURN_ENTRIES + 1
+    return per_load * CONTENDED_LOADS + senders + 8 * threads + 20
 
 
 def flood(case, threads, after):
@@ -1829,8 +1942,29 @@ def case_faults(threads):
     case.start(6, 0, "after_load_2")
     case.start(5, 0, "fresh_code")
     case.start(7, 3, "write_error_reload")
-    case.finish(fault_rounds(case, threads, 5))
+
+    # Code and loads in the memory mirror, which sets the high tag bits of both caches
+    mirror_data, mirror_result = 0x7800, 0x7900
+    fill_pattern(case, mirror_data, 8)
+    case.code(0x1D00, MIRROR, MIRROR_DATA=ref.MIRROR_BASE + mirror_data, MIRROR_RESULT=mirror_result)
+    case.start(0, 0, ref.MIRROR_BASE + case.symbol("mirror_code"))
+    case.finish(fault_rounds(case, threads, 6))
     return case
+
+
+MIRROR = """
+mirror_code:
+    li   t0, MIRROR_DATA
+    lw   t1, 0(t0)
+    lhu  t2, 6(t0)
+    lw   t3, 28(t0)
+    add  t1, t1, t2
+    add  t1, t1, t3
+    li   t4, MIRROR_RESULT
+    sw   t1, 0(t4)
+    fence
+    ecall
+"""
 
 
 ROUNDS = """
@@ -1916,8 +2050,9 @@ ROTATED_FAULTS = [
 def fault_rounds(case, threads, after):
     """Every thread of every cluster faults once a round: an error return of each kind, every illegal
     load and store encoding, and each fault found in the pipeline. Returns the events of the last step."""
-    load_errors = 0x39000
-    store_errors = 0x3A000
+    # The lines that fail to read lie in the mirror, so the error returns carry high address bits
+    load_errors = ref.MIRROR_BASE + 0x39000
+    store_errors = ref.MIRROR_BASE + 0x3A000
     fetch_errors = 0x3C000
     high, middle, evictor = 0x3ABE0, 0x2ABE0, 0x12BE0
     lines = []
@@ -2754,10 +2889,13 @@ def build(name, threads, relaxed_runs):
         for packet, mask in ideal.events:
             if packet >> 60 == ref.EVP_HALT and (packet >> 50) & 15 != ref.CAUSE_ECALL:
                 raise ref.CaseError("%s: unintended fault: %s" % (name, describe_event(packet, mask)))
+    # Only a phase whose count the bench takes from the model must count alike in every schedule
     phases = iter(ideal.phases)
+    counted = []
     for entry in case.entries:
         if entry.action == ref.ACTION_PHASE_START:
             count = next(phases)
+            counted.append(entry.argument is None)
             if entry.argument is None:
                 entry.argument = count
     for entry in case.entries:
@@ -2771,7 +2909,8 @@ def build(name, threads, relaxed_runs):
             differences.append("events")
         if relaxed.memory != ideal.memory:
             differences.append("memory")
-        if relaxed.phases != ideal.phases:
+        if [count for count, used in zip(relaxed.phases, counted) if used] \
+                != [count for count, used in zip(ideal.phases, counted) if used]:
             differences.append("phase instruction counts")
         if relaxed.waits != ideal.waits:
             differences.append("events before a wait")

@@ -46,7 +46,7 @@ design is not signed off.
 | issue rate, power-virus workload | at least 6,000 per 1,000 cycles | 7,554 | bench `+test=workload` |
 | issue rate, best run | at least 7,800 per 1,000 cycles | 7,895 | bench `+test=compute` |
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
-| mutants | 85% of 30 and 70% of 20 in control | pass (top run: 6 survivors listed; tile run: 5) | `signoff run --only mutants` |
+| mutants | 85% of 30 and 70% of 20 in control | pass (top run: 5 survivors listed; tile run: 2) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
 | sign-off | SIGNOFF PASS at every level | tile OPEN (ir, slack in `signoff/pending`); top not run | `tile_budget` |
 
