@@ -160,7 +160,7 @@ $(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
 	  flow/scripts/scan_restitch.tcl flow/scripts/scan_util.tcl,)
 
 $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
-	$(call key,$(TOP_WORK)/cts.key flow/scripts/top_pre_grt.tcl flow/scripts/top_post_drt.tcl,)
+	$(call key,$(TOP_WORK)/cts.key flow/scripts/top_pre_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/top_post_drt.tcl,)
 
 $(TOP_WORK)/final.key: $(TOP_WORK)/route.key $(TILE_WORK)/final.key FORCE
 	$(call key,$(TOP_WORK)/route.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)

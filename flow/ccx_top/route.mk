@@ -12,6 +12,7 @@ export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 # Routing: M8 is blocked and named a routing layer for the routers, so that M7 keeps its capacity
 # over the tiles (top_pre_grt.tcl), and the blockage goes after detailed routing (top_post_drt.tcl).
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/top_post_drt.tcl
 # An extra iteration of the global router took about four minutes on the top. It stops after 20 and
 # hands what overflow is left to the detailed router rather than failing the stage.

@@ -44,8 +44,9 @@ set_global_routing_layer_adjustment M6 0.10
 # No repair at global route
 #
 # After global route the flow repairs setup and hold on its estimates. On the top its hold repair
-# legalizes the whole placement after every few fixes: run top_budget_route took 18 minutes for its first
-# ten of 381 failing endpoints. The top goes to detailed routing as the clock tree stage left it, and
-# its last violations are for an ECO on the routed database.
+# legalizes the whole placement after every few fixes: run top_route_repair took 18 minutes for its first
+# ten of 381 failing endpoints. That also skips its slew repair, which run top_route missed (379 slew
+# violations on the global route's parasitics), so top_post_grt.tcl repairs slew and setup with one
+# legalization, and hold is left to an ECO on the routed database.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 utl::info FLW 972 "no repair after global route"
