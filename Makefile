@@ -77,6 +77,9 @@ TILE_VIEW_SPEF := $(if $(filter cts,$(TILE_VIEW_STAGE)),,$(TILE_RESULTS)/6_final
 $(TILE_WORK)/route.key: $(TILE_WORK)/cts.key FORCE
 	$(call key,$(TILE_WORK)/cts.key flow/ccx_tile/route.mk,)
 
+$(TILE_WORK)/eco.key: $(TILE_WORK)/route.key FORCE
+	$(call key,$(TILE_WORK)/route.key flow/ccx_tile/eco.mk flow/scripts/tile_eco_extract.tcl flow/scripts/tile_eco.tcl,)
+
 $(TILE_WORK)/final.key: $(TILE_WORK)/route.key FORCE
 	$(call key,$(TILE_WORK)/route.key,)
 
@@ -107,6 +110,17 @@ $(TILE_WORK)/cts.done: $(TILE_WORK)/cts.key $(TILE_WORK)/place.done
 $(TILE_WORK)/route.done: $(TILE_WORK)/route.key $(TILE_WORK)/cts.done
 	$(TILE_ROUTE_FLOW) clean_route
 	$(TILE_ROUTE_FLOW) do-route
+	touch $@
+
+# The ECO on the routed tile (runs/tile_eco.rst) writes 5_4_eco.odb beside the route stage's result; the
+# finishing stage does not read it yet. ORFS's 'run' pipes its log through tee, so the stage is also judged
+# by its report's last line, which must count no violation.
+$(TILE_WORK)/eco.done: $(TILE_WORK)/eco.key $(TILE_WORK)/route.done
+	rm -f $(TILE_WORK)/reports/asap7/ccx_tile/base/5_4_eco.txt
+	$(TILE_FLOW) DESIGN_CONFIG=flow/ccx_tile/eco.mk run RUN_SCRIPT=flow/scripts/tile_eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TILE_FLOW) DESIGN_CONFIG=flow/ccx_tile/eco.mk run RUN_SCRIPT=flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	tail -1 $(TILE_WORK)/reports/asap7/ccx_tile/base/5_4_eco.txt | grep -q '^detailed routing left 0 violations$$'
 	touch $@
 
 $(TILE_WORK)/final.done: $(TILE_WORK)/final.key $(TILE_WORK)/route.done
@@ -200,12 +214,14 @@ $(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/route.done $(TILE_WORK
 	touch $@
 
 # Stages by level
-.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-final ccx_tile-views
+.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-eco ccx_tile-final \
+  ccx_tile-views
 ccx_tile-synth: $(TILE_WORK)/synth.done
 ccx_tile-floorplan: $(TILE_WORK)/floorplan.done
 ccx_tile-place: $(TILE_WORK)/place.done
 ccx_tile-cts: $(TILE_WORK)/cts.done
 ccx_tile-route: $(TILE_WORK)/route.done
+ccx_tile-eco: $(TILE_WORK)/eco.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 

@@ -1,0 +1,12 @@
+# Churchill-CCX tile: settings of the ECO on the routed database (flow/scripts/tile_eco.tcl)
+include flow/ccx_tile/route.mk
+
+# A crossbar output whose slack at SS is under this many ps has its launch register clocked one level up
+# the tree, if the register's own inputs have at least ECO_SKEW_INPUT_SLACK ps: the leaf buffers take
+# about 35 ps, and the rest is kept as margin.
+export ECO_SKEW_SLACK = 10
+export ECO_SKEW_INPUT_SLACK = 80
+# Setup is repaired to 5 ps over zero on the extracted wires. Hold is repaired to 10 ps: the plan keeps 6 ps
+# for flat timing, and the cells that the repair adds are timed on estimates until they are routed.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
