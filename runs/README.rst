@@ -114,8 +114,15 @@ latency as the flow does.
 | tile_budget              | tile  | GDS            | -16.4  | -21.0   | +24.6,   | 0        | 0   |             | 58.2%  |           |
 |                          |       |                | (port) |         | FF +1.1  |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
-| top_budget_route         | top   | global route   | -79.5  | -3,109  | +5.0     | 552      |     |             |        |           |
-|                          |       | (unfinished)   |        |         |          | (iter. 5)|     |             |        |           |
+| top_budget_route         | top   | global route   | -79.5  | -3,109  | +5.0     | 258      |     |             |        |           |
+|                          |       | (stopped)      |        |         |          | (iter.15)|     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_route_repair         | top   | global route   | -193.9 | -5,027  | -106.1   | 0        |     |             |        |           |
+|                          |       | repair         | (GRT)  | (GRT)   | (GRT)    | (iter.15)|     |             |        |           |
+|                          |       | (stopped)      |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_route                | top   | detailed route | -79.5  | -3,109  | +5.0     | 0        | (b) |             |        |           |
+|                          |       | (stopped)      |        |         |          | (iter.15)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
@@ -126,6 +133,11 @@ Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 whole sign-off run), ``tile_budget.rst`` (the crossbar outputs' budgets, the macro halo and the third
 whole sign-off run), ``top_clock_route.rst`` (the top's trunk in the flow, clock-gate clones, hold after
 the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spread placement, chains
-by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route). Figures
+by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route),
+``top_route.rst`` (the global route without overflow, the repair after it, and the top's first detailed
+route). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
+marked (GRT) are the flow's own, on the global route's parasitics; ``top_route`` skips that repair and
+carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
+detailed router's first pass, when it was stopped. Figures
 marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.

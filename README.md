@@ -19,13 +19,14 @@ Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come fr
 README and the runs named in the last column, whose records are in `runs/` (flow figures), or from
 `signoff run signoff/ccx_tile.toml --record` (the tile's whole run on `tile_budget`, `runs/tile_budget.rst`) and
 `signoff run signoff/ccx_top.toml --only lock,design,bench,coverage,mutants` (bench figures). Top figures come from
-placement with ideal clocks or from the clock-tree stage's estimates, so they are not sign-off figures. The
-design is not signed off.
+placement with ideal clocks, from the clock-tree stage's estimates or from the global route's, so they are not
+sign-off figures, and they were made with the RTL of commit dec955a, before the crossbars' clock gates changed
+(commit 7779d78). The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | routed, sign-off extraction: internal paths meet setup; 5 of 253 output ports miss their budget at SS by up to 16.4 ps (`rq_out_valid`, against the new 960 ps output delay); +1.1 ps hold at FF (an input port, under the plan's 6 ps); signoff `slack` open | `tile_budget` |
-| core_clk, top | 1.1765 ns, no negative slack | placed: no setup violation (ideal clocks); after the clock tree and its repair, in the flow's view with the tiles' clock latency: -79.5 ps setup on 31 endpoints, in the request crossbar's arbitration cycle behind the tiles' `rq_out` (420 ps from the tile's clock pin; -164.1 ps with the views of `tile_grid`), +5.0 ps hold with 795 hold buffers; not routed | `top_budget_route`, `top_spread` |
+| core_clk, top | 1.1765 ns, no negative slack | placed: no setup violation (ideal clocks); after the clock tree and its repair, in the flow's view with the tiles' clock latency: -79.5 ps setup on 31 endpoints at the request crossbar's input-buffer entry gates, behind the tiles' `rq_out` (420 ps from the tile's clock pin), +5.0 ps hold with 795 hold buffers; on the global route's parasitics the flow's repair left -193.9 ps on 81 endpoints there and -106.1 ps of hold on 381 scan inputs; not routed | `top_budget_route`, `top_route_repair` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
 | mem_clk | 1.8762 ns, no negative slack | not yet measured with a tree | |
 | scan shift | 100 MHz (10 ns) on both clocks | tile: signoff `slack` passes in shift mode; top not yet | `tile_route` |
@@ -48,7 +49,7 @@ design is not signed off.
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 5 survivors listed; tile run: 2) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile OPEN (ir, slack in `signoff/pending`); top not run | `tile_budget` |
+| sign-off | SIGNOFF PASS at every level | tile OPEN (ir, slack in `signoff/pending`); top not run, since it is not routed | `tile_budget` |
 
 ## Build and test
 
@@ -63,7 +64,8 @@ measure: flat timing of both levels in both modes at SS and FF (`scripts/flat_ti
 and skew (`scripts/flat_clock.tcl`), flat IR drop from both levels' drop maps (`scripts/flat_ir.py`), the floorplan
 targets (`scripts/floorplan_targets.tcl`), a scan flush through every chain (`scripts/scan_shift_sim.py`) and the
 four-state reset run in Icarus (`scripts/four_state_sim.sh`). Each level's stages are also targets of their own
-(`ccx_tile-synth` to `ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final`).
+(`ccx_tile-synth` to `ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final`), and
+`ccx_tile-eco` runs the ECO on the routed tile, whose database the finishing stage does not read yet.
 
 Results go to `build/`. The required tools are:
 
@@ -81,41 +83,44 @@ Results go to `build/`. The required tools are:
 Not signed off. Closed: the specification, the interface and review table, the Murphi model check of the
 line-fill protocol and the bank pipeline, the full RTL, the reference model and the self-checking bench
 (twelve runs, mutants and coverage above their bars, coverage now in CI), THREADS set to 4 from the cell count,
-both levels placed on their designed floorplans within 5% of the period at SS, and the tile routed to GDS with
-its third whole sign-off run (OPEN: 26 passed, open ir and slack; run `tile_budget`).
+both levels placed on their designed floorplans within 5% of the period at SS, the tile routed to GDS with
+its third whole sign-off run (OPEN: 26 passed, open ir and slack; run `tile_budget`), and the top's global
+route without overflow (run `top_route`).
 
 Open:
 
 - The tile (`runs/tile_budget.rst`): VSS drop 0.405% against its 0.4% share (VDD 0.364% passes), five
-  crossbar outputs up to 16.4 ps over their new 960 ps output budget, and hold at FF of +1.1 ps on an input
+  crossbar outputs up to 16.4 ps over their 960 ps output budget, and hold at FF of +1.1 ps on an input
   port, under the 6 ps that the plan keeps for flat timing. The tile's mean internal clock latency is
   210.8 ps from its pin in the flow's file (239.8 ps by signoff's measure from the port), against the
-  plan's 200 ps.
-- The top's clock tree is built in the flow (trunk in 85 um stages of BUFx16f on double-width wires, a
-  register tree from the spine's centre, clock-gate clones, balance against the tiles), but on the
-  clock-tree stage's estimates the flat insertion is about 560 to 700 ps against the 595 ps cap.
-- Until run `top_spread` the flow's repair after the top's tree read every tile clock pin as an ideal
-  clock at 0 ps (a latency of the placement's constraints that reading them again did not remove), so the
-  earlier top figures after the tree were wrong by the trunk's 370 ps. With that fixed, the chains
-  restitched by clock leaf and a placement density of 0.40, the repair after the tree leaves -164.1 ps of
-  setup, all in the request crossbar's arbitration cycle, and needs 710 hold buffers
-  (`runs/top_spread_route.rst`). The cause was the tiles' port budget for `rq_out_*` and `rt_out_*`, which
-  let the routed tile take 533 ps from its clock pin to the port, while the top bypasses an empty input
-  buffer straight into arbitration and a clock-gate enable. With the tighter budget of `tile_budget` the
-  same repair leaves -79.5 ps on 31 endpoints (`top_budget_route`), still on that path.
-- The top is not routed. Its global route now has M7's capacity over the tiles (M8 named a routing layer
-  and blocked), the tree builder's spacing rules off (two clock nets made 17,927 of 28,591 overflow) and
-  M4 to M7 derated by 15%. The run `top_spread_route` still ended its twenty extra iterations with 1,031
-  overflow, 717 of it at the memory port's pins, which the placer had packed at eight a micron. With the
-  pins five M7 tracks apart within 90 um of the centre and no rows in the channels between the bottom
-  tiles, a global route of the placement ended without overflow (`top_pins_apart`). The run with both
-  fixes and the clock tree (`top_budget_route`) was in global route at this landing. No top run has reached detailed routing, so every
-  sign-off check of the top that reads a routed database is open, and so are the flat timing, flat
-  clock, flat IR, floorplan-target, scan-shift and four-state checks on the routed top.
+  plan's 200 ps. A scripted ECO on the routed tile (`make ccx_tile-eco`, `runs/tile_eco.rst`) clocks the
+  24 output registers that were short one level up the tree, moves the macro clock buffer at the worst
+  VSS point over a ground strap, and repairs hold to 10 ps. Before routing, every crossbar output then had
+  at least 8.56 ps at SS. Its detailed route went from 4,424 to 505 violations in two passes of about half
+  an hour each and had not finished at this landing, so the finishing stage does not read its database
+  yet and the tile's figures are still those of `tile_budget`.
+- The top is not routed (`runs/top_route.rst`). Its global route now ends without overflow (M4 and M6
+  derated by 10% instead of 15%, after the router had begun taking the trunk's spacing rule off net by net).
+  The flow's repair at global route left -193.9 ps of setup at the request crossbar's input-buffer entry
+  gates and legalized the whole top after every few hold buffers, so it is off; the top's own hook
+  repairs slew and setup there from the next run on (`flow/scripts/top_post_grt.tcl`, not yet run). The
+  detailed route of `top_route` read 31,230 violations 80% of the way through its first pass, after 67
+  minutes, and was stopped, since its RTL had been superseded. So every sign-off check of the top that
+  reads a routed database is open, and so are the flat timing, flat clock, flat IR, floorplan-target,
+  scan-shift and four-state checks on the routed top.
+- The crossbar paths. The clock gates of the crossbars' input-buffer entries and input stages waited on
+  the same cycle's arbitration, and their clock comes about 110 ps before their registers' with 55 ps of
+  setup. Commit 7779d78 makes both gates wait on the arriving word alone: an arriving word is written into
+  the buffer's free entry whether or not it is stored, and the stage register takes the head in every
+  cycle that there is one. The arbitration now ends at plain registers, and no cycle of latency is added.
+  The bench, coverage and mutants pass on it at both levels; no top run with it has reached its clock
+  tree yet.
+- The flat insertion is about 560 to 700 ps against the 595 ps cap on the clock-tree stage's estimates. Each
+  85 um stage of the trunk takes about 40 ps at SS, about 22 ps of it in the buffer itself.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
   was not repeated on the present die.
-- RTL freeze is not declared. The last RTL change is commit 0ebcaee, and no run since has called for
-  one, but the top is not routed and its remaining setup miss lies in the crossbars' same-cycle
-  arbitration, whose only RTL remedy (no bypass of an empty input buffer) would cost a cycle of the
-  load latency, which is at its 11-cycle limit.
+- Two of the top's surviving mutants have no test that kills them, and five others are judged equivalent by
+  reasoning (`signoff/pending`, row `mutant_survivors`). Four survivors of the earlier draw now fail the bench.
+- RTL freeze is not declared: the crossbar change of commit 7779d78 is the latest RTL change, and the top
+  has not been routed with it.
 - `signoff/pending` lists every open item with its figure.
