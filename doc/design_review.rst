@@ -134,8 +134,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        counted for wires along it, and the die is 547.992 x 316.44 um at four threads.
      - The top's placement (``make ccx_top-place``) and its global routes (``runs/top_spread_route.rst``): the
        overflow came from local wiring in the spine's centre, the tree builder's spacing rules and the memory
-       port's packed pins, not from the buses along the spine; a global route of the placement with those
-       fixed ended without overflow. No top run has been routed in detail yet.
+       port's packed pins, not from the buses along the spine; with those fixed and the horizontal layers
+       above M3 derated by 10%, the global route after the clock tree ends without overflow
+       (``runs/top_route.rst``). No top run has been routed in detail yet.
    * - R15
      - minor
      - An invalidate could report its end while an older fill was still on its way, which later installed data
@@ -157,7 +158,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
        and flat timing is the check.
      - Flat timing at FF (``scripts/flat_timing.tcl``), which waits for the routed top. The routed tile alone
        holds +1.1 ps at FF on an input port, under the 6 ps (``runs/tile_budget.rst``, open in
-       ``signoff/pending``); ``tile_grid`` held +6.8 ps.
+       ``signoff/pending``); ``tile_grid`` held +6.8 ps. The tile's ECO stage repairs hold to 10 ps on the
+       routed tile but has not finished (``runs/tile_eco.rst``).
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.
