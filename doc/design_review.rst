@@ -159,7 +159,7 @@ four-state runs, and the top's sign-off run) have not been run yet.
      - Flat timing at FF (``scripts/flat_timing.tcl``), which waits for the routed top. The routed tile alone
        holds +1.1 ps at FF on an input port, under the 6 ps (``runs/tile_budget.rst``, open in
        ``signoff/pending``); ``tile_grid`` held +6.8 ps. The tile's ECO stage repairs hold to 10 ps on the
-       routed tile but has not finished (``runs/tile_eco.rst``).
+       routed tile, but its detailed route has not run through (``runs/tile_eco.rst``).
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.

@@ -80,9 +80,15 @@ Twenty-three ``rq_out_data`` registers, behind the request queue's output gate, 
 
 The detailed router read 4,424 violations after its first pass and 505 after its second, on M2 and M3
 mostly, against the rails, and spread over the whole tile. Each pass took 25 to 35 minutes on 6 threads
-beside the top's runs, since every pass visits the whole die. The stage had not finished at this
-landing, so there is no ECO'd GDS, view or sign-off run, and the tile's figures are still those of
-``tile_budget``.
+beside the top's runs, since every pass visits the whole die. In its third pass, at 426 violations, it
+stopped::
+
+    [ERROR DRT-1231] Pin u_bank.u_fill_queue.g_entry\[1\].value\[50\]$_DFF_P_/D does not have access point
+    Error: tile_eco.tcl, 231 DRT-1231
+
+That flop was not changed. ``tile_eco.tcl`` now also routes again the nets of every cell within 1 um of a
+changed cell; that version had not run through at this landing. So there is no ECO'd GDS, view or
+sign-off run, and the tile's figures are still those of ``tile_budget``.
 
 Not run
 -------

@@ -214,6 +214,26 @@ foreach net [$block getNets] {
   }
 }
 note "$crossing nets with wires across the changed cells"
+
+# Cells beside a changed cell. A run without them stopped in its third pass with DRT-1231 (a fill-queue
+# flop's D pin without an access point), as its neighbours' new shapes had closed the pin's last access.
+set halo [ord::microns_to_dbu 1.0]
+set beside 0
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock]
+      || [[$inst getMaster] getType] ne "CORE"} continue
+  set bounds [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$bounds xMin] < $x1 + $halo && [$bounds xMax] > $x0 - $halo
+        && [$bounds yMin] < $y1 + $halo && [$bounds yMax] > $y0 - $halo} {
+      lappend rewired {*}[signal_nets $inst]
+      incr beside
+      break
+    }
+  }
+}
+note "$beside cells beside the changed cells have their nets routed again"
 set rewired [lsort -unique $rewired]
 foreach net $rewired {
   set wire [$net getWire]

@@ -97,8 +97,9 @@ Open:
   24 output registers that were short one level up the tree, moves the macro clock buffer at the worst
   VSS point over a ground strap, and repairs hold to 10 ps. Before routing, every crossbar output then had
   at least 8.56 ps at SS. Its detailed route went from 4,424 to 505 violations in two passes of about half
-  an hour each and had not finished at this landing, so the finishing stage does not read its database
-  yet and the tile's figures are still those of `tile_budget`.
+  an hour each and then stopped on a pin left without access (DRT-1231). The stage now also reroutes the
+  nets of the cells beside the changed ones, which has not run through yet, so the finishing stage does
+  not read its database and the tile's figures are still those of `tile_budget`.
 - The top is not routed (`runs/top_route.rst`). Its global route now ends without overflow (M4 and M6
   derated by 10% instead of 15%, after the router had begun taking the trunk's spacing rule off net by net).
   The flow's repair at global route left -193.9 ps of setup at the request crossbar's input-buffer entry
