@@ -61,6 +61,25 @@ tile needed 27 passes. The run was stopped there: its RTL was already superseded
 clock gates, its slews were unrepaired, and it could not have reached a GDS in the time left. Where the
 violations lay was not read.
 
+The new crossbar gates, first placement (``top_xbar_gates``)
+------------------------------------------------------------
+
+A top run with the RTL of commit 7779d78 (and the flow of cdb7916) was started from synthesis in a build
+of its own, with the views of ``tile_budget``. Synthesis gave 42,455 cells (43,057 before). Global
+placement ended much as before (HPWL 933,121,695 against 940,117,272 database units, the same target
+density), but the resize step after it found 3,130 slew violations and 10 capacitance violations where
+``top_budget_route`` had found 66, and inserted 6,021 buffers where it had inserted 119. The placement
+repair then began at -807.0 ps on 1,784 endpoints, where ``top_budget_route``'s began at -60.9 ps on 43::
+
+    0* | ... | -807.010 | -304840.7 | -402050.9 | 1784 | u_router_port.rtr_out_data\[8\]$_SDFF_PN0_/D
+
+The worst path runs from the read pointer of the router port's buffer for tile 4 through 18 cells, RVT
+cells of size 1 and 2 driving 10 to 24 fF at slews of 100 to 240 ps, to ``rtr_out_data[8]``. On the database
+of ``top_budget_route`` at the same step that endpoint has +108.5 ps. The change touches that buffer only
+in when its entries are written, so the cause is more likely in where the placer put the router port's
+logic than in the logic itself, but that was not read. The run was still in its placement repair at this
+landing.
+
 Not run
 -------
 
