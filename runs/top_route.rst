@@ -73,7 +73,7 @@ repair then began at -807.0 ps on 1,784 endpoints, where ``top_budget_route``'s 
 
     0* | ... | -807.010 | -304840.7 | -402050.9 | 1784 | u_router_port.rtr_out_data\[8\]$_SDFF_PN0_/D
 
-The worst path runs from the read pointer of the router port's buffer for tile 4 through 18 cells, RVT
+The worst path runs from the read pointer of the router port's buffer for tile 4 through 16 gates and buffers, mostly RVT
 cells of size 1 and 2 driving 10 to 24 fF at slews of 100 to 240 ps, to ``rtr_out_data[8]``. On the database
 of ``top_budget_route`` at the same step that endpoint has +108.5 ps. The change touches that buffer only
 in when its entries are written, so the cause is more likely in where the placer put the router port's
