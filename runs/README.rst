@@ -124,6 +124,9 @@ latency as the flow does.
 | top_route                | top   | detailed route | -79.5  | -3,109  | +5.0     | 0        | (b) |             |        |           |
 |                          |       | (stopped)      |        |         |          | (iter.15)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_xbar_gates           | top   | placement      | -807.0 | -402,051|          |          |     |             |        |           |
+|                          |       | (running)      | (c)    | (c)     |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements),
@@ -138,6 +141,7 @@ by clock leaf, the tiles' clock latency in the flow after the tree, and the top'
 route). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
 marked (GRT) are the flow's own, on the global route's parasitics; ``top_route`` skips that repair and
 carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
-detailed router's first pass, when it was stopped. Figures
+detailed router's first pass, when it was stopped. (c) Before the placement repair, which was still running
+at the last landing. Figures
 marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.
