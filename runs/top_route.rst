@@ -76,8 +76,9 @@ repair then began at -807.0 ps on 1,784 endpoints, where ``top_budget_route``'s 
 The worst path runs from the read pointer of the router port's buffer for tile 4 through 16 gates and buffers, mostly RVT
 cells of size 1 and 2 driving 10 to 24 fF at slews of 100 to 240 ps, to ``rtr_out_data[8]``. On the database
 of ``top_budget_route`` at the same step that endpoint has +108.5 ps. The change touches that buffer only
-in when its entries are written, so the cause is more likely in where the placer put the router port's
-logic than in the logic itself, but that was not read. The run was still in its placement repair at this
+in when its entries are written. The path's cells lie between x = 43 and 211 um, while the router port's
+registers are placed at x = 14 to 43 um, so the placer has pulled the router port's logic along the spine.
+Where the same logic lay in ``top_budget_route``, and why it moved, was not read. The run was still in its placement repair at this
 landing.
 
 Not run

@@ -116,8 +116,10 @@ Open:
   cycle that there is one. The arbitration now ends at plain registers, and no cycle of latency is added.
   The bench, coverage and mutants pass on it at both levels. The first top placement with it began its
   placement repair at -807.0 ps on 1,784 endpoints, on the router port's event path, where the run before
-  began at -60.9 ps on 43, after 3,130 slew violations at the resize step against 66. The cause has not
-  been read (`runs/top_route.rst`), and no top run with it has reached its clock tree yet.
+  began at -60.9 ps on 43, after 3,130 slew violations at the resize step against 66. The worst path's
+  cells lie up to 170 um along the spine from the router port's registers at the west end; why the placer
+  moved them has not been read (`runs/top_route.rst`), and no top run with the change has reached its clock
+  tree yet.
 - The flat insertion is about 560 to 700 ps against the 595 ps cap on the clock-tree stage's estimates. Each
   85 um stage of the trunk takes about 40 ps at SS, about 22 ps of it in the buffer itself.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
