@@ -60,6 +60,13 @@ export PLACE_PINS_ARGS = -min_distance 5 -min_distance_in_tracks
 # quarter held under 10%, and the global router overflowed there, mostly on nets shorter than 100 um
 # (run top_clock_route). At 0.40 the same cells spread over about half again as much of the spine.
 export PLACE_DENSITY = 0.40
+# With the crossbar gates of commit 7779d78 and the stock step bound of 1.05, the global placer's HPWL rose from
+# 0.94 to 2.01 m within 35 iterations after its second timing-driven reweight (overflow 0.19), which it
+# did not take for divergence, and the placement repair began at -807 ps (run top_xbar_gates). Without the
+# second reweight it diverged at the same point and went back to a snapshot at overflow 0.25. With the step
+# bounded at 1.03 it took 674 iterations and ended at overflow 0.099 and 0.94 m, with the mean position of
+# each crossbar input within 60 um of where it lay before the RTL change.
+export MAX_PLACE_STEP_COEF = 1.03
 export SCAN_CHAINS = core_clk:32 core_clk:33 core_clk:34 mem_clk:35
 # The routability pass inflated cells and went back to its snapshot again and again in the register
 # guides, so their placement never settled. Routing is judged at global route instead.
