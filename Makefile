@@ -78,10 +78,11 @@ $(TILE_WORK)/route.key: $(TILE_WORK)/cts.key FORCE
 	$(call key,$(TILE_WORK)/cts.key flow/ccx_tile/route.mk,)
 
 $(TILE_WORK)/eco.key: $(TILE_WORK)/route.key FORCE
-	$(call key,$(TILE_WORK)/route.key flow/ccx_tile/eco.mk flow/scripts/tile_eco_extract.tcl flow/scripts/tile_eco.tcl,)
+	$(call key,$(TILE_WORK)/route.key flow/ccx_tile/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_util.tcl \
+	  flow/scripts/tile_eco.tcl,)
 
-$(TILE_WORK)/final.key: $(TILE_WORK)/route.key FORCE
-	$(call key,$(TILE_WORK)/route.key,)
+$(TILE_WORK)/final.key: $(TILE_WORK)/eco.key FORCE
+	$(call key,$(TILE_WORK)/eco.key,)
 
 $(TILE_WORK)/views.key: $(TILE_WORK)/$(TILE_VIEW_STAGE).key FORCE
 	$(call key,$(TILE_WORK)/$(TILE_VIEW_STAGE).key flow/scripts/tile_views.tcl constraints/ccx_tile.func.sdc,$(TILE_VIEW_STAGE))
@@ -112,18 +113,23 @@ $(TILE_WORK)/route.done: $(TILE_WORK)/route.key $(TILE_WORK)/cts.done
 	$(TILE_ROUTE_FLOW) do-route
 	touch $@
 
-# The ECO on the routed tile (runs/tile_eco.rst) writes 5_4_eco.odb beside the route stage's result; the
-# finishing stage does not read it yet. ORFS's 'run' pipes its log through tee, so the stage is also judged
-# by its report's last line, which must count no violation.
+# The ECO on the routed database (runs/tile_eco.rst) reads the route stage's 5_3_fillcell.odb and writes
+# 5_4_eco.odb, which becomes the 5_route.odb that the finishing stage reads. ORFS's 'run' pipes its log
+# through tee, so the stage is also judged by its report's last line, which must count no violation.
+# $(1) is the level's work folder, $(2) its flow command, $(3) its ECO settings and $(4) its ECO script.
+define eco_stage
+	rm -f $(1)/reports/asap7/$(notdir $(1))/base/5_4_eco.txt
+	$(2) DESIGN_CONFIG=$(3) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(2) DESIGN_CONFIG=$(3) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=5_4_eco
+	tail -1 $(1)/reports/asap7/$(notdir $(1))/base/5_4_eco.txt | grep -q '^detailed routing left 0 violations$$'
+	cp $(1)/results/asap7/$(notdir $(1))/base/5_4_eco.odb $(1)/results/asap7/$(notdir $(1))/base/5_route.odb
+endef
+
 $(TILE_WORK)/eco.done: $(TILE_WORK)/eco.key $(TILE_WORK)/route.done
-	rm -f $(TILE_WORK)/reports/asap7/ccx_tile/base/5_4_eco.txt
-	$(TILE_FLOW) DESIGN_CONFIG=flow/ccx_tile/eco.mk run RUN_SCRIPT=flow/scripts/tile_eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TILE_FLOW) DESIGN_CONFIG=flow/ccx_tile/eco.mk run RUN_SCRIPT=flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	tail -1 $(TILE_WORK)/reports/asap7/ccx_tile/base/5_4_eco.txt | grep -q '^detailed routing left 0 violations$$'
+	$(call eco_stage,$(TILE_WORK),$(TILE_FLOW),flow/ccx_tile/eco.mk,flow/scripts/tile_eco.tcl)
 	touch $@
 
-$(TILE_WORK)/final.done: $(TILE_WORK)/final.key $(TILE_WORK)/route.done
+$(TILE_WORK)/final.done: $(TILE_WORK)/final.key $(TILE_WORK)/eco.done
 	$(TILE_ROUTE_FLOW) do-finish
 	$(TILE_ROUTE_FLOW) do-gds
 	touch $@
@@ -176,8 +182,12 @@ $(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
 $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
 	$(call key,$(TOP_WORK)/cts.key flow/scripts/top_pre_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/top_post_drt.tcl,)
 
-$(TOP_WORK)/final.key: $(TOP_WORK)/route.key $(TILE_WORK)/final.key FORCE
-	$(call key,$(TOP_WORK)/route.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
+$(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
+	$(call key,$(TOP_WORK)/route.key flow/ccx_top/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_util.tcl \
+	  flow/scripts/top_eco.tcl,)
+
+$(TOP_WORK)/final.key: $(TOP_WORK)/eco.key $(TILE_WORK)/final.key FORCE
+	$(call key,$(TOP_WORK)/eco.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
 
 # The top's netlist is synthesized with the tile as a black box, so it needs no view of the tile.
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
@@ -208,7 +218,11 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.key $(TOP_WORK)/cts.done
 	$(TOP_ROUTE_FLOW) do-route
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/route.done $(TILE_WORK)/final.done
+$(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
+	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco.mk,flow/scripts/top_eco.tcl)
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco.done $(TILE_WORK)/final.done
 	$(TOP_ROUTE_FLOW) do-finish
 	$(TOP_ROUTE_FLOW) do-gds
 	touch $@
@@ -225,12 +239,13 @@ ccx_tile-eco: $(TILE_WORK)/eco.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
-.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-final
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-final
 ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
 ccx_top-cts: $(TOP_WORK)/cts.done
 ccx_top-route: $(TOP_WORK)/route.done
+ccx_top-eco: $(TOP_WORK)/eco.done
 ccx_top-final: $(TOP_WORK)/final.done
 
 # Pictures of the placed levels

@@ -1,6 +1,9 @@
 # Churchill-CCX tile: settings of the ECO on the routed database (flow/scripts/tile_eco.tcl)
 include flow/ccx_tile/route.mk
 
+# Stem of the stage's extraction, report and database in the flow's folders
+export ECO_REPORT_STEM = 5_4_eco
+
 # A crossbar output whose slack at SS is under this many ps has its launch register clocked one level up
 # the tree, if the register's own inputs have at least ECO_SKEW_INPUT_SLACK ps: the leaf buffers take
 # about 35 ps, and the rest is kept as margin.

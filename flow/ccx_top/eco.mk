@@ -1,0 +1,9 @@
+# Churchill-CCX top: settings of the ECO on the routed database (flow/scripts/top_eco.tcl)
+include flow/ccx_top/route.mk
+
+# Stem of the stage's extraction, report and database in the flow's folders
+export ECO_REPORT_STEM = 5_4_eco
+# Setup is repaired to 5 ps over zero on the extracted wires, hold to the 5 ps of the top's own flow
+# (route.mk): the tiles keep their own margin for flat timing.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
