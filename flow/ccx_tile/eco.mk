@@ -3,6 +3,10 @@ include flow/ccx_tile/route.mk
 
 # Stem of the stage's extraction, report and database in the flow's folders
 export ECO_REPORT_STEM = 5_4_eco
+# The whole tile is routed again from the guides, with the placement kept: routing only the nets around the
+# changed cells stopped twice in the router's third pass with DRT-1231 on an untouched flop's D pin. The
+# tile's first detailed route took 2 h 9 min on 6 threads.
+export ECO_REROUTE = all
 
 # A crossbar output whose slack at SS is under this many ps has its launch register clocked one level up
 # the tree, if the register's own inputs have at least ECO_SKEW_INPUT_SLACK ps: the leaf buffers take

@@ -3,6 +3,9 @@ include flow/ccx_top/route.mk
 
 # Stem of the stage's extraction, report and database in the flow's folders
 export ECO_REPORT_STEM = 5_4_eco
+# Only the nets around the changed cells are routed again: the top's first detailed route pass alone took
+# about 85 minutes.
+export ECO_REROUTE = changed
 # Setup is repaired to 5 ps over zero on the extracted wires, hold to the 5 ps of the top's own flow
 # (route.mk): the tiles keep their own margin for flat timing.
 export ECO_SETUP_MARGIN = 5

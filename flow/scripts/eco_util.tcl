@@ -98,6 +98,29 @@ proc eco_route {rewired {watch {}}} {
 
   dict for {name inst} $changed { lappend rewired {*}[eco_signal_nets $inst] }
 
+  # ECO_REROUTE = all: every signal net's wires go and the detailed router routes the whole level again
+  # from the incremental global route's guides, with the placement kept. On the tile, routing only the
+  # nets around the changed cells stopped twice in the router's third pass with DRT-1231 on a flop's D
+  # pin whose net had not been touched (runs/tile_eco.rst).
+  if {$::env(ECO_REROUTE) eq "all"} {
+    global_route -end_incremental
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    eco_note "every signal net routed again ($count nets with wires)"
+    eco_detailed_route
+    return
+  }
+  if {$::env(ECO_REROUTE) ne "changed"} {
+    utl::error FLW 992 "ECO_REROUTE is '$::env(ECO_REROUTE)', not 'all' or 'changed'"
+  }
+
   # Wires over a new or moved cell: they were routed across empty rows, and left in place they short the
   # cell's pins. A tile run that rerouted only the nets of the changed cells kept about 310 violations
   # through four passes of the detailed router. Every net whose wire crosses such a cell is routed again.
@@ -158,6 +181,11 @@ proc eco_route {rewired {watch {}}} {
   foreach net [$block getNets] {
     if {![dict exists $dirty [$net getName]] && ![$net isSpecial]} { $net clearGuides }
   }
+  eco_detailed_route
+}
+
+# Detailed routing, fill and the stage's last report line, then the database
+proc eco_detailed_route {} {
   set drc $::env(REPORTS_DIR)/$::env(ECO_REPORT_STEM)_drc.rpt
   detailed_route -output_drc $drc -drc_report_iter_step 1 -verbose 1
   filler_placement $::env(FILL_CELLS)
