@@ -811,7 +811,7 @@ workload     the power virus: every thread stores, all banks in read-modify-writ
 misses       misses, dirty evictions, merges across banks, two lines on one index
 remote       remote writes, window loads, FENCE, sustained remote writes into one cluster, load latency
              beside a thread that keeps issuing, load chains timed against a remote-write flood that keeps
-             their return output busy
+             their return output busy, load returns timed against ALU results that keep the write port busy
 reset_core   a core reset alone in mid-traffic, then an access in the first cycle it is allowed
 reset_mem    a mem reset alone in mid-traffic, then an access in the first cycle after it
 config       thread start and stop, instruction cache invalidate, line and cache flush in mid-traffic

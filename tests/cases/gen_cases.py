@@ -1056,7 +1056,8 @@ def case_remote(threads):
         case.start(cluster, thread, "ring_%d_%d" % (cluster, thread))
     case.code(0x7000, CONTENDED)
     after = contended_chain(case, threads, flood(case, threads, CLUSTERS * threads), 1, 4, 0xD000)
-    case.finish(contended_chain(case, threads, after, 7, 2, 0xD800))
+    after = contended_chain(case, threads, after, 7, 2, 0xD800)
+    case.finish(writeback_pressure(case, threads, after))
     return case
 
 
@@ -1244,6 +1245,81 @@ def latency_bound(threads):
     than that allowance leaves over.
     """
     return LATENCY_LIMIT * LATENCY_LOADS + 4 * threads + (CLUSTERS - 1) + 20
+
+
+WRITEBACK_SLOTS = 192
+WRITEBACK_CODE = 0x18000
+WRITEBACK_DATA = 0x1C000
+
+
+def writeback_program(slots):
+    """Straight-line code for the timed writeback run, one entry per thread of a cluster.
+
+    Thread 0 repeats a load and two ALU results, thread 1 only loads, and threads 2 and 3 only write
+    ALU results. Every load hits the word at a1, and each register of x12 to x23 comes back into use
+    only after at least eight instructions of its thread.
+    """
+    lines = ["writeback_mixed:"]
+    for slot in range(slots // 3):
+        lines.append("    lw   x%d, 0(a1)" % (12 + slot % 4))
+        lines.append("    li   x%d, %d" % (16 + (2 * slot) % 8, slot))
+        lines.append("    li   x%d, %d" % (17 + (2 * slot) % 8, -slot))
+    lines += ["    ecall", "writeback_loads:"]
+    lines += ["    lw   x%d, 0(a1)" % (12 + slot % 8) for slot in range(slots)]
+    lines += ["    ecall", "writeback_alu:"]
+    lines += ["    li   x%d, %d" % (12 + slot % 8, 3 * slot + 1) for slot in range(slots)]
+    lines.append("    ecall")
+    return "\n".join(lines) + "\n"
+
+
+def writeback_pressure(case, threads, after):
+    """Load returns that take the write port while ALU results pass through WB, timed on every cluster.
+
+    Each cluster loads from another tile's bank, so every return comes a fixed time after its load. Thread 0
+    repeats a load and two ALU results, thread 1 loads and threads 2 and 3 compute. Twelve cycles then carry
+    eight ALU results and four loads, whose returns fill the four WB slots that the loads leave free, so the
+    write port is busy in every cycle. At most two loads issue back to back, and the buffer holds at most two
+    results. Its rule counts only the results that could still lose the port, so no thread is held back and
+    each issues once in THREADS cycles. A rule that also counted a load in RR would hold back ALU results
+    here and miss the bound. A warm run fills the instruction caches and the loaded line first. Returns the
+    events of the last step.
+    """
+    case.code(WRITEBACK_CODE, writeback_program(WRITEBACK_SLOTS))
+    entries = ["writeback_mixed", "writeback_loads", "writeback_alu", "writeback_alu"]
+    running = [(cluster, thread) for cluster, thread in all_threads(threads) if thread < len(entries)]
+    lines = []
+    for cluster, thread in running:
+        word = WRITEBACK_DATA + 4 * ((cluster + 1) % CLUSTERS)
+        lines += stub_lines("writeback_%d_%d" % (cluster, thread), [("a1", word)], entries[thread])
+    case.code(WRITEBACK_CODE + 0xA00, "\n".join(lines))
+    case.data(WRITEBACK_DATA, [0x5EED0000 + word for word in range(CLUSTERS)])
+
+    # warm run, then the timed one
+    for timed in (False, True):
+        if timed:
+            case.action(ref.ACTION_PHASE_START, 0, "writeback pressure")
+        for number, (cluster, thread) in enumerate(running):
+            label = "writeback_%d_%d" % (cluster, thread)
+            packet = ref.thread_start(cluster, thread, case.symbol(label))
+            note = "start c%d t%d at %s" % (cluster, thread, label)
+            if number == 0:
+                case.send_after(len(running) if timed else after, packet, note)
+            else:
+                case.send(packet, 0, note)
+    case.send_after(len(running), ref.thread_stop(0, 0), "stop c0 t0 after its halt (no effect)")
+    case.action(ref.ACTION_PHASE_END, writeback_bound(threads, len(running)), "writeback pressure")
+    return 0
+
+
+def writeback_bound(threads, started):
+    """Cycles allowed from the first start packet to the last HALT of the timed writeback run.
+
+    A thread that is never held back issues once in THREADS cycles, and the last one starts when the
+    other start packets have gone, one a cycle. The stub adds three instructions, and 40 cycles are left
+    for the packets to reach the threads, for the ECALL to wait for the last load and for the HALT to
+    leave the complex.
+    """
+    return threads * (WRITEBACK_SLOTS + 4) + started + 40
 
 
 # reset_core and reset_mem
