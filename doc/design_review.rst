@@ -201,7 +201,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
      - Every counted load and store and every instruction fetch gets one return, with an error kind on failure.
        Error returns decrement the count, and a failed instruction fill is released without setting its tag.
      - ``+test=faults``: SLVERR on a data line then restart, SLVERR on a code line then another thread's
-       instruction miss. Murphi line-fill model with errors.
+       instruction miss, and a code line whose first read fails while the other threads of its cluster are
+       stopped. Murphi line-fill model with errors.
    * - S5
      - serious
      - Several clusters sent remote writes to cluster 0 until it set a flag. Returns always won the write port,

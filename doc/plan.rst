@@ -800,7 +800,8 @@ A Python reference model runs the RV32I programs of all clusters and predicts th
 event packets. The self-checking top-level testbench drives the router port, models the AXI4 memory with latency,
 back-pressure and error responses, and compares the results with the model. It is written from this document
 and "Churchill-CCX interface", not from the RTL. The memory model also answers at 0x7FFC0000, where it decodes
-only the low 18 address bits, so that code and loads can reach the high tag bits of both caches.
+only the low 18 address bits, so that code and loads can reach the high tag bits of both caches. A line can be
+set to fail only its first read, which shows whether a thread fetched it again after the error.
 
 ===========  ==============================================================================================
 run          what it covers
@@ -816,7 +817,8 @@ reset_core   a core reset alone in mid-traffic, then an access in the first cycl
 reset_mem    a mem reset alone in mid-traffic, then an access in the first cycle after it
 config       thread start and stop, instruction cache invalidate, line and cache flush in mid-traffic
 faults       each halt cause, unknown packets, AXI read and write errors, restart after a fault, code and
-             loads at high addresses
+             loads at high addresses, a failed instruction fill while the other threads of its cluster are
+             stopped
 stress       AXI and router back-pressure and latency, also on the misses and faults cases
 model        the cases found by the model check
 ===========  ==============================================================================================

@@ -52,6 +52,7 @@ ACTION_PHASE_END = 4
 # Error list flags
 ERROR_READ = 1
 ERROR_WRITE = 2
+ERROR_READ_ONCE = 8
 
 CYCLE_LIMIT = 400000
 
@@ -432,7 +433,10 @@ class Complex:
         entry = self.lines[index]
         if entry is not None and entry.line == line:
             return entry
-        if self.error_lines.get(line, 0) & ERROR_READ:
+        flags = self.error_lines.get(line, 0)
+        if flags & ERROR_READ:
+            if flags & ERROR_READ_ONCE:
+                self.error_lines[line] = flags & ~(ERROR_READ | ERROR_READ_ONCE)
             return None
         if entry is not None:
             self.writeback(entry)
@@ -1030,7 +1034,7 @@ def read_case(prefix):
     entries = [Entry.from_words(value >> 64, value & MASK64) for value in read_terminated(prefix + ".pkt", 96)]
     errors = {}
     for value in read_terminated(prefix + ".err", 64):
-        errors[(value & MASK32) >> 5] = (value >> 32) & 3
+        errors[(value & MASK32) >> 5] = (value >> 32) & (ERROR_READ | ERROR_WRITE | ERROR_READ_ONCE)
     events = {}
     for value in read_terminated(prefix + ".evt", 136):
         low, high = value >> 132, (value >> 128) & 15

@@ -70,6 +70,7 @@ module ccx_tb_axi_memory (
 
   logic [31:0] words [0:WORDS-1];
   logic [63:0] error_list [0:ERROR_LINES-1];
+  logic error_spent [0:ERROR_LINES-1];
 
   longint cycle;
   int reset_edges;
@@ -116,6 +117,7 @@ module ccx_tb_axi_memory (
     end
     for (int i = 0; i < ERROR_LINES; i++) begin
       error_list[i] = '1;
+      error_spent[i] = 1'b0;
     end
     $readmemh({prefix, ".mem"}, words);
     $readmemh({prefix, ".err"}, error_list);
@@ -126,17 +128,29 @@ module ccx_tb_axi_memory (
                      read_line.size(), write_line.size(), beat_data.size(), response_code.size());
   endfunction
 
+  // A line with bit 35 set fails only the first read burst that completes, and reads normally after it
   function automatic logic [1:0] line_error(input logic [26:0] line, input int flag);
     for (int i = 0; i < ERROR_LINES; i++) begin
       if (error_list[i] == '1) begin
         break;
       end
-      if (error_list[i][31:5] == line && error_list[i][32 + flag]) begin
+      if (error_list[i][31:5] == line && error_list[i][32 + flag] && !(flag == 0 && error_spent[i])) begin
         return error_list[i][34] ? RESP_DECERR : RESP_SLVERR;
       end
     end
     return RESP_OKAY;
   endfunction
+
+  task automatic spend_read_error(input logic [26:0] line);
+    for (int i = 0; i < ERROR_LINES; i++) begin
+      if (error_list[i] == '1) begin
+        break;
+      end
+      if (error_list[i][31:5] == line && error_list[i][32] && error_list[i][35]) begin
+        error_spent[i] = 1'b1;
+      end
+    end
+  endtask
 
   task automatic fail(input string message);
     $display("BENCH FAIL: axi memory, mem_clk cycle %0d: %s", cycle, message);
@@ -360,6 +374,7 @@ module ccx_tb_axi_memory (
       // R
       if (rvalid && rready) begin
         if (rlast) begin
+          spend_read_error(read_line[0]);
           bursts_done++;
           void'(read_line.pop_front());
           void'(read_due.pop_front());

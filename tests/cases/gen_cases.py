@@ -2024,7 +2024,7 @@ def case_faults(threads):
     fill_pattern(case, mirror_data, 8)
     case.code(0x1D00, MIRROR, MIRROR_DATA=ref.MIRROR_BASE + mirror_data, MIRROR_RESULT=mirror_result)
     case.start(0, 0, ref.MIRROR_BASE + case.symbol("mirror_code"))
-    case.finish(fault_rounds(case, threads, 6))
+    case.finish(fill_beside_stops(case, threads, fault_rounds(case, threads, 6)))
     return case
 
 
@@ -2227,6 +2227,57 @@ def fault_rounds(case, threads, after):
                     "start c0 t0 at write_error_tags")
     case.send_after(3, ref.line_flush(high), "line flush of a line with a write error")
     return 2
+
+
+FLAKY_CODE = 0x24000
+FLAKY_RESULTS = 0x25000
+FLAKY_ROUNDS = 4
+
+FLAKY = """
+flaky_{cluster}:
+    li   t0, {result}
+    li   t1, {signature}
+    sw   t1, 0(t0)
+    fence
+    ecall
+"""
+
+
+def fill_beside_stops(case, threads, after):
+    """Thread 0 of every cluster misses on a code line whose first read fails. While that fill is in
+    flight, the cluster's other threads, all halted, are stopped again round after round, so that a stop
+    reaches the cluster every few cycles. Only a start or stop of the thread that missed may keep the failed
+    fill from halting it, so thread 0 halts with MEM_ERROR whenever the stops come. The line reads normally
+    after its first read, so a thread that lost its halt would fetch again and run the code instead. Thread 0
+    then starts again at the same code and stores its signature. Returns the events of the last step.
+    """
+    for cluster in range(CLUSTERS):
+        origin = FLAKY_CODE + 0x100 * cluster
+        case.errors[origin >> 5] = ref.ERROR_READ | ref.ERROR_READ_ONCE
+        case.code(origin, FLAKY.format(cluster=cluster, result=FLAKY_RESULTS + 4 * cluster,
+                                       signature=0x0F1A0000 + cluster))
+
+    for cluster in range(CLUSTERS):
+        packet = ref.thread_start(cluster, 0, case.symbol("flaky_%d" % cluster))
+        note = "start c%d t0 at flaky_%d" % (cluster, cluster)
+        if cluster == 0:
+            case.send_after(after, packet, note)
+        else:
+            case.send(packet, 0, note)
+    for _ in range(FLAKY_ROUNDS):
+        for thread in range(1, threads):
+            for cluster in range(CLUSTERS):
+                case.send(ref.thread_stop(cluster, thread), 0, "stop c%d t%d while halted (no effect)"
+                          % (cluster, thread))
+
+    for cluster in range(CLUSTERS):
+        packet = ref.thread_start(cluster, 0, case.symbol("flaky_%d" % cluster))
+        note = "restart c%d t0 at flaky_%d" % (cluster, cluster)
+        if cluster == 0:
+            case.send_after(CLUSTERS, packet, note)
+        else:
+            case.send(packet, 0, note)
+    return CLUSTERS
 
 
 # stress
