@@ -47,7 +47,7 @@ sign-off figures, and they were made with the RTL of commit dec955a, before the 
 | issue rate, power-virus workload | at least 6,000 per 1,000 cycles | 7,554 | bench `+test=workload` |
 | issue rate, best run | at least 7,800 per 1,000 cycles | 7,895 | bench `+test=compute` |
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
-| mutants | 85% of 30 and 70% of 20 in control | pass (top run: 5 survivors listed; tile run: 2) | `signoff run --only mutants` |
+| mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors listed; tile run: 2) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
 | sign-off | SIGNOFF PASS at every level | tile OPEN (ir, slack in `signoff/pending`); top not run, since it is not routed | `tile_budget` |
 
@@ -124,8 +124,10 @@ Open:
   85 um stage of the trunk takes about 40 ps at SS, about 22 ps of it in the buffer itself.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
   was not repeated on the present die.
-- Two of the top's surviving mutants have no test that kills them, and five others are judged equivalent by
-  reasoning (`signoff/pending`, row `mutant_survivors`). Four survivors of the earlier draw now fail the bench.
+- Five surviving mutants, three of the top's and two of the tile's, are judged equivalent by reasoning but not
+  proved (`signoff/pending`, row `mutant_survivors`). The last two survivors that had no test now fail the bench:
+  the writeback buffer's count in a timed run of load returns against ALU results (`+test=remote`), and the fill
+  owner's check in a failed instruction fill while the cluster's other threads are stopped (`+test=faults`).
 - RTL freeze is not declared: the crossbar change of commit 7779d78 is the latest RTL change, and the top
   has not been routed with it.
 - `signoff/pending` lists every open item with its figure.
