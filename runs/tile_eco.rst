@@ -1,15 +1,15 @@
 Tile: ECO on the routed database (run ``tile_eco``)
 ===================================================
 
-The routed tile of ``tile_budget`` went through a scripted ECO stage (``make ccx_tile-eco``, 6 threads).
-Synthesis, placement, the clock tree and routing are those of ``tile_budget``: the keys of those stages
-did not change. The stage writes ``5_4_eco.odb`` beside the route stage's result, and the finishing stage
-does not read it yet, since its detailed route has not been seen to converge (below).
+The routed tile of ``tile_budget`` went through a scripted ECO stage (``make ccx_tile-eco``, 6 and 7
+threads). Synthesis, placement, the clock tree and routing are those of ``tile_budget``: the keys of those
+stages did not change. The stage writes ``5_4_eco.odb``, which the finishing stage reads as its routed
+database.
 
 The stage
 ---------
 
-``flow/scripts/tile_eco_extract.tcl`` extracts the routed tile (``5_3_fillcell.odb``) in a session of its
+``flow/scripts/eco_extract.tcl`` extracts the routed tile (``5_3_fillcell.odb``) in a session of its
 own. ``flow/scripts/tile_eco.tcl`` reads the same database and that extraction for both corners, reads the
 constraints, and then:
 
@@ -18,9 +18,11 @@ constraints, and then:
    80 ps (``ECO_SKEW_INPUT_SLACK``);
 2. moves each macro clock buffer over the nearest M5 ground strap of the core grid;
 3. repairs setup to 5 ps and hold to 10 ps (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``);
-4. legalizes with every other cell locked, takes the wires off every net of a new, resized, moved or
-   reclocked cell, global-routes, keeps the guides of those nets only, detail-routes, and places the fill
-   cells again.
+4. legalizes with every other cell locked and global-routes; with ``ECO_REROUTE = changed`` it takes the
+   wires off every net of a new, resized, moved or reclocked cell and of the cells beside them, keeps the
+   guides of those nets only and detail-routes them; with ``ECO_REROUTE = all`` (the tile's setting now)
+   it takes every signal net's wires off and detail-routes the whole tile from the guides. Then it places
+   the fill cells again.
 
 The stage fails unless its report's last line counts no detailed-routing violation. Its settings are in
 ``flow/ccx_tile/eco.mk``.
@@ -86,12 +88,84 @@ stopped::
     [ERROR DRT-1231] Pin u_bank.u_fill_queue.g_entry\[1\].value\[50\]$_DFF_P_/D does not have access point
     Error: tile_eco.tcl, 231 DRT-1231
 
-That flop was not changed. ``tile_eco.tcl`` now also routes again the nets of every cell within 1 um of a
-changed cell; that version had not run through at this landing. So there is no ECO'd GDS, view or
-sign-off run, and the tile's figures are still those of ``tile_budget``.
+That flop was not changed. ``tile_eco.tcl`` then also routed again the nets of every cell within 1 um of a
+changed cell (996 cells, 2,037 nets in all). Run again that way on 7 threads, the router read 5,450
+violations after its first pass (27 minutes) and 584 after its second, and stopped in its third, at 470,
+on the same pin::
+
+    [ERROR DRT-1231] Pin u_bank.u_fill_queue.g_entry\[1\].value\[50\]$_DFF_P_/D does not have access point
+
+The flop's D net ``_05634_`` kept its wires and no guide, and no changed cell lies within 2 um of it (read
+on the database that the stage writes just before detailed routing, from a run of the stage with the
+router stubbed out); the router's pin-access step had reported no pin without an access point. Why the
+router needs an access point there, and does not find one, was not traced further.
+
+The stage's procedures are now shared with the top (``flow/scripts/eco_util.tcl``); run with the router
+stubbed out on the tile, the shared version made the same 65 changes and routed the same 2,037 nets as the
+one before. The tile's settings now route the whole tile again from the incremental global route's guides,
+with the placement of the ECO kept (``ECO_REROUTE = all``), and the finishing stage reads the stage's
+database. That run, ``tile_eco_reroute``, is below.
+
+Whole reroute (``tile_eco_reroute``)
+------------------------------------
+
+Commit 1fbd2f4, ``make build/ccx_tile/eco.done NUM_CORES=7`` in the main build, then the finishing stage, the
+three views and ``signoff run signoff/ccx_tile.toml``. The edits were those above (65 cells, 24 registers
+moved up, 57 hold buffers). The router took 2 h 35 min: 10,980 violations after its first pass, then 2,010,
+1,601, 94, 14, 11 and 10, and none after its last pass (the tile's first route went 10,854, 1,986, 1,654,
+59). The finishing stage then read the stage's database.
+
++------------------------------------+---------------------------+-----------------------------------+
+| sign-off figure                    | ``tile_budget``           | ``tile_eco_reroute``              |
++====================================+===========================+===================================+
+| IR drop, VDD / VSS                 | 0.364% / 0.405%           | 0.285% / 0.271% (limit 0.4%)      |
++------------------------------------+---------------------------+-----------------------------------+
+| output setup at SS                 | -16.4 ps, 5 of 253 miss   | -18.2 ps, 48 of 253 miss          |
++------------------------------------+---------------------------+-----------------------------------+
+| hold at FF                         | +1.1 ps                   | -8.5 ps, 8 endpoints              |
++------------------------------------+---------------------------+-----------------------------------+
+| clock slew at TT                   | passes                    | 94.9 ps on 22 pins (limit 60)     |
++------------------------------------+---------------------------+-----------------------------------+
+| clock latency (sign-off's measure) | 239.8 ps                  | 240.8 ps                          |
++------------------------------------+---------------------------+-----------------------------------+
+| verdict                            | OPEN (ir, slack)          | OPEN (slack, clocks)              |
++------------------------------------+---------------------------+-----------------------------------+
+
+The first whole run failed on ``ir``, whose pending row no longer had a miss under it, and on ``clocks``.
+With the rows set to match, the run with ``--record`` read SIGNOFF OPEN, 26 checks passed
+(``ccx_tile_signoff.txt``). The grid now passes: the drop moved off the macro clock buffer at the rail's dead end. The timing got
+worse, and the cause is the skew step itself. It hung the 24 registers on the net of
+``clkbuf_0_u_cluster.u_request_queue.output_gated_clk``, the first buffer under the request queue's output
+clock gate, which then drove 30 loads (48.8 fF). Clock pins there see up to 94.9 ps of slew (22 pins over the limit,
+the worst at ``rq_out_valid``, which moved), and the leaf buffers under that net come later, so the output registers left on them are clocked later too::
+
+    clkbuf_0_u_cluster.u_request_queue.output_gated_clk/Y    30 loads  48.78 fF   0.2214 ns
+    clkbuf_3_6_0_u_cluster.u_request_queue.output_gated_clk/Y 7 loads  12.12 fF   0.2818 ns
+    u_cluster.u_request_queue.rq_out_data[29]$_SDFF_PN0_/CLK                      0.2872 ns
+    rq_out_data[29]: data arrival 0.4619 ns, required 0.4437 ns, slack -0.0182 ns
+
+``rq_out_data[29]`` is clocked 25 ps after the mean arrival that the budgets are taken from. The 8 hold
+misses at FF are scan inputs of such registers. The stage's own estimate, made before it routed the whole
+tile again, read none of this, since it timed the moved registers on the wires of before and did not
+check the slew of the clock net that it loaded.
+
+The stage has since been changed on these three counts, and run with the detailed router stubbed out on
+the same routed database: each register that moves now goes on a new BUFx12f under the net above its leaf,
+in groups of at most 8 along x (``ECO_SKEW_GROUP``), the report gives the worst clock slew at the moved
+registers, and the repair may size the scan flops up (SDFHx2 to x4). That run moved 39 registers onto 7
+buffers (5 of them under the output gate's first buffer, which so gains 5 loads instead of 24), read at
+most 10.9 ps of slew at their clock pins with the new nets' wires left out, +8.56 ps of setup at SS (an
+internal clock-gate enable) with every output above it, and +10.21 ps of hold at FF after 50 hold buffers::
+
+    eco_skew_buffer_2: 8 registers, from clknet_0_u_cluster.u_request_queue.output_gated_clk
+    after skew: clock slew at the moved registers at most 10.9 ps (u_cluster.u_request_queue.rq_out_data[38]$_SDFF_PN0_/CLK)
+    after repair, fast: setup 89.57 ps at rq_out_data[60]; hold 10.21 ps at u_bank.u_fill_queue.g_entry[1].value[40]$_DFF_P_/D
+    39 registers clocked one level up, on 7 buffers
+
+The new version has not been routed, so these are the stage's own estimates, which read none of the
+misses of ``tile_eco_reroute`` either.
 
 Not run
 -------
 
-The finishing stage, the views and sign-off on the ECO's database; flat timing with the moved registers.
-The hold margin after routing and extraction is not known.
+Flat timing with the moved registers, and the new version of the stage through detailed routing.
