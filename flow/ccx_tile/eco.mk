@@ -13,6 +13,8 @@ export ECO_REROUTE = all
 # about 35 ps, and the rest is kept as margin.
 export ECO_SKEW_SLACK = 10
 export ECO_SKEW_INPUT_SLACK = 80
+# The registers that move hang on new buffers of at most this many registers each
+export ECO_SKEW_GROUP = 8
 # Setup is repaired to 5 ps over zero on the extracted wires. Hold is repaired to 10 ps: the plan keeps 6 ps
 # for flat timing, and the cells that the repair adds are timed on estimates until they are routed.
 export ECO_SETUP_MARGIN = 5

@@ -26,7 +26,10 @@ eco_begin
 set rewired {}
 
 # 1. Useful skew at the crossbar outputs
-set moved_registers 0
+# The registers that move are hung on a buffer of their own under the net above their leaf. Hung on that
+# net itself, 24 registers made it drive 30 loads: their clock pins saw 94.9 ps of slew at TT and the
+# other leaves under it came later, so 48 outputs missed their budget (run tile_eco_reroute).
+set moves {}
 foreach port [get_ports {rq_out_valid rq_out_data[*] rt_out_valid rt_out_data[*]}] {
   set path [lindex [find_timing_paths -to $port -path_delay max -corner slow] 0]
   if {$path eq ""} continue
@@ -58,12 +61,74 @@ foreach port [get_ports {rq_out_valid rq_out_data[*] rt_out_valid rt_out_data[*]
     continue
   }
   set parent [[$leaf_buffer findITerm A] getNet]
-  $clock_iterm disconnect
-  $clock_iterm connect $parent
-  lappend rewired $leaf $parent
-  incr moved_registers
-  eco_note [format "%s (%s %.1f ps): clock from %s, not %s" $name [get_full_name $port] \
-    $port_slack [$parent getName] [$leaf getName]]
+  if {[dict exists $moves $name]} continue
+  dict set moves $name [list $clock_iterm $leaf $parent \
+    [get_pins -of_objects [$start instance] -filter "lib_pin_name==CLK"]]
+  eco_note [format "%s (%s %.1f ps): from %s to a buffer of its own on %s" $name [get_full_name $port] \
+    $port_slack [$leaf getName] [$parent getName]]
+}
+
+set skew_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set skew_buffers {}
+set ::skew_pins {}
+# Groups of at most ECO_SKEW_GROUP registers along x, each on a buffer at its registers' centre. One
+# buffer for the 37 registers under the output gate gave them 86 ps of clock slew at SS.
+foreach parent [lsort -unique [lmap {name move} $moves {lindex $move 2}]] {
+  set members {}
+  dict for {name move} $moves {
+    lassign $move clock_iterm leaf move_parent clock_pin
+    if {$move_parent ne $parent} continue
+    lassign [$clock_iterm getAvgXY] found x y
+    lappend members [list $x $y $clock_iterm $leaf $clock_pin]
+  }
+  set members [lsort -integer -index 0 $members]
+  set groups [expr {int(ceil(double([llength $members]) / $::env(ECO_SKEW_GROUP)))}]
+  set size [expr {double([llength $members]) / $groups}]
+  for {set g 0} {$g < $groups} {incr g} {
+    set group [lrange $members [expr {int(round($g * $size))}] [expr {int(round(($g + 1) * $size)) - 1}]]
+    set index [llength $skew_buffers]
+    set buffer [odb::dbInst_create $block $skew_master eco_skew_buffer_$index]
+    set net [odb::dbNet_create $block eco_skew_buffer_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      lassign $member x y clock_iterm leaf clock_pin
+      incr sum_x $x
+      incr sum_y $y
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      lappend rewired $leaf
+      lappend ::skew_pins $clock_pin
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend rewired $net
+    lappend skew_buffers $buffer
+    eco_note "eco_skew_buffer_$index: [llength $group] registers, from [$parent getName]"
+  }
+  lappend rewired $parent
+}
+set moved_registers [dict size $moves]
+
+# The new clock nets have no extraction, so their slew is read with their pins' load alone, which leaves
+# out their wires; it is written to the report as a check on the grouping.
+proc skew_slew {label} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $::skew_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  eco_note [format "%s: clock slew at the moved registers at most %.1f ps (%s)" $label $worst $worst_pin]
+}
+if {$moved_registers > 0} {
+  skew_slew "after skew"
 }
 
 # 2. Macro clock buffers over a ground strap
@@ -111,5 +176,9 @@ foreach inst [$block getInsts] {
 # 3. Repair on the extracted parasitics; the nets edited above keep the wires of before until they are routed
 eco_slacks "after skew"
 eco_repair
-eco_note "$moved_registers registers clocked one level up"
+eco_slacks "after repair"
+if {$moved_registers > 0} {
+  skew_slew "after repair"
+}
+eco_note "$moved_registers registers clocked one level up, on [llength $skew_buffers] buffers"
 eco_route $rewired macro_clock_buffer_*
