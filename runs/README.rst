@@ -124,8 +124,17 @@ latency as the flow does.
 | top_route                | top   | detailed route | -79.5  | -3,109  | +5.0     | 0        | (b) |             |        |           |
 |                          |       | (stopped)      |        |         |          | (iter.15)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
-| top_xbar_gates           | top   | placement      | -807.0 | -402,051|          |          |     |             |        |           |
-|                          |       | (running)      | (c)    | (c)     |          |          |     |             |        |           |
+| top_xbar_gates           | top   | placement      | -388.5 | -104,282|          |          |     |             |        |           |
+|                          |       | (diverged)     | (c)    | (c)     |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_eco                 | tile  | ECO route      |        |         |          |          | 470 |             |        |           |
+|                          |       | (stopped)      |        |         |          |          | (d) |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_step_103             | top   | detailed route | +0.1   | 0       | +5.0     | 0        | (e) | 9,014       | 78%    | 59,285    |
+|                          |       | (stopped)      | (GRT)  | (GRT)   | (CTS)    | (iter. 9)|     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_eco_reroute         | tile  | GDS            | -18.2  | -279.9  | +23.9,   |          | 0   |             |        |           |
+|                          |       |                | (port) |         | FF -8.5  |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
@@ -137,11 +146,14 @@ whole sign-off run), ``tile_budget.rst`` (the crossbar outputs' budgets, the mac
 whole sign-off run), ``top_clock_route.rst`` (the top's trunk in the flow, clock-gate clones, hold after
 the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spread placement, chains
 by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route),
-``top_route.rst`` (the global route without overflow, the repair after it, and the top's first detailed
-route). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
+``top_route.rst`` (the global route without overflow, the repair after it, the diverged placement and
+the top's detailed routes), ``tile_eco.rst`` (the ECO on the routed tile and its fourth whole sign-off
+run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
 marked (GRT) are the flow's own, on the global route's parasitics; ``top_route`` skips that repair and
 carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
-detailed router's first pass, when it was stopped. (c) Before the placement repair, which was still running
-at the last landing. Figures
+detailed router's first pass, when it was stopped. (c) After the placement repair, whose global placement had
+diverged (``top_route.rst``). (d) In the router's third pass, when it stopped on DRT-1231
+(``tile_eco.rst``). (e) 44,542 violations after the detailed router's first pass (78 minutes on 8
+threads); the run was stopped in its second pass at the session's end (``top_route.rst``). Figures
 marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.

@@ -62,27 +62,103 @@ clock gates, its slews were unrepaired, and it could not have reached a GDS in t
 violations lay was not read.
 
 The new crossbar gates, first placement (``top_xbar_gates``)
-------------------------------------------------------------
+-------------------------------------------------------------
 
 A top run with the RTL of commit 7779d78 (and the flow of cdb7916) was started from synthesis in a build
-of its own, with the views of ``tile_budget``. Synthesis gave 42,455 cells (43,057 before). Global
-placement ended much as before (HPWL 933,121,695 against 940,117,272 database units, the same target
-density), but the resize step after it found 3,130 slew violations and 10 capacitance violations where
+of its own, with the views of ``tile_budget``. Synthesis gave 42,455 cells (43,057 before). The resize
+step after global placement found 3,130 slew violations and 10 capacitance violations where
 ``top_budget_route`` had found 66, and inserted 6,021 buffers where it had inserted 119. The placement
 repair then began at -807.0 ps on 1,784 endpoints, where ``top_budget_route``'s began at -60.9 ps on 43::
 
     0* | ... | -807.010 | -304840.7 | -402050.9 | 1784 | u_router_port.rtr_out_data\[8\]$_SDFF_PN0_/D
 
-The worst path runs from the read pointer of the router port's buffer for tile 4 through 16 gates and buffers, mostly RVT
-cells of size 1 and 2 driving 10 to 24 fF at slews of 100 to 240 ps, to ``rtr_out_data[8]``. On the database
-of ``top_budget_route`` at the same step that endpoint has +108.5 ps. The change touches that buffer only
-in when its entries are written. The path's cells lie between x = 43 and 211 um, while the router port's
-registers are placed at x = 14 to 43 um, so the placer has pulled the router port's logic along the spine.
-Where the same logic lay in ``top_budget_route``, and why it moved, was not read. The run was still in its placement repair at this
-landing.
+and ended at -388.5 ps on 1,203 endpoints, with -139.7 ps of hold left (``3_6_place_repair_timing.log``).
+The worst path runs from the read pointer of the router port's buffer for tile 4 through 16 gates and
+buffers, mostly RVT cells of size 1 and 2 driving 10 to 24 fF at slews of 100 to 240 ps, to
+``rtr_out_data[8]``. Its cells lie between x = 43 and 211 um, while the router port's registers are
+placed at x = 14 to 43 um.
+
+Cause, read from the global placer's log (``3_3_place_gp.log`` of both runs): the global placement
+diverged. Both runs follow each other to the second timing-driven reweight at overflow 0.19 (HPWL
+933,121,695 database units here, 940,117,272 before). From there ``top_budget_route``'s HPWL rose by
+about 2% to 967,434,500 at overflow 0.0999, while this run's rose from 942,760,900 at iteration 350
+to 2,010,458,000 at iteration 395 (+10%, +31%, +22%, +15% in successive tens of iterations) as
+the overflow kept falling, so the placer's own divergence check, which looks at the overflow, did not
+fire. A mean position per group of the spine showed the result: every crossbar input group moved east
+by up to 120 um and spread over up to 480 um, where before each kept within about 40 to 100 um of its
+tile.
+
+Two placements were then run from the same database (``3_2_place_iop.odb``) with one change each, as the
+global-placement step alone (4 threads, build ``/var/cache/ccx-scratch``):
+
+* Without the second timing-driven reweight (``-timing_driven_net_reweight_overflow 64``): the placer
+  detected divergence itself at iteration 360 (GPL-0323) and went back to its snapshot at overflow 0.250,
+  which leaves a quarter of the spreading to legalization.
+* With the step bounded at 1.03 in place of the stock 1.05 (``MAX_PLACE_STEP_COEF``): 674 iterations,
+  overflow 0.0993 and HPWL 939,218,800 at the end, the crossbar input groups' means within 60 um of
+  ``top_budget_route``'s and their spans no wider than 260 um; the line-fill miss buffers lie further
+  east (up to 160 um).
+
+The top's configuration now bounds the step at 1.03 (commit 6a99c0c), and the top was started again
+from synthesis with it (run ``top_step_103``, below).
+
+The top with the step bounded (``top_step_103``)
+------------------------------------------------
+
+The top was run again from synthesis at commit 6a99c0c, in the same build as ``top_xbar_gates``, with the
+views of ``tile_budget`` and 8 threads (``make build/ccx_top/route.done NUM_CORES=8``). Global placement
+took 674 iterations and ended at overflow 0.0993. The resize step then found 22 slew violations (66 in
+``top_budget_route``, 3,130 in ``top_xbar_gates``), and the placement repair began at -35.5 ps on 11
+endpoints, all in the request crossbar's input buffer for tile 4, and ended at +6.4 ps with none left
+(``3_6_place_repair_timing.log``; the flow's metrics after the hold repair that follows count 4 setup
+endpoints). Placement: 59,285 instances, 9,014 um2 of standard cells, 78% utilization with the tiles.
+
+After the tree the flow's repair (``top_post_cts.tcl``) began at -565.2 ps on 703 endpoints, the worst at
+a line-fill word-gate clone's enable and the rest mostly at the crossbar input buffers' count and
+write-select registers, and ended at +0.3 ps with none left; hold ended at +5.0 ps after 688 buffers
+(``4_1_cts.log``). The trunk and the register tree read::
+
+    tree built: registers 561.2 ps (root 244.4 ps), tile pins 370.5 ps, tile latency 210.8 ps, offset -20.2 ps
+    leaves balanced: registers 586.4 ps (root 269.8 ps), tile pins 370.5 ps, tile latency 210.8 ps, offset 5.1 ps
+
+On the project's timing script (``scripts/timing_by_unit.tcl``, placement estimates with clock wires at
+M5's values, functional constraints) the tree stage's database reads -1.25 ps of setup on 4 endpoints and
++8.5 ps of hold at SS.
+
+The first global route stopped in the top's own repair hook: run inside one incremental session of the
+global router, the setup repair's first legalization ended the stage with::
+
+    [ERROR DRT-9419] Inst hold25639 not found in insts_set_
+    [WARNING EST-0165] Exception during parasitic update: DRT-9419.
+
+The hook now runs each repair with the router idle and only the legalization after it in an incremental
+session, as the flow's own repair does (``flow/scripts/top_post_grt.tcl``, commit 33f0da4; the run's
+branch ``top-pass1`` is 6a99c0c with that one change, 372254a). The global route then took 12 minutes
+after 7 of pin access, with no overflow after 9 extra iterations (1,369,308 um), and the hook 20 minutes:
+repair_design fixed 289 slew and 11 capacitance violations (585 buffers), and the setup repair went from
+-219.6 ps on 175 endpoints, the worst at the read-beat FIFO's entries, to +0.1 ps with none left. Hold is
+not repaired before detailed routing in this run.
+
+The read-beat FIFO's worst path runs from ``axi_rdata[5]`` at the south edge to an entry register in the
+spine, with 264.6 ps of wire at 799 ps of slew between two buffers on the placement estimate: the memory
+port's pins spread 90 um either side of the central channel, the wires cross the bottom row of tiles, on
+which no buffer can stand, and the FIFO's 4 entries spread over about 300 um of the spine.
+
+The detailed router (8 threads) took 9 minutes for its pin access and 78 minutes for its first
+pass, which left 44,542 violations, mostly on M2 to M4 (``5_2_route.log``)::
+
+    Viol/Layer     M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short           0   4657    263   1192     34   2389     57    333     43    651     11      7
+    eolKeepOut      0   9105      0   1821      0   3292      0    282      0     55      0      3
+    Recheck        31   4351      0   3233      0   1321      0    615      0    171      0     15
+
+Its second pass read 32,052 violations 40% of the way through. At that rate the router would have needed
+several more hours, and it was stopped at the end of the session, so no routed database was written; the
+global route's database (``5_1_grt.odb``) stays in the run's build.
 
 Not run
 -------
 
 The top has no detailed route, GDS, final netlist or sign-off run yet, and the flat timing, flat clock,
-flat IR, floorplan-target, scan-shift and four-state checks of the routed top have not run.
+flat IR, floorplan-target, scan-shift and four-state checks of the routed top have not run. Its ECO stage
+(``flow/scripts/top_eco.tcl``) has not run. Hold was not read on the global route's parasitics.

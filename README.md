@@ -11,22 +11,21 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 
 ![routed tile](runs/ccx_tile_route.png)
 
-The routed tile of run `tile_budget` (the tile settings of the commit that carries this README).
+The routed tile after its ECO, run `tile_eco_reroute` (commit 1fbd2f4).
 
 ## Targets
 
 Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from the commit that carries this
 README and the runs named in the last column, whose records are in `runs/` (flow figures), or from
-`signoff run signoff/ccx_tile.toml --record` (the tile's whole run on `tile_budget`, `runs/tile_budget.rst`) and
-`signoff run signoff/ccx_top.toml --only lock,design,bench,coverage,mutants` (bench figures). Top figures come from
-placement with ideal clocks, from the clock-tree stage's estimates or from the global route's, so they are not
-sign-off figures, and they were made with the RTL of commit dec955a, before the crossbars' clock gates changed
-(commit 7779d78). The design is not signed off.
+`signoff run signoff/ccx_tile.toml --record` (the tile's whole run on `tile_eco_reroute`, `runs/tile_eco.rst`)
+and `signoff run signoff/ccx_top.toml --only lock,design,bench,coverage,mutants` (bench figures). Top figures come
+from run `top_step_103` (branch `top-pass1`, commit 372254a, on the views of `tile_budget`) at placement, after the
+clock tree or on the global route's parasitics, so they are not sign-off figures. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk, tile | 1.1765 ns, no negative slack | routed, sign-off extraction: internal paths meet setup; 5 of 253 output ports miss their budget at SS by up to 16.4 ps (`rq_out_valid`, against the new 960 ps output delay); +1.1 ps hold at FF (an input port, under the plan's 6 ps); signoff `slack` open | `tile_budget` |
-| core_clk, top | 1.1765 ns, no negative slack | placed: no setup violation (ideal clocks); after the clock tree and its repair, in the flow's view with the tiles' clock latency: -79.5 ps setup on 31 endpoints at the request crossbar's input-buffer entry gates, behind the tiles' `rq_out` (420 ps from the tile's clock pin), +5.0 ps hold with 795 hold buffers; on the global route's parasitics the flow's repair left -193.9 ps on 81 endpoints there and -106.1 ps of hold on 381 scan inputs; not routed | `top_budget_route`, `top_route_repair` |
+| core_clk, tile | 1.1765 ns, no negative slack | routed, sign-off extraction: internal paths meet setup; 48 of 253 output ports miss their 960 ps budget at SS by up to 18.2 ps (`rq_out_data[29]`), and 8 scan inputs of output registers miss hold at FF by up to 8.5 ps, both from the ECO's clock change; signoff `slack` open | `tile_eco_reroute` |
+| core_clk, top | 1.1765 ns, no negative slack | placed: +6.4 ps after repair; after the clock tree and its repair: +0.3 ps setup and +5.0 ps hold in the flow's view (688 hold buffers), -1.25 ps on 4 endpoints and +8.5 ps hold at SS on the project's script; on the global route's parasitics the top's repair ended at +0.1 ps (from -219.6 ps at the read-beat FIFO's entries); hold not yet read on the global route; not routed | `top_step_103` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
 | mem_clk | 1.8762 ns, no negative slack | not yet measured with a tree | |
 | scan shift | 100 MHz (10 ns) on both clocks | tile: signoff `slack` passes in shift mode; top not yet | `tile_route` |
@@ -35,21 +34,21 @@ sign-off figures, and they were made with the RTL of commit dec955a, before the 
 | utilization of the tile | 54% | 54.2% placed (`tile_place_4threads`), 58.2% routed | `tile_budget` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
 | top outline | about 2 to 1 | 547.992 x 316.44 um, 1.73 to 1 | top floorplan setting |
-| clock insertion delay | at most 595 ps, corner pin to any flop | estimates at the clock-tree stage: the trunk reaches the eight tile pins at 370.8 ps (trunk read at half M5's resistance) to about 437 ps (M5), the tile adds 188 to 266 ps from its pin, so about 560 to 700 ps flat: not met; not measured on a routed top | `top_spread`, `top_cts_clones`, `tile_route` |
-| clock skew | at most 100 ps | tile alone: 60.9 ps (signoff's figure); top's own registers within 110 ps (1% to 99%) on estimates; flat not measured | `tile_budget`, `top_cts_clones` |
+| clock insertion delay | at most 595 ps, corner pin to any flop | estimates after the top's clock tree: the trunk reaches the eight tile pins at 370.5 to 435.2 ps (by the wires' rule), the routed tile adds about 196 to 280 ps from its pin, and the top's own registers reach 736.3 ps (M5 estimate): not met; SLVT clock cells in the trunk and the tile would take about 90 ps off the tiles' sinks (`runs/clock_insertion.rst`); not measured on a routed top | `top_step_103`, `tile_budget` |
+| clock skew | at most 100 ps | tile alone: 60.4 ps (signoff's figure); the top's own registers span 535.6 to 736.3 ps on the clock-tree stage's M5 estimate; flat not measured | `tile_eco_reroute`, `top_step_103` |
 | SLVT cells | at most 28% | 0% (the flow maps to RVT and LVT only) | `tile_route` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not yet measured; the tile alone would give 0.51% on VSS at 1.25 times its power (its 0.405% scaled, the static drop being linear in the current) | `tile_budget`, `scripts/flat_ir.py` |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not yet measured; the tile alone would give 0.36% on VDD at 1.25 times its power (its 0.285% scaled, the static drop being linear in the current) | `tile_eco_reroute`, `scripts/flat_ir.py` |
 | static IR drop, top | 2.0% at the workload's power | at SRAM power alone: VDD 2.21%, VSS 1.00% (534.546 um die) | `ir_early_top` |
-| static IR drop, tile | 0.4% at the workload's power | 0.364% on VDD (met), 0.405% on VSS at 47.1 mW, worst at one macro clock buffer by the port edge (0.74% and 0.69% before the macro halo was narrowed) | `tile_budget` |
+| static IR drop, tile | 0.4% at the workload's power | 0.285% on VDD and 0.271% on VSS at 47.1 mW (met); 0.405% on VSS before the ECO moved the macro clock buffers over ground straps | `tile_eco_reroute` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 20,814 (THREADS = 4) | `tile_route` |
 | placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 26,863 cells routed with the clock tree and hold buffers, 8 macros and no fill counted (THREADS = 4, the smallest setting) | `tile_budget` |
-| synthesized cells, top's own logic | at most 1.5 x 36,000 | 43,057 (planned 18,000) | top synthesis |
+| synthesized cells, top's own logic | at most 1.5 x 36,000 | 42,455 (planned 18,000) | `top_step_103` |
 | issue rate, power-virus workload | at least 6,000 per 1,000 cycles | 7,554 | bench `+test=workload` |
 | issue rate, best run | at least 7,800 per 1,000 cycles | 7,895 | bench `+test=compute` |
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors listed; tile run: 2) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile OPEN (ir, slack in `signoff/pending`); top not run, since it is not routed | `tile_budget` |
+| sign-off | SIGNOFF PASS at every level | tile OPEN (slack, clocks in `signoff/pending`); top not run, since it is not routed | `tile_eco_reroute` |
 
 ## Build and test
 
@@ -64,8 +63,9 @@ measure: flat timing of both levels in both modes at SS and FF (`scripts/flat_ti
 and skew (`scripts/flat_clock.tcl`), flat IR drop from both levels' drop maps (`scripts/flat_ir.py`), the floorplan
 targets (`scripts/floorplan_targets.tcl`), a scan flush through every chain (`scripts/scan_shift_sim.py`) and the
 four-state reset run in Icarus (`scripts/four_state_sim.sh`). Each level's stages are also targets of their own
-(`ccx_tile-synth` to `ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final`), and
-`ccx_tile-eco` runs the ECO on the routed tile, whose database the finishing stage does not read yet.
+(`ccx_tile-synth` to `ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final`).
+`ccx_tile-eco` and `ccx_top-eco` run each level's ECO on its routed database, which the finishing stage then
+reads. The flow's runs are pinned to `NUM_CORES` threads (4 by default).
 
 Results go to `build/`. The required tools are:
 
@@ -82,52 +82,49 @@ Results go to `build/`. The required tools are:
 
 Not signed off. Closed: the specification, the interface and review table, the Murphi model check of the
 line-fill protocol and the bank pipeline, the full RTL, the reference model and the self-checking bench
-(twelve runs, mutants and coverage above their bars, coverage now in CI), THREADS set to 4 from the cell count,
-both levels placed on their designed floorplans within 5% of the period at SS, the tile routed to GDS with
-its third whole sign-off run (OPEN: 26 passed, open ir and slack; run `tile_budget`), and the top's global
-route without overflow (run `top_route`).
+(mutants and coverage above their bars, coverage in CI, and every surviving mutant now either killed or listed
+as judged equivalent), THREADS set to 4 from the cell count, both levels placed on their designed floorplans
+within 5% of the period at SS, the tile routed to GDS with an ECO and its fourth whole sign-off run (run
+`tile_eco_reroute`), and the top through its clock tree and global route with setup met on the flow's estimates
+(run `top_step_103`).
 
 Open:
 
-- The tile (`runs/tile_budget.rst`): VSS drop 0.405% against its 0.4% share (VDD 0.364% passes), five
-  crossbar outputs up to 16.4 ps over their 960 ps output budget, and hold at FF of +1.1 ps on an input
-  port, under the 6 ps that the plan keeps for flat timing. The tile's mean internal clock latency is
-  210.8 ps from its pin in the flow's file (239.8 ps by signoff's measure from the port), against the
-  plan's 200 ps. A scripted ECO on the routed tile (`make ccx_tile-eco`, `runs/tile_eco.rst`) clocks the
-  24 output registers that were short one level up the tree, moves the macro clock buffer at the worst
-  VSS point over a ground strap, and repairs hold to 10 ps. Before routing, every crossbar output then had
-  at least 8.56 ps at SS. Its detailed route went from 4,424 to 505 violations in two passes of about half
-  an hour each and then stopped on a pin left without access (DRT-1231). The stage now also reroutes the
-  nets of the cells beside the changed ones, which has not run through yet, so the finishing stage does
-  not read its database and the tile's figures are still those of `tile_budget`.
-- The top is not routed (`runs/top_route.rst`). Its global route now ends without overflow (M4 and M6
-  derated by 10% instead of 15%, after the router had begun taking the trunk's spacing rule off net by net).
-  The flow's repair at global route left -193.9 ps of setup at the request crossbar's input-buffer entry
-  gates and legalized the whole top after every few hold buffers, so it is off; the top's own hook
-  repairs slew and setup there from the next run on (`flow/scripts/top_post_grt.tcl`, not yet run). The
-  detailed route of `top_route` read 31,230 violations 80% of the way through its first pass, after 67
-  minutes, and was stopped, since its RTL had been superseded. So every sign-off check of the top that
-  reads a routed database is open, and so are the flat timing, flat clock, flat IR, floorplan-target,
-  scan-shift and four-state checks on the routed top.
-- The crossbar paths. The clock gates of the crossbars' input-buffer entries and input stages waited on
-  the same cycle's arbitration, and their clock comes about 110 ps before their registers' with 55 ps of
-  setup. Commit 7779d78 makes both gates wait on the arriving word alone: an arriving word is written into
-  the buffer's free entry whether or not it is stored, and the stage register takes the head in every
-  cycle that there is one. The arbitration now ends at plain registers, and no cycle of latency is added.
-  The bench, coverage and mutants pass on it at both levels. The first top placement with it began its
-  placement repair at -807.0 ps on 1,784 endpoints, on the router port's event path, where the run before
-  began at -60.9 ps on 43, after 3,130 slew violations at the resize step against 66. The worst path's
-  cells lie up to 170 um along the spine from the router port's registers at the west end; why the placer
-  moved them has not been read (`runs/top_route.rst`), and no top run with the change has reached its clock
-  tree yet.
-- The flat insertion is about 560 to 700 ps against the 595 ps cap on the clock-tree stage's estimates. Each
-  85 um stage of the trunk takes about 40 ps at SS, about 22 ps of it in the buffer itself.
+- The tile (`runs/tile_eco.rst`). The ECO on the routed tile (`make ccx_tile-eco`, now read by the finishing
+  stage) moved the macro clock buffers over ground straps, which brought the grid's drop to 0.285% on VDD and
+  0.271% on VSS (0.4% allowed). Routing only the nets around its changes stopped twice on DRT-1231, so it now
+  routes the whole tile again from its guides, with the placement kept (2 h 35 min on 7 threads, no violation
+  left). Its useful-skew step made the timing worse: it hung 24 crossbar output registers on the net of the
+  first buffer under the request queue's output clock gate, which then drove 30 loads. Those clock pins see
+  up to 94.9 ps of slew at TT (60 allowed), the leaves under that net come later, and so 48 outputs miss their
+  budget by up to 18.2 ps and 8 scan inputs miss hold at FF by up to 8.5 ps. The stage needs a buffer of its
+  own for the registers that move, a slew check of the clock nets that it edits, and the output scan flops
+  free to size up; that version is not written.
+- The top is not routed (`runs/top_route.rst`). The first placement with the new crossbar gates had diverged
+  in global placement (HPWL from 0.94 to 2.01 m), and the placer now bounds its step at 1.03, with which run
+  `top_step_103` placed, met setup after its clock tree, and globally routed without overflow. The top's own
+  repair after global route had stopped the stage with DRT-9419 when it ran inside one incremental session
+  of the router. It now follows the flow's order, and ended at +0.1 ps. The detailed router read 44,542
+  violations after its first pass (78 minutes on 8 threads) and was still in its second at this landing. So
+  every sign-off check of the top that reads a routed database is open, as are the flat timing, flat clock,
+  flat IR, floorplan-target, scan-shift and four-state checks on the routed top. That run used the views of
+  `tile_budget`, not of the ECO'd tile, and a branch of its own (`top-pass1`, commit 372254a: commit 6a99c0c
+  with the hook's fix), since the main line's Makefile now routes the top from the ECO'd tile's views.
+- An ECO stage for the top (`make ccx_top-eco`, hold and setup on the extraction, rerouting only the nets
+  around its changes) is written and has not run.
+- The memory port's read data reach the read-beat FIFO over the bottom row of tiles, where no buffer can
+  stand, and the FIFO's entries spread over about 300 um of the spine: the worst setup path on the global
+  route (-219.6 ps before the repair) starts at `axi_rdata[5]`.
+- The flat insertion is over the 595 ps cap on every estimate: the trunk reaches the tile pins at 370 to
+  435 ps against its 300 ps budget, the routed tile adds about 196 to 280 ps, and the top's own registers,
+  hung on one root at the centre of the spine, reach 736 ps on the M5 estimate. SLVT clock cells would take
+  about 56 ps off the trunk and 34 ps off the tile (`runs/clock_insertion.rst`); that change, and roots of the
+  top's register tree near each tile column, are not in the flow yet.
 - The early top-grid IR analysis still misses the top's 2.0% share on VDD (2.21% at SRAM power alone) and
   was not repeated on the present die.
-- Five surviving mutants, three of the top's and two of the tile's, are judged equivalent by reasoning but not
-  proved (`signoff/pending`, row `mutant_survivors`). The last two survivors that had no test now fail the bench:
-  the writeback buffer's count in a timed run of load returns against ALU results (`+test=remote`), and the fill
-  owner's check in a failed instruction fill while the cluster's other threads are stopped (`+test=faults`).
+- Five surviving mutants are judged equivalent by reasoning but not proved (`signoff/pending`, row
+  `mutant_survivors`). The timed writeback run that kills the writeback-count mutant ends 23 cycles inside its
+  856-cycle bound, so a later change to the pipeline or the packet path can trip it.
 - RTL freeze is not declared: the crossbar change of commit 7779d78 is the latest RTL change, and the top
   has not been routed with it.
 - `signoff/pending` lists every open item with its figure.
