@@ -97,9 +97,10 @@ Open:
   left). Its useful-skew step made the timing worse: it hung 24 crossbar output registers on the net of the
   first buffer under the request queue's output clock gate, which then drove 30 loads. Those clock pins see
   up to 94.9 ps of slew at TT (60 allowed), the leaves under that net come later, and so 48 outputs miss their
-  budget by up to 18.2 ps and 8 scan inputs miss hold at FF by up to 8.5 ps. The stage needs a buffer of its
-  own for the registers that move, a slew check of the clock nets that it edits, and the output scan flops
-  free to size up; that version is not written.
+  budget by up to 18.2 ps and 8 scan inputs miss hold at FF by up to 8.5 ps. The stage now hangs the registers
+  that move on new buffers, at most 8 to a buffer, reports their clock slew, and lets the repair size scan flops
+  up (commit 8b1816c). Run with the detailed router stubbed out, it put 39 registers on 7 buffers at 10.9 ps of
+  slew (the new nets' wires left out); it has not been routed, so the tile's figures are still those above.
 - The top is not routed (`runs/top_route.rst`). The first placement with the new crossbar gates had diverged
   in global placement (HPWL from 0.94 to 2.01 m), and the placer now bounds its step at 1.03, with which run
   `top_step_103` placed, met setup after its clock tree, and globally routed without overflow. The top's own
@@ -109,7 +110,8 @@ Open:
   every sign-off check of the top that reads a routed database is open, as are the flat timing, flat clock,
   flat IR, floorplan-target, scan-shift and four-state checks on the routed top. That run used the views of
   `tile_budget`, not of the ECO'd tile, and a branch of its own (`top-pass1`, commit 372254a: commit 6a99c0c
-  with the hook's fix), since the main line's Makefile now routes the top from the ECO'd tile's views.
+  with the hook's fix), since the main line's Makefile now routes the top from the ECO'd tile's views. The
+  branch is merged into the main line's history without its changes, so that its commits stay reachable.
 - An ECO stage for the top (`make ccx_top-eco`, hold and setup on the extraction, rerouting only the nets
   around its changes) is written and has not run.
 - The memory port's read data reach the read-beat FIFO over the bottom row of tiles, where no buffer can
