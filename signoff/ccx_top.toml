@@ -1,6 +1,8 @@
 # Churchill-CCX top: the spine and the eight placed tiles
 include = "signoff/ccx_top.limits.toml"
 design = "design.json"
+# Eight tiles and the spine: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/ccx_top/results/asap7/ccx_top/base/1_2_yosys.v"
