@@ -154,6 +154,6 @@ carries the clock tree stage's figures into routing. (b) 31,230 violations 80% o
 detailed router's first pass, when it was stopped. (c) After the placement repair, whose global placement had
 diverged (``top_route.rst``). (d) In the router's third pass, when it stopped on DRT-1231
 (``tile_eco.rst``). (e) 44,542 violations after the detailed router's first pass (78 minutes on 8
-threads); the run was stopped in its second pass at the session's end (``top_route.rst``). Figures
+threads) and 10,578 after its second (99 minutes), where it was stopped (``top_route.rst``). Figures
 marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.

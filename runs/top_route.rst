@@ -152,9 +152,10 @@ pass, which left 44,542 violations, mostly on M2 to M4 (``5_2_route.log``)::
     eolKeepOut      0   9105      0   1821      0   3292      0    282      0     55      0      3
     Recheck        31   4351      0   3233      0   1321      0    615      0    171      0     15
 
-Its second pass read 32,052 violations 40% of the way through. At that rate the router would have needed
-several more hours, and it was stopped at the end of the session, so no routed database was written; the
-global route's database (``5_1_grt.odb``) stays in the run's build.
+Its second pass took 99 minutes and left 10,578 violations. The tile's first route went from 10,854 to
+1,986 in its second pass and needed four more to get under 100, so the top would have needed several more
+hours; the run was stopped there, and no routed database was written. The global route's database
+(``5_1_grt.odb``) stays in the run's build.
 
 Not run
 -------

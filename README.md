@@ -106,7 +106,8 @@ Open:
   `top_step_103` placed, met setup after its clock tree, and globally routed without overflow. The top's own
   repair after global route had stopped the stage with DRT-9419 when it ran inside one incremental session
   of the router. It now follows the flow's order, and ended at +0.1 ps. The detailed router read 44,542
-  violations after its first pass (78 minutes on 8 threads) and was still in its second at this landing. So
+  violations after its first pass (78 minutes on 8 threads) and 10,578 after its second (99 minutes), and was
+  stopped there, since it would have needed several more hours. So
   every sign-off check of the top that reads a routed database is open, as are the flat timing, flat clock,
   flat IR, floorplan-target, scan-shift and four-state checks on the routed top. That run used the views of
   `tile_budget`, not of the ECO'd tile, and a branch of its own (`top-pass1`, commit 372254a: commit 6a99c0c
