@@ -335,6 +335,13 @@ flat-ir:
 	FLAT_IR_TILE_DIR=$(BUILD)/signoff/ccx_tile/ir FLAT_IR_TOP_DIR=$(BUILD)/signoff/ccx_top/ir \
 	  $(PYTHON) scripts/flat_ir.py
 
+# The top's IR feed points, from its grid; signoff/ccx_top.bumps.toml is committed, so this runs by hand
+# after a change of the die or of the M9 straps.
+.PHONY: bump-sources
+bump-sources: $(TOP_WORK)/floorplan.done
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/ccx_top.bumps.toml \
+	  openroad -exit -no_splash scripts/bump_sources.tcl
+
 floorplan-targets: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
 	FLOORPLAN_TILE_ODB=$(TILE_RESULTS)/6_final.odb FLOORPLAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/floorplan_targets.tcl
