@@ -136,6 +136,14 @@ latency as the flow does.
 | tile_eco_reroute         | tile  | GDS            | -18.2  | -279.9  | +23.9,   |          | 0   |             |        |           |
 |                          |       |                | (port) |         | FF -8.5  |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_eco_skew            | tile  | GDS            | -13.4  | -140.1  | +29.6,   |          | 0   |             | 58.2%  |           |
+|                          |       |                | (port) |         | FF +4.6  |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_wide_cts            | tile  | clock tree     | -25.8  | -33.6   | +14.0    |          |     |             | 52.6%  |           |
+|                          |       |                | (f)    | (f)     | (f)      |          |     |             | (plac.)|           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_column_roots         | top   | clock tree     | +0.2   | 0       | +5.0     |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements),
@@ -148,12 +156,12 @@ the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spr
 by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route),
 ``top_route.rst`` (the global route without overflow, the repair after it, the diverged placement and
 the top's detailed routes), ``tile_eco.rst`` (the ECO on the routed tile and its fourth whole sign-off
-run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
+run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if; the runs ``tile_wide_cts`` and ``top_column_roots`` of the flow's SLVT clock cells, column roots and wider outline). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
 marked (GRT) are the flow's own, on the global route's parasitics; ``top_route`` skips that repair and
 carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
 detailed router's first pass, when it was stopped. (c) After the placement repair, whose global placement had
 diverged (``top_route.rst``). (d) In the router's third pass, when it stopped on DRT-1231
 (``tile_eco.rst``). (e) 44,542 violations after the detailed router's first pass (78 minutes on 8
 threads) and 10,578 after its second (99 minutes), where it was stopped (``top_route.rst``). Figures
-marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). The tile's DRC column counts the router's violations; the
+marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). (f) The flow's repair after the tree, with its 10 ps setup margin included, on the four output ports that miss; the ECO's skew step is meant for them. The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.

@@ -162,10 +162,54 @@ internal clock-gate enable) with every output above it, and +10.21 ps of hold at
     after repair, fast: setup 89.57 ps at rq_out_data[60]; hold 10.21 ps at u_bank.u_fill_queue.g_entry[1].value[40]$_DFF_P_/D
     39 registers clocked one level up, on 7 buffers
 
-The new version has not been routed, so these are the stage's own estimates, which read none of the
-misses of ``tile_eco_reroute`` either.
+The new version then ran through the router, as run ``tile_eco_skew`` below.
 
+Run tile_eco_skew
+-----------------
+
+Commit 8b1816c (the stage as described above), ``make build/ccx_tile/eco.done NUM_CORES=7`` on the same routed
+database, then the finishing stage, the views and ``signoff run signoff/ccx_tile.toml --record``. The stage's
+own lines were those of the stubbed run, word for word (39 registers on 7 buffers, 10.9 ps of slew, +8.56 ps
+of setup and +10.21 ps of hold on its estimate). The router took 2 h 20 min on 7 threads: 10,749 violations
+after its first pass and none at the end.
+
++------------------------------------+-----------------------------------+-----------------------------------+
+| sign-off figure                    | ``tile_eco_reroute``              | ``tile_eco_skew``                 |
++====================================+===================================+===================================+
+| IR drop, VDD / VSS                 | 0.285% / 0.271%                   | 0.283% / 0.271% (limit 0.4%)      |
++------------------------------------+-----------------------------------+-----------------------------------+
+| output setup at SS                 | -18.2 ps, 48 of 253 miss          | -13.4 ps, 27 of 253 miss (-140.1) |
++------------------------------------+-----------------------------------+-----------------------------------+
+| hold at FF                         | -8.5 ps, 8 endpoints              | +4.6 ps                           |
++------------------------------------+-----------------------------------+-----------------------------------+
+| clock slew at TT                   | 94.9 ps on 22 pins (limit 60)     | 47.2 ps                           |
++------------------------------------+-----------------------------------+-----------------------------------+
+| clock skew, latency                | 60.4 ps, 240.8 ps                 | 58.9 ps, 240.3 ps                 |
++------------------------------------+-----------------------------------+-----------------------------------+
+| verdict                            | OPEN (slack, clocks)              | OPEN (slack)                      |
++------------------------------------+-----------------------------------+-----------------------------------+
+
+The clock slew and hold now pass. The first whole run failed only on ``clocks``, whose pending row no
+longer had a miss under it. With the row removed the run read SIGNOFF OPEN (``ccx_tile_signoff.txt``).
+
+The outputs still miss, by less. The worst path shows why the step gains so little::
+
+    clkbuf_0_u_cluster.u_request_queue.output_gated_clk/Y   13 loads  41.35 fF   0.2222 ns
+    eco_skew_buffer_5/Y                                      8 loads  13.76 fF   0.2584 ns
+    u_cluster.u_request_queue.rq_out_data[60]$_SDFF_PN0_/CLK                     0.2628 ns
+    rq_out_data[60]: data arrival 0.4571 ns, required 0.4437 ns, slack -0.0134 ns
+
+A register that moves leaves a leaf buffer under ``clkbuf_0`` for a new buffer under ``clkbuf_0``, which is
+the same depth, so it gains only the lighter load of its new buffer. The register that the budgets take as the mean
+arrival (``u_bank.b2_index[7]``) is clocked at 262.2 ps on the late path, so ``rq_out_data[60]`` is clocked at the mean, and its 194 ps from the clock edge to the
+port (90 ps clock to output and three stages of 104 ps: a placement buffer, the inverter after QN and the
+port buffer) is more than the 181 ps that the 960 ps budget leaves. The stage's estimate read the outputs
+8 to 22 ps better than the routed tile, since it timed them on the wires of before. Moving the registers two
+levels up (onto a buffer under the clock gate's own output), which would clock them about 35 ps early, and
+aiming the estimate at +20 ps rather than at 0 are the next changes. The flow's wider tile (run
+``tile_wide_cts``) is not yet routed, and its ECO would start from its own misses.
 Not run
 -------
 
-Flat timing with the moved registers, and the new version of the stage through detailed routing.
+Flat timing with the moved registers. A second round of the stage on ``tile_eco_skew``'s routed database,
+which would take another 2 h 20 min of routing.
