@@ -11,8 +11,9 @@ export TMPDIR := /tmp
 .DELETE_ON_ERROR:
 
 # The platform assigns DONT_USE_CELLS with '=', so it is set on the command line. DFFHQx4 has no
-# scan twin; leaving it out maps every flop to DFFHQN, which the scan swap turns into SDFH.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# scan twin; leaving it out maps every flop to DFFHQN, which the scan swap turns into SDFH. SLVT cells
+# serve only the clock trees, whose scripts place or swap them by name.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 # The flow's steps are phony goals without an order among them, so the flow runs with -j1: under
 # the jobserver of 'make -j' they ran side by side, and synthesis started before its input existed.

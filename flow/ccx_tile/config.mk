@@ -19,7 +19,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+# SLVT is loaded for the clock cells only; the dont-use list keeps it out of the logic.
+export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

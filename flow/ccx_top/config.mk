@@ -25,7 +25,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(if $(TILE_VIEWS),$(TILE_VIEWS)/cc
 
 # Synthesis
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+# SLVT is loaded for the clock cells only; the dont-use list keeps it out of the logic.
+export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = ccx_tile
 export SYNTH_CANONICALIZE_TCL = flow/scripts/top_synth.tcl
