@@ -55,25 +55,33 @@ proc pin_arrival {iterm} {
   return [sta::time_sta_ui [dict get $arrival core_clk slow]]
 }
 
-# The trunk is routed at twice the width and spacing (top_pre_cts.tcl), which estimates on M5 don't
-# see. So the trunk's side is read with clock wires of half M5's resistance and 1.1 times its
-# capacitance, and the register tree below its root with M5's own: the offset is the registers' mean
-# less the tile pins' mean less the tile's mean internal latency.
+# Mean arrival at the register roots' inputs at the slow corner (ps)
+proc root_arrival {} {
+  set total 0.0
+  foreach root [dict values $::register_roots] {
+    set total [expr {$total + [pin_arrival [[[$root getFirstOutput] getInst] findITerm A]]}]
+  }
+  return [expr {$total / [dict size $::register_roots]}]
+}
+
+# The trunk is routed on M6 and M7 at twice the width and spacing (top_pre_cts.tcl), which estimates
+# on M5 don't see. So the trunk's side is read with clock wires of half M6's resistance and 1.1 times
+# its capacitance, and the register trees below their roots with M5's own: the offset is the registers'
+# mean less the tile pins' mean less the tile's mean internal latency.
 proc balance_offset {id label tile_latency} {
-  set root_input [[[$::register_root getFirstOutput] getInst] findITerm A]
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set registers_m5 [mean_clock_arrival core_clk slow]
-  set root_m5 [pin_arrival $root_input]
+  set root_m5 [root_arrival]
   set_wire_rc -clock -resistance $::trunk_resistance -capacitance $::trunk_capacitance
   estimate_parasitics -placement
   set tiles [tile_pin_arrival]
-  set root [pin_arrival $root_input]
+  set root [root_arrival]
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set registers [expr {$registers_m5 - $root_m5 + $root}]
   set offset [expr {$registers - $tiles - $tile_latency}]
-  utl::info FLW $id [format "%s: registers %.1f ps (root %.1f ps), tile pins %.1f ps, tile latency %.1f ps, offset %.1f ps" \
+  utl::info FLW $id [format "%s: registers %.1f ps (roots %.1f ps), tile pins %.1f ps, tile latency %.1f ps, offset %.1f ps" \
     $label $registers $root $tiles $tile_latency $offset]
   return [list $offset [expr {$tiles + $tile_latency - $root + $root_m5}]]
 }
@@ -94,37 +102,45 @@ set_propagated_clock [all_clocks]
 # top-to-tile path as late (-123 ps on the configuration bus to the far tiles).
 unset_clock_latency [get_pins u_tile*/core_clk]
 unset_clock_latency [get_clocks core_clk]
-# M5's values from the platform's own estimate settings
+# The trunk's values are M6's from the platform's own estimate settings (top_pre_grt.tcl keeps the
+# trunk on M6 and M7).
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_rc [read $stream]
 close $stream
-if {![regexp -line {^set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)} $platform_rc -> r c]} {
-  utl::error FLW 959 "no M5 line in the platform's setRC.tcl"
+if {![regexp -line {^set_layer_rc -layer M6 -resistance (\S+) -capacitance (\S+)} $platform_rc -> r c]} {
+  utl::error FLW 959 "no M6 line in the platform's setRC.tcl"
 }
 set ::trunk_resistance [expr {$r * 0.5}]
 set ::trunk_capacitance [expr {$c * 1.1}]
 lassign [balance_offset 954 "tree built" $tile_latency] offset target
 
-# First the common offset, at the register tree's root or at the tile branches, whichever is early.
-# One buffer is placed first, to measure its delay where it stands, then the rest.
-set root_buffer [[$::register_root getFirstOutput] getInst]
-set centre [[$root_buffer findITerm A] getNet]
+# First the common offset, at the register roots or at the tile pins, whichever is early, in each
+# column alike. One buffer is placed first, to measure its delay where it stands, then the rest.
 set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 if {abs($offset) > 10.0} {
-  if {$offset > 0} {
-    set loads {}
-    foreach iterm [$centre getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $root_buffer} { lappend loads $iterm }
+  set groups {}
+  dict for {column root} $::register_roots {
+    set root_input [[[$root getFirstOutput] getInst] findITerm A]
+    if {$offset > 0} {
+      set loads {}
+      foreach iterm [[$root_input getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [[$root_input getInst] getName]} {
+          lappend loads $iterm
+        }
+      }
+    } else {
+      set loads [list $root_input]
     }
-  } else {
-    set loads [list [$root_buffer findITerm A]]
+    lappend groups $loads
+    delay_loads $master [[lindex $loads 0] getNet] $loads 1
   }
-  delay_loads $master $centre $loads 1
   lassign [balance_offset 955 "one delay buffer" $tile_latency] after target
   set stage [expr {abs($after - $offset)}]
   set count [expr {int(round(abs($after) / $stage))}]
   if {$count > 0} {
-    delay_loads $master [[lindex $loads 0] getNet] $loads $count
+    foreach loads $groups {
+      delay_loads $master [[lindex $loads 0] getNet] $loads $count
+    }
   }
   lassign [balance_offset 956 "after [expr {$count + 1}] delay buffers of [format %.1f $stage] ps" $tile_latency] offset target
 }

@@ -1,18 +1,21 @@
-# core_clk trunk to the tiles and to the root of the top's register tree, ahead of the tree builder
+# core_clk trunk to the tiles and to the roots of the top's register trees, ahead of the tree builder
 #
 # The plan's trunk (Churchill-CCX architecture, clock section) runs from the south-west pin up the west
 # strip to the middle of the spine, along it to the centre, and branches symmetrically to the four tile
-# columns, where one buffer drives the clock pins of the tile above and the tile below. The top's
-# registers hang on a tree that the tree builder grows from a buffer at the centre, so that they do
-# not get a second run from the corner pin of their own (629 ps to the registers in top_cts_strip).
+# columns, where one buffer drives the clock pins of the tile above and the tile below. Each column's
+# tap also drives the root of a register tree for the top's registers nearest that column. With one
+# root at the centre (run top_step_103) the registers at the ends of the spine were 200 um from it and
+# were clocked up to 736 ps after the pin.
 # Stages of BUFx16f are at most 85 um long, on wires of twice the width and spacing: a stage's wire
 # delay grows with the square of its length, and with half the resistance about 85 um is the fastest.
+# The trunk's buffers are SLVT, which took 56 ps off the trunk on the estimates of run top_step_103
+# (runs/clock_insertion.rst). The flow's dont-use list keeps SLVT out of the logic.
 
 # Clock wires are estimated on M5, where the register tree is routed.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set ::trunk_count 0
 set ::trunk_stage 85.0
 create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
@@ -140,7 +143,8 @@ set net [trunk_run $west_x $middle_y $centre_x $middle_y $net]
 set net [trunk_buffer $centre_x $middle_y $net]
 set ::trunk_start [[$block findInst clock_trunk_0] findITerm A]
 
-# Symmetric branches from the centre to each column
+# Symmetric branches from the centre to each column, each column's tap with a register root beside it
+set ::register_roots {}
 foreach pair {{0 1} {2 3}} {
   set half_x [expr {([dict get $pin_x [lindex $pair 0]] + [dict get $pin_x [lindex $pair 1]]) / 2}]
   set half [trunk_buffer [expr {($centre_x + $half_x) / 2}] $middle_y $net]
@@ -154,24 +158,36 @@ foreach pair {{0 1} {2 3}} {
         $iterm connect $tap
       }
     }
+    dict set ::register_roots $column [trunk_buffer [dict get $pin_x $column] [expr {$middle_y + 2.0}] $tap]
   }
 }
 
-# Root of the register tree at the centre
-set ::register_root [trunk_buffer $centre_x [expr {$middle_y + 2.0}] $net]
+# Each register and clock gate on the register tree of the column nearest to it
+set per_root {}
 foreach iterm $register_loads {
   if {$iterm eq $::trunk_start} continue
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set nearest 0
+  dict for {column column_x} $pin_x {
+    if {abs($x - $column_x) < abs($x - [dict get $pin_x $nearest])} {
+      set nearest $column
+    }
+  }
   $iterm disconnect
-  $iterm connect $::register_root
+  $iterm connect [dict get $::register_roots $nearest]
+  dict incr per_root $nearest
 }
+set roots [dict values $::register_roots]
 foreach net [$block getNets] {
-  if {[string match clock_trunk_*_net [$net getName]] && $net ne $::register_root} {
+  if {[string match clock_trunk_*_net [$net getName]] && $net ni $roots} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
-utl::info FLW 952 "core_clk trunk of $::trunk_count buffers to the eight tiles and the register tree's root"
+utl::info FLW 952 "core_clk trunk of $::trunk_count buffers to the eight tiles and four register roots\
+  ([join [lmap {column count} $per_root {format "column %d: %d loads" $column $count}] ", "])"
 
-# The nets that the tree builder grows: the register root, mem_clk's net, and every net behind a clock
+# The nets that the tree builder grows: the register roots, mem_clk's net, and every net behind a clock
 # gate under them. Left out, a gated net would get no tree.
 proc gated_nets {net} {
   set found [list $net]
@@ -187,7 +203,10 @@ proc gated_nets {net} {
   return $found
 }
 set mem_root [[$block findBTerm mem_clk] getNet]
-set tree_nets [concat [gated_nets $::register_root] [gated_nets $mem_root]]
+set tree_nets [gated_nets $mem_root]
+foreach root $roots {
+  lappend tree_nets {*}[gated_nets $root]
+}
 utl::info FLW 953 "[llength $tree_nets] nets for the tree builder"
 # Leaf clusters of at most 16 registers within 40 um: with the builder's own limits one gated leaf
 # spread 13 registers far enough for 145 ps of slew at SS.

@@ -11,7 +11,11 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set ::m8_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+# The router keeps the clock nets above the leaves (the trunk and the trees' upper levels) within the
+# clock range, and the leaves within the signal range. In run top_step_103 the trunk's guides lay
+# mostly on M4, the platform's lowest clock layer; on M6 and M7 it would have about 40% less
+# resistance at its rule.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock M6-M8
 utl::info FLW 970 "M8 blocked over the die and named a routing layer for global routing"
 
 # Clock nets without the tree builder's non-default rules
