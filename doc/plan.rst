@@ -594,17 +594,17 @@ Tile outline
 The macros of one tile cover 4,837 um2 (2 x 280.9 + 1,404.5 + 61.7 + 4 x 702.2). The first estimate put the
 standard cells at 2,100 um2. The synthesis at six threads gave 3,018 um2 (4,803 flip-flops take 1,401 um2, and
 there are 72 clock gates), about 44% more. The flow adds about 350 um2 when it swaps every flip-flop for a scan
-flip-flop (SDFH against DFFHQN), and taps and placement repair add about 150 um2, so the placed tile holds about
-8,350 um2. At 54% utilization (cells, taps and macros over the core) the core needs 15,460 um2. We took a core
-of 128.088 x 121.5 um (2,372 sites by 450 rows, 15,563 um2), which is near square and leaves the 84 um
-instruction cache column 37.5 um clear of the port edge. The first placement measured 53.7%. A margin of
-1.08 um on every side gives the outline, 130.248 x 123.66 um.
+flip-flop (SDFH against DFFHQN), and taps and placement repair add about 150 um2.
 
-This outline was sized at six threads. It is sized again in the same way from the four-thread synthesis, and the
-run records carry the new figure. The figures below that follow from the outline (die, clock distances, power
-density) are those of the six-thread outline.
+The specification's 54% (cells, taps and macros over the core) is checked on the placed tile and again on the
+final one, and the tile grows in between. In run ``tile_budget`` the placed tile held 8,078 um2 (54.1% of a
+14,933 um2 core) and the final one 8,691 um2 (58.2%), about 7.6% more from the clock tree, hold repair and the
+ECO. We therefore size the core so that both lie within 54% +/- 2: a core of 131.112 x 117.45 um (2,428 sites by
+435 rows, 15,399 um2) gives 52.5% placed and 56.4% final on those figures. The core is 1.12 times as wide as it is
+tall, so that the top's outline comes nearer 2:1 (below), and it still leaves the 84 um instruction cache column
+33 um clear of the port edge. A margin of 1.08 um on every side gives the outline, 133.272 x 119.61 um.
 
-The tile has 528 signal pins and its clock pin on the 128 um port edge, one every 0.24 um on average. On M5,
+The tile has 528 signal pins and its clock pin on the 131 um port edge, one every 0.24 um on average. On M5,
 whose pitch is 0.048 um, that uses one track in five, and M5 and M6 can pass over the bank macros, which block
 only M1 to M4.
 
@@ -650,13 +650,14 @@ Die outline
 -----------
 
 The width is a 2.16 um margin at each edge for the port pins, a 14.256 um strip along the west edge, four tiles
-and three channels: 2.16 + 14.256 + 4 x 125.064 + 3 x 9.72 + 2.16 = 547.992 um. The height is two tiles, the
-spine and the margins: 2.16 + 123.66 + 64.8 + 123.66 + 2.16 = 316.44 um. The die is thus 547.992 x 316.44 um,
-1.73 to 1. The strip runs from the core_clk pin at the south-west corner up past the spine and holds the clock
+and three channels: 2.16 + 14.256 + 4 x 133.272 + 3 x 9.72 + 2.16 = 580.824 um. The height is two tiles, the
+spine and the margins: 2.16 + 119.61 + 64.8 + 119.61 + 2.16 = 308.34 um. The die is thus 580.824 x 308.34 um,
+1.88 to 1. With the earlier near-square tile (125.064 x 123.66 um) it was 547.992 x 316.44 um, 1.73 to 1.
+The strip runs from the core_clk pin at the south-west corner up past the spine and holds the clock
 trunk's first buffers beside the pin, which would otherwise lie under tile 4 with its nearest site 130 um away.
 At 14.256 um its rows get taps, and the first tile column stays on the M5 tracks.
 
-The channels are 180 sites or 9.72 um. The tile pitch (134.784 um) is then a whole number of sites and of M5
+The channels are 180 sites or 9.72 um. The tile pitch (142.992 um) is then a whole number of sites and of M5
 tracks (48 nm), so the tiles' M5 pins lie on the top's M5 tracks. The next wider channel that keeps both is
 10.152 um, over the specification's 10 um. The router port (132 pins),
 ``core_rst_n`` and the 73 scan pins share the 64.8 um of the spine's west edge, on M4, one track in six. The
@@ -696,12 +697,26 @@ The first trials of the top's tree took 450 to 510 ps to reach the tile pins, be
 tile 4 and the first buffer stood about 130 um from it, and 423 ps with the west strip (``runs/top_cts_trial.rst``).
 
 As built in the flow (``runs/top_clock_route.rst``), the trunk is a chain of BUFx16f at most 85 um apart on
-wires of twice the width and spacing, with a buffer at the spine's centre from which both halves branch, and
-the top's registers hang on a tree that the tree builder grows from a second buffer at the centre. Clock gates
-whose registers spread over more than 100 um of the spine are cloned, one gate for each further 100 um, so
-that no gated tree crosses the spine, and leaf nets whose registers come early are delayed toward the tiles'
-mean. On the clock-tree stage's estimates this reaches the tile pins at 371 to 437 ps and spreads the top's
-registers over 110 ps, so the insertion budget above is not met; a routed top has not been measured yet.
+wires of twice the width and spacing, with a buffer at the spine's centre from which both halves branch. Clock
+gates whose registers spread over more than 100 um of the spine are cloned, one gate for each further 100 um,
+so that no gated tree crosses the spine, and leaf nets whose registers come early are delayed toward the tiles'
+mean. With the top's registers on one tree from the centre, run ``top_step_103`` reached the tile pins at 371
+to 435 ps on the clock-tree stage's estimates and spread the top's registers from 536 to 736 ps, the latest
+200 um from that root, so the insertion budget above was not met (``runs/clock_insertion.rst``). Three changes
+follow from it:
+
+* Each column's tap buffer, which drives the clock pins of its two tiles, also drives a register root beside
+  it, and every register and clock gate of the top hangs on the tree of the nearest column. No register of the
+  top is then more than about 70 um from its root.
+* The trunk's buffers are SLVT, and the global router keeps the clock nets above the leaves on M6 and M7, whose
+  resistance is about 40% below M4's. On the estimates of ``top_step_103`` the two together took the tile pins
+  from 394 to 306 ps.
+* The tile's clock buffers and inverters are swapped to SLVT after its tree is built. At the clock-tree stage
+  of run ``tile_wide_cts`` the registers' mean arrival is 212 ps after the port's driving cell and the latest
+  macro pin 277 ps, against 246 and 324 ps at the same stage of the LVT tree that ``tile_eco_reroute`` was
+  routed from.
+
+The flow's dont-use list keeps SLVT out of the logic, so the SLVT share stays at the clock cells' (about 2%).
 The routed tile (``runs/tile_grid.rst``) spreads 49 ps by the sign-off figure and clocks its registers
 203 ps after its pin on average.
 Hold inside the tile needs at least 6 ps of margin, because flat timing reads it a few ps worse than the tile

@@ -28,8 +28,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1080
 
 # Floorplan
-export DIE_AREA = 0 0 125.064 123.66
-export CORE_AREA = 1.08 1.08 123.984 122.58
+export DIE_AREA = 0 0 133.272 119.61
+export CORE_AREA = 1.08 1.08 132.192 118.53
 export MACRO_PLACEMENT_TCL = flow/scripts/tile_macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54

@@ -16,9 +16,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 # Two M9 straps of one rail lie under each column of the 50 um bump array, whose columns alternate
-# VSS and VDD from the west; the offsets put them under the pads of the array centred on the die.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 18.834
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 24.834
+# VSS and VDD from the west, 3 um to either side of the column's centre. The array is centred on the
+# die (scripts/bump_sources.tcl), and a strap's offset counts from the core's west edge to its centre.
+set block [ord::get_db_block]
+set die_box [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die_box dx]]
+set columns [expr {int(($die_width - 16.0) / 50.0) + 1}]
+set first_column [expr {[ord::dbu_to_microns [$die_box xMin]] + ($die_width - ($columns - 1) * 50.0) / 2}]
+set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+foreach side {-3.0 3.0} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 \
+    -offset [format %.3f [expr {$first_column + $side - $core_west}]]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
