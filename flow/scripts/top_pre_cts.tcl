@@ -133,6 +133,40 @@ foreach inst [$block getInsts] {
 global_connect
 utl::info FLW 960 "$cloned clock gate clones for gated nets wider than 100 um"
 
+# Each clock gate that global placement left away from its registers goes to their centre. The enable's
+# path is a whole cycle long and can take the extra wire, while an ICGx1 that drives a long wire to its
+# gated tree's first buffer is slow. The output gates beside the tiles stay on their sites
+# (top_registers.tcl puts them amid their registers).
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} continue
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+  if {$distance < 20.0} continue
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set farthest [expr {max($farthest, $distance)}]
+  incr moved
+}
+utl::info FLW 961 [format "%d clock gates moved to their registers, the farthest by %.1f um" $moved $farthest]
+
 # The root net keeps the port and the registers; the trunk starts beside the pin in the west strip.
 set root [[$block findBTerm core_clk] getNet]
 set register_loads [$root getITerms]

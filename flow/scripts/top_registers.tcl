@@ -83,8 +83,9 @@ proc free_at {intervals x0 x1} {
   return 1
 }
 
-# Places the instances in site order along the rows whose origins are listed, within x0 to x1
-proc place_in_rows {insts row_ys x0 x1} {
+# Places the instances in site order along the rows whose origins are listed, within x0 to x1, taking
+# about the fraction fill of each row's sites
+proc place_in_rows {insts row_ys x0 x1 {fill 1.0}} {
   global rows occupied
   set remaining $insts
   foreach y $row_ys {
@@ -107,7 +108,7 @@ proc place_in_rows {insts row_ys x0 x1} {
       $inst setPlacementStatus FIRM
       lappend intervals [list $x [expr {$x + $width}]]
       set remaining [lrange $remaining 1 end]
-      incr x $width
+      incr x [expr {int(ceil($width / $fill / $site_width)) * $site_width}]
     }
     dict set occupied $y $intervals
   }
@@ -134,6 +135,11 @@ proc instances_of {prefixes} {
   }
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
+
+# The groups take half the sites of their rows. Packed solid, the router port's 1,032 flops filled
+# 10 um bins to 92 to 100%, and the crossbar groups' bins read 50 to 70% with the logic around them;
+# the first pass of detailed routing in run top_step_103 left 44,542 violations, most of them on M2.
+set ::register_fill 0.5
 
 # Bands beside the tiles, inset from the tile's ends and kept off its edge, so that port and repair
 # buffers can still be legalized along the edge
@@ -162,7 +168,49 @@ foreach inst [$block getInsts] {
       expr {$y >= $spine_low + $margin && $y < $spine_low + $margin + $band ? $y : [continue]}
     }]
   }
-  place_in_rows $registers $band_rows $x0 $x1
+  place_in_rows $registers $band_rows $x0 $x1 $::register_fill
+
+  # Each crossbar's output gate changes places with the register nearest the centre of its group. Placed
+  # in name order, the gates stood at one end of their group, and in run top_column_roots the return
+  # crossbar's ICGx1 for tile 5 took 136 ps to drive its gated tree's first buffer. An ICGx1 is narrower
+  # than a scan flop, so either fits the other's site and the gap after it.
+  foreach xbar {u_request_xbar u_return_xbar} {
+    set gate [lindex [instances_of [list $xbar.g_output\[$k\].u_output_gate.]] 0]
+    set flops [instances_of [list $xbar.g_output\[$k\].word $xbar.g_output\[$k\].valid]]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $flops]}]
+    set centre_y [expr {$sum_y / [llength $flops]}]
+    set nearest [lindex $flops 0]
+    set best inf
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $flop
+      }
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$nearest getLocation] flop_x flop_y
+    set gate_orient [$gate getOrient]
+    set flop_orient [$nearest getOrient]
+    foreach inst [list $gate $nearest] {
+      $inst setPlacementStatus PLACED
+    }
+    $gate setOrient $flop_orient
+    $gate setLocation $flop_x $flop_y
+    $nearest setOrient $gate_orient
+    $nearest setLocation $gate_x $gate_y
+    foreach inst [list $gate $nearest] {
+      $inst setPlacementStatus FIRM
+    }
+  }
   utl::info FLW 942 "u_tile$k: [llength $registers] registers beside the tile"
 }
 
@@ -176,5 +224,5 @@ set middle [expr {($spine_low + $spine_high) / 2}]
 set middle_rows [lsort -integer -command [list apply {{middle a b} {
   expr {abs($a - $middle) - abs($b - $middle)}
 }} $middle] [lmap y $row_ys {expr {$y > $spine_low && $y < $spine_high ? $y : [continue]}}]]
-place_in_rows $registers $middle_rows [expr {$core_x + $band}] [expr {$core_x + 4 * $band}]
+place_in_rows $registers $middle_rows [expr {$core_x + $band}] [expr {$core_x + 6 * $band}] $::register_fill
 utl::info FLW 942 "router port: [llength $registers] registers at the west end"
