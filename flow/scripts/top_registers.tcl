@@ -136,9 +136,9 @@ proc instances_of {prefixes} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# The groups take half the sites of their rows. Packed solid, the router port's 1,032 flops filled
-# 10 um bins to 92 to 100%, and the crossbar groups' bins read 50 to 70% with the logic around them;
-# the first pass of detailed routing in run top_step_103 left 44,542 violations, most of them on M2.
+# The groups take half the sites of their rows. Packed solid in run top_step_103, the router port's
+# 1,032 flops filled 10 um bins to 92 to 100%, and those bins held 15% of the 9,945 violations that
+# three passes of detailed routing left.
 set ::register_fill 0.5
 
 # Bands beside the tiles, inset from the tile's ends and kept off its edge, so that port and repair
