@@ -130,8 +130,8 @@ latency as the flow does.
 | tile_eco                 | tile  | ECO route      |        |         |          |          | 470 |             |        |           |
 |                          |       | (stopped)      |        |         |          |          | (d) |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
-| top_step_103             | top   | detailed route | +0.1   | 0       | +5.0     | 0        | (e) | 9,014       | 78%    | 59,285    |
-|                          |       | (stopped)      | (GRT)  | (GRT)   | (CTS)    | (iter. 9)|     |             |        |           |
+| top_step_103             | top   | GDS, with      | -88.3  | -5,955  | -50.6,   | 0        | (e) | 9,564       | 78%    | 59,285    |
+|                          |       | violations     |        |         | FF -40.9 | (iter. 9)|     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | tile_eco_reroute         | tile  | GDS            | -18.2  | -279.9  | +23.9,   |          | 0   |             |        |           |
 |                          |       |                | (port) |         | FF -8.5  |          |     |             |        |           |
@@ -143,6 +143,8 @@ latency as the flow does.
 |                          |       |                | (f)    | (f)     | (f)      |          |     |             | (plac.)|           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_column_roots         | top   | clock tree     | +0.2   | 0       | +5.0     |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_gate_moves           | top   | clock tree     | -40.4  | -95.7   | +5.0     |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
@@ -161,7 +163,8 @@ marked (GRT) are the flow's own, on the global route's parasitics; ``top_route``
 carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
 detailed router's first pass, when it was stopped. (c) After the placement repair, whose global placement had
 diverged (``top_route.rst``). (d) In the router's third pass, when it stopped on DRT-1231
-(``tile_eco.rst``). (e) 44,542 violations after the detailed router's first pass (78 minutes on 8
-threads) and 10,578 after its second (99 minutes), where it was stopped (``top_route.rst``). Figures
+(``tile_eco.rst``). (e) 44,542 violations after the detailed router's first pass, 10,578 after its second and 9,945
+after its third, where it was told to stop (3 h 1 min on 8 threads); the timing figures of that row are
+sign-off's at SS and FF on the routed top with those violations (``top_route.rst``). Figures
 marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). (f) The flow's repair after the tree, with its 10 ps setup margin included, on the four output ports that miss; the ECO's skew step is meant for them. The tile's DRC column counts the router's violations; the
 sign-off run's DRC check passed. Its area is standard cells and macros.

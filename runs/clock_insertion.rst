@@ -53,14 +53,40 @@ the swap of the cells is about 34 ps in the tile and 56 ps in the trunk. The tim
 from the kit's SLVT INVBUF Liberty; no layout was changed, so the figures leave out any change of place
 or size that a new clock tree would make.
 
+In the flow
+-----------
+
+The changes are now in the flow (commits 1e16055, 8158ff9 and 00b130d), and three runs took them to the
+clock tree. None is routed, so these are the tree stage's estimates.
+
+* ``tile_wide_cts``: the tile on its new outline (133.272 x 119.61 um), with its clock buffers and
+  inverters swapped to SLVT after the tree (589 cells). From the port's driving cell the registers' mean
+  arrival is 212.3 ps and the latest macro pin 277.3 ps, against 246.4 and 323.8 ps at the same stage of
+  the LVT tree that ``tile_eco_reroute`` was routed from (M5's values on the clock wires, ``4_cts.odb``).
+* ``top_column_roots``: the top on its old outline with the views of ``tile_eco_reroute``, a trunk of SLVT
+  BUFx16f, the trunk's wires read at half M6's resistance, and a register root beside each column's tap.
+  The flow's balancing lines read::
+
+      tree built: registers 510.5 ps (roots 289.3 ps), tile pins 302.1 ps, tile latency 212.1 ps, offset -3.7 ps
+      leaves balanced: registers 517.7 ps (roots 289.3 ps), tile pins 302.2 ps, tile latency 212.1 ps, offset 3.4 ps
+
+  With every clock wire at the trunk's values, 144 of the 12,124 registers still lay over 595 ps, up to
+  695 ps. They were the return crossbar's output registers for tiles 5 and 6, whose ICGx1 output gates
+  stood at one end of their group, placed in name order, and took 136 ps to drive their trees.
+* ``top_gate_moves``: as ``top_column_roots``, with each output gate moved to the centre of its group and
+  every other clock gate moved to its registers (107 gates, up to 107 um). The latest register then lies at
+  592 ps on that estimate (median 548 ps), and at 663 ps (median 605 ps) with every clock wire at M5's
+  values, which is pessimistic for the trunk. The tile pins read 312 to 321 ps on the first estimate.
+
+With the SLVT tile's 252 ps from its pin to the latest macro pin (277 ps less the port's driving cell),
+the tiles' latest sinks would lie at about 565 to 575 ps, and the top's registers at up to about 592 ps:
+both under the 595 ps cap on these estimates, with little to spare. The routed figures will differ, and the
+flat script (``scripts/flat_clock.tcl``) has to read them on a routed top built this way.
+
 Not done, and why
 -----------------
 
-* Neither change is in the flow yet. Each needs the SLVT library in the level's flow (the platform loads
-  only the threshold voltages of ``ASAP7_USE_VT``), kept from the logic by the flow's dont-use list, and
-  so a new run of both levels from synthesis. The top's run ``top_step_103`` was already past its
-  placement when these figures were read.
-* The top's own registers are not covered by either change: their spread (535.6 to 736.3 ps on the
-  estimate) comes from one register-tree root at the centre of the spine. The plan's symmetric branches
-  to the register groups would give each group a root near its tile. That is not written yet.
-* The router cannot be told to keep the trunk on M6 and M7 net by net; the M7 rows above are what-ifs.
+* No level has been routed with these changes, so no figure above is a sign-off figure.
+* The router keeps the clock nets above the leaves on M6 and M7 (``top_pre_grt.tcl``); that was read
+  from the guides of ``top_step_103``, where those nets used the platform's lowest clock layer, M4. It has
+  not been seen on a global route of its own.

@@ -152,14 +152,76 @@ pass, which left 44,542 violations, mostly on M2 to M4 (``5_2_route.log``)::
     eolKeepOut      0   9105      0   1821      0   3292      0    282      0     55      0      3
     Recheck        31   4351      0   3233      0   1321      0    615      0    171      0     15
 
-Its second pass took 99 minutes and left 10,578 violations. The tile's first route went from 10,854 to
-1,986 in its second pass and needed four more to get under 100, so the top would have needed several more
-hours; the run was stopped there, and no routed database was written. The global route's database
-(``5_1_grt.odb``) stays in the run's build.
+Its second pass took 99 minutes and left 10,578 violations, and the run was stopped there. The next session
+started the detailed router again from the saved global route (``5_1_grt.odb``), with
+``DETAILED_ROUTE_END_ITERATION=2`` so that it writes its database after three passes, however many
+violations are left. The passes repeated exactly (44,542 and 10,578), and the third left 9,945; with pin
+access the router took 3 h 1 min on 8 threads and 22.6 GB. The finishing stage then wrote the GDS with the
+tiles of ``tile_budget`` merged in.
+
+Where the violations are
+------------------------
+
+The router's report (``5_route_drc.rpt``) binned by 10 um places them along the spine's middle rows, from
+about x = 150 to 400 um, where the crossbars' input buffers and arbiters gather, and in the router port's
+register block at the west end::
+
+    by layer:   M2 3,565   M3 2,367   M4 2,702   M1 549   V3 311   M5 194   V4 145   others 112
+    by kind:    end-of-line keep-out 4,112   metal spacing 2,094   short 1,369   end-of-line spacing 977
+    worst bins: (20-30, 150-160) 283   (20-30, 160-170) 268   (240-250, 180-190) 229   (30-40, 150-160) 193
+
+The router port's 1,032 flip-flops were placed solid on 43 rows 32 um wide (10 um bins at 92 to 100% of
+their area), and those bins hold about 1,500 of the violations (15%). The flow now places every register group
+of the top at half the sites of its rows, and the router port's over 54 um. The rest lie where global placement
+packs the crossbar logic. A run with two sites of padding on every cell in global placement (and one in
+detailed placement) diverged: after 2,490 iterations the overflow was still 0.90 and the wire length 18
+million um, against 680 iterations and 0.94 million without it, so that run was stopped and padding is not in
+the flow.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/ccx_top.toml --record`` with every check but ``drc``, which ran alone. Every check that
+reads a routed database ran for the first time at the top:
+
++----------------+---------------------------------------------------------------------------------------+
+| check          | result on ``top_step_103``                                                            |
++================+=======================================================================================+
+| passed         | lock, design, bench, coverage, mutants, size, goals, and on the final netlist and     |
+|                | layout gatesim, equiv, rtl, placement, macros, grid, corners, parasitics, sdc,        |
+|                | constrained and exceptions                                                            |
++----------------+---------------------------------------------------------------------------------------+
+| structure,     | 11 constant outputs (the 32-byte-aligned AXI address bits and the event kind's top    |
+| crossings      | bit), 2 unread response bits, and 2,082 crossings without an entry: the writeback     |
+|                | words captured on mem_clk, the scan inputs seen through the tile's view in functional |
+|                | mode, and the merged top bit of the write-response FIFO's pointers. Each is now       |
+|                | listed with its reason, and both checks pass on this netlist                          |
++----------------+---------------------------------------------------------------------------------------+
+| routing        | the router's violations, read again by sign-off's checker                             |
++----------------+---------------------------------------------------------------------------------------+
+| lvs            | 652 shorts, from the router's violations                                              |
++----------------+---------------------------------------------------------------------------------------+
+| slack          | setup -88.3 ps at SS on 249 of 28,117 endpoints (u_tile4/rt_out_data[42] to the       |
+|                | return crossbar's input-buffer credit for tile 4); hold -50.6 ps at SS, -40.9 ps at   |
+|                | FF on 176 endpoints. The top's hold ECO did not run (the branch has no ECO stage)     |
++----------------+---------------------------------------------------------------------------------------+
+| clocks,        | clock slew up to 118.2 ps at TT on 152 pins, data slew up to 1.515 ns at SS on 460    |
+| electrical     | pins, on nets that the router left shorted or open                                    |
++----------------+---------------------------------------------------------------------------------------+
+| power, ir      | stopped: the locked limits give the SRAMs' powers under the top's ``[power]``, and    |
+|                | the SRAMs are macros of the tile, not of the top's layout                             |
++----------------+---------------------------------------------------------------------------------------+
+| levels         | the tile's GDS of ``tile_budget`` has no whole run of its own that judged it          |
++----------------+---------------------------------------------------------------------------------------+
+
+So the top's drop at its bumps is still unread. The flow's own final report, which feeds the grid over the
+whole length of its M9 straps, read 1.17% on VDD and 1.18% on VSS at the flow's default activity.
+``signoff/ccx_top.toml`` now includes ``signoff/ccx_top.bumps.toml``, the feed points under the bumps that
+``scripts/bump_sources.tcl`` writes from the grid, so that the check reads the planned feed once it can run.
 
 Not run
 -------
 
-The top has no detailed route, GDS, final netlist or sign-off run yet, and the flat timing, flat clock,
-flat IR, floorplan-target, scan-shift and four-state checks of the routed top have not run. Its ECO stage
-(``flow/scripts/top_eco.tcl``) has not run. Hold was not read on the global route's parasitics.
+The top's ECO stage, since the run's branch predates it, and so hold was not repaired on the extraction. The
+top's power and IR checks (stopped, above). A detailed route of the top that converges: the flow's spread
+register groups and its other changes since (``clock_insertion.rst``) have been run only to the clock tree.
