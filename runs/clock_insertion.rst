@@ -83,6 +83,17 @@ the tiles' latest sinks would lie at about 565 to 575 ps, and the top's register
 both under the 595 ps cap on these estimates, with little to spare. The routed figures will differ, and the
 flat script (``scripts/flat_clock.tcl``) has to read them on a routed top built this way.
 
+Routed, the old tree
+--------------------
+
+The flat script read the routed top of ``top_step_103`` (the tree before these changes, and a route left with
+9,945 violations) with the tiles of ``tile_budget``: core_clk reaches its sinks at 629.4 to 812.9 ps, with
+183.5 ps of skew. The tiles' sinks lie at 629 to 722 ps, so the routed trunk reaches the tile pins at about
+433 ps, which is the M5 estimate above and about 60 ps over the tree stage's own balancing figure. The top's
+registers lie at 644 to 813 ps. If the new tree routes with the same error over its own balancing figure
+(302 ps), the SLVT tile's latest sinks would come to about 362 + 252 = 614 ps, over the cap, so the margin
+on the estimates is not enough yet.
+
 Not done, and why
 -----------------
 

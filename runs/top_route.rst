@@ -181,7 +181,9 @@ the flow.
 Sign-off of the routed top
 --------------------------
 
-``signoff run signoff/ccx_top.toml --record`` with every check but ``drc``, which ran alone. Every check that
+``signoff run signoff/ccx_top.toml --record`` with every check but ``drc``, which ran alone. The deck split the
+top's GDS into 352 windows and had finished 70 of them after 1 h 26 min with 2 jobs, so that run was stopped
+without a verdict: at that rate it needs about 7 hours. Every check that
 reads a routed database ran for the first time at the top:
 
 +----------------+---------------------------------------------------------------------------------------+
@@ -218,6 +220,33 @@ So the top's drop at its bumps is still unread. The flow's own final report, whi
 whole length of its M9 straps, read 1.17% on VDD and 1.18% on VSS at the flow's default activity.
 ``signoff/ccx_top.toml`` now includes ``signoff/ccx_top.bumps.toml``, the feed points under the bumps that
 ``scripts/bump_sources.tcl`` writes from the grid, so that the check reads the planned feed once it can run.
+
+The project's own scripts
+-------------------------
+
+Run in the branch's build (``make flat-timing flat-clock floorplan-targets scan-shift-sim four-state-sim``),
+with the top of this run and the tiles of ``tile_budget``:
+
++---------------------+------------------------------------------------------------------------------------+
+| script              | result                                                                             |
++=====================+====================================================================================+
+| flat timing         | SS func: setup -98.3 ps (287 endpoints), hold -50.6 ps; FF func: hold -40.9 ps     |
+|                     | (218 endpoints, all top registers); shift: setup met, hold -50.6 ps at SS          |
++---------------------+------------------------------------------------------------------------------------+
+| flat clock          | core_clk 629.4 to 812.9 ps, skew 183.5 ps (cap 595, 100): tiles 629 to 722 ps,     |
+|                     | top registers 644 to 813 ps, the latest the return crossbar's outputs for tile 2   |
++---------------------+------------------------------------------------------------------------------------+
+| floorplan targets   | utilization 58.2% and outline 1.73 to 1 fail; channels and SLVT share pass         |
++---------------------+------------------------------------------------------------------------------------+
+| scan shift          | passes: 36 top chains and 4 in each tile, from zeros, ones and random data         |
++---------------------+------------------------------------------------------------------------------------+
+| four-state          | passes: no control output unknown in 600 core_clk and 374 mem_clk cycles           |
++---------------------+------------------------------------------------------------------------------------+
+
+Flat IR did not run, since the top's drop map does not exist. The flat clock figures are the routed
+counterpart of the estimates in ``clock_insertion.rst``: the tiles' earliest sinks at 629 ps put the routed
+trunk at about 433 ps to the tile pins, which is the M5 estimate (435 ps) and about 60 ps over the tree
+stage's own balancing figure (370.5 ps).
 
 Not run
 -------

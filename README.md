@@ -37,8 +37,8 @@ die (`runs/clock_insertion.rst`), which have run only to the clock tree. The des
 | utilization of the tile | 54% | 58.2% routed (`tile_eco_skew`); the wider tile on this commit: 52.6% placed, sized for about 56% routed | `tile_eco_skew`, `tile_wide_cts` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
 | top outline | about 2 to 1 | 580.824 x 308.34 um, 1.88 to 1, on this commit (not yet routed); 547.992 x 316.44 um, 1.73 to 1, in `top_step_103` | top floorplan setting |
-| clock insertion delay | at most 595 ps, corner pin to any flop | on the clock-tree estimates of this commit's flow: tile pins 312 to 321 ps, the SLVT tile about 252 ps more to its latest sink, the top's registers up to 592 ps (663 ps with every clock wire at M5's values); not measured on a routed top (`runs/clock_insertion.rst`) | `top_gate_moves`, `tile_wide_cts` |
-| clock skew | at most 100 ps | tile alone: 58.9 ps (signoff's figure); flat not measured on a routed top built with this commit's tree | `tile_eco_skew` |
+| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat, the old tree of `top_step_103`: 629.4 to 812.9 ps (not met); on the clock-tree estimates of this commit's flow: tile pins 312 to 321 ps, the SLVT tile about 252 ps more to its latest sink, the top's registers up to 592 ps, but the routed trunk of `top_step_103` came out about 60 ps over its estimate (`runs/clock_insertion.rst`) | `top_step_103`, `top_gate_moves`, `tile_wide_cts` |
+| clock skew | at most 100 ps | routed flat, `top_step_103`: 183.5 ps (not met); tile alone: 58.9 ps (signoff's figure) | `top_step_103`, `tile_eco_skew` |
 | SLVT cells | at most 28% | clock cells only on this commit (589 in the tile, about 2%); 0% in the routed runs | `tile_wide_cts` |
 | static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | not measured: the top's IR check is stopped by the locked limits (`signoff/pending`, `ccx_top:ir`); the tile alone gives 0.35% on VDD at 1.25 times its power | `tile_eco_skew` |
 | static IR drop, top | 2.0% at the workload's power | not read by sign-off (stopped, see above); the flow's own final report, fed over the whole M9 straps, read 1.17% on VDD and 1.18% on VSS; at SRAM power alone, fed at the bumps, the early grid read VDD 2.21% (534.546 um die) | `top_step_103`, `ir_early_top` |
@@ -51,7 +51,7 @@ die (`runs/clock_insertion.rst`), which have run only to the clock tree. The des
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors listed; tile run: 2) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile OPEN (slack); top FAIL on its first whole run (routing, lvs, slack, clocks, electrical, levels open; power and ir stopped; drc see `runs/top_route.rst`) | `tile_eco_skew`, `top_step_103` |
+| sign-off | SIGNOFF PASS at every level | tile OPEN (slack); top: its first whole run read FAIL only because the branch's older pending list still held rows for checks that now pass; open are routing, lvs, slack, clocks, electrical and levels, power and ir stopped on the locked limits, and drc was stopped after 70 of its 352 windows | `tile_eco_skew`, `top_step_103` |
 
 ## Build and test
 
@@ -118,5 +118,9 @@ Open:
   `axi_rvalid`, the memory port's read path that crosses the bottom row of tiles.
 - Five surviving mutants are judged equivalent by reasoning but not proved (`signoff/pending`, row
   `mutant_survivors`).
+- The project's scripts on the routed top of `top_step_103` (`runs/top_route.rst`): the scan flush through all
+  36 top chains and the tiles' chains and the four-state reset run pass on the final netlists; flat timing
+  (setup -98.3 ps, hold -50.6 ps), flat clock (629 to 813 ps, skew 183.5 ps) and the floorplan targets (58.2%,
+  1.73 to 1) fail, and flat IR cannot run without the top's drop map.
 - RTL freeze is not declared.
 - `signoff/pending` lists every open item with its figure.
