@@ -1,5 +1,5 @@
 # Churchill-CCX top: the spine and the eight placed tiles
-include = "signoff/ccx_top.limits.toml"
+include = "signoff/ccx_top.bumps.toml"
 design = "design.json"
 # Eight tiles and the spine: every tool gets three times its usual time
 patience = 3
