@@ -63,6 +63,23 @@ from = ["u_read_command_fifo.write_gray", "u_read_command_fifo.read_gray",
 reason = "Gray-coded FIFO pointers, of which one bit changes at a time"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_write_response_fifo.write_binary[2]", "u_write_response_fifo.read_binary[2]"]
+reason = "the top bit of a Gray pointer equals the top bit of the binary pointer, so synthesis keeps one flip-flop for both, under the binary name"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_linefill.g_entry[*].g_word[*].stored_word"]
+to = ["u_axi_master.axi_wdata", "u_axi_master.w_next_data"]
+reason = "writeback words, held in their line-fill entry from before the write command is pushed until its B response, and captured on mem_clk only in the cycle that pops that command from its FIFO"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "in functional mode scan_en is held at 0, so the first flip-flop of each tile chain takes its D input and never samples scan_in; the crossing is seen only through the tile's timing view, which does not show the scan mux"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_read_command_fifo.g_entry*", "u_write_command_fifo.g_entry*",
         "u_read_beat_fifo.g_entry*", "u_write_response_fifo.g_entry*"]
@@ -90,3 +107,19 @@ reason = "every beat carries 16 bytes, so the size field is always 4"
 what = "constant_output"
 names = ["axi_awburst", "axi_arburst"]
 reason = "every burst increments, so the burst field is always INCR (1)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "a line is 32 bytes and every burst moves a whole line, so each address is 32-byte aligned"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "only bit 1 of a response tells an error (SLVERR, DECERR) from OKAY and EXOKAY, which the queue treats alike"
+
+[[allow]]
+what = "constant_output"
+names = ["rtr_out_data[63]"]
+reason = "the event kinds run from 1 to 5, so the top bit of the kind field (bits 63 to 60) is always 0"
