@@ -19,7 +19,7 @@ with its detailed router's violations left in, is `runs/ccx_top_route.png`.
 Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from the runs named in the last
 column, whose records are in `runs/`, or from `signoff run signoff/ccx_tile.toml` (the tile's whole run on
 `tile_eco_skew`, `runs/tile_eco.rst`) and `signoff run signoff/ccx_top.toml` (the top's whole run on
-`top_step_103`, `runs/top_route.rst`). Run `top_step_103` is branch `top-pass1` (commits 372254a to 4df9ca4)
+`top_step_103`, `runs/top_route.rst`). Run `top_step_103` is branch `top-pass1` (commits 372254a to 99d8ee0)
 on the views and GDS of `tile_budget`, and its detailed route was stopped after three passes with 9,945
 violations, so its timing figures are those of an unfinished route. The flow on this commit differs from
 those runs: SLVT clock cells, register roots at each tile column, spread register groups and a wider tile and
