@@ -8,10 +8,12 @@ export ECO_REPORT_STEM = 5_4_eco
 # tile's first detailed route took 2 h 9 min on 6 threads.
 export ECO_REROUTE = all
 
-# A crossbar output whose slack at SS is under this many ps has its launch register clocked one level up
-# the tree, if the register's own inputs have at least ECO_SKEW_INPUT_SLACK ps: the leaf buffers take
-# about 35 ps, and the rest is kept as margin.
-export ECO_SKEW_SLACK = 10
+# A crossbar output whose slack at SS is under this many ps has its launch register hung on a new buffer
+# ECO_SKEW_LEVELS nets above its own clock net, if the register's own inputs have at least
+# ECO_SKEW_INPUT_SLACK ps. Run tile_eco_skew read its outputs 8 to 22 ps worse routed than on the ECO's
+# estimate, hence the 20 ps.
+export ECO_SKEW_SLACK = 20
+export ECO_SKEW_LEVELS = 2
 export ECO_SKEW_INPUT_SLACK = 80
 # The registers that move hang on new buffers of at most this many registers each
 export ECO_SKEW_GROUP = 8

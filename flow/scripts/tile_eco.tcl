@@ -4,8 +4,8 @@
 # 5_4_eco.odb, so that a second run starts from the same routed database.
 #
 # What it changes, each for a cause read in the routed tile's sign-off run (runs/tile_budget.rst):
-# 1. Crossbar outputs whose launch register misses the port budget are clocked from the net above their
-#    leaf buffer (useful skew, about 30 ps earlier), where the register's own input has the slack to give.
+# 1. Crossbar outputs whose launch register misses the port budget are clocked ECO_SKEW_LEVELS nets above
+#    their own (useful skew), where the register's own input has the slack to give.
 #    The tree builder has no such setting.
 # 2. Each macro clock buffer sits over a ground strap: placed at its macro's clock pin, it sat at the dead
 #    end of a row's rail, 2 um from the nearest M5 strap, and was the tile's worst VSS drop.
@@ -60,7 +60,18 @@ foreach port [get_ports {rq_out_valid rq_out_data[*] rt_out_valid rt_out_data[*]
     eco_note "$name: input slack [format %.1f $input_slack] ps, left on its leaf"
     continue
   }
+  # A new buffer on the net above the leaf sits at the leaf's own depth and gains only the lighter load
+  # (run tile_eco_skew: 27 outputs still missed by up to 13.4 ps). One level higher it skips a buffer,
+  # but never climbs past a clock gate.
   set parent [[$leaf_buffer findITerm A] getNet]
+  for {set level 1} {$level < $::env(ECO_SKEW_LEVELS)} {incr level} {
+    set driver NULL
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
+  }
   if {[dict exists $moves $name]} continue
   dict set moves $name [list $clock_iterm $leaf $parent \
     [get_pins -of_objects [$start instance] -filter "lib_pin_name==CLK"]]
