@@ -173,7 +173,9 @@ foreach inst [$block getInsts] {
   # Each crossbar's output gate changes places with the register nearest the centre of its group. Placed
   # in name order, the gates stood at one end of their group, and in run top_column_roots the return
   # crossbar's ICGx1 for tile 5 took 136 ps to drive its gated tree's first buffer. An ICGx1 is narrower
-  # than a scan flop, so either fits the other's site and the gap after it.
+  # than a scan flop, so the gate fits any flop's site, but a flop fits the gate's only where the gap
+  # after it is free: on the wider die a gate placed just before a tap took a flop over the tap
+  # (DPL-0033). Such a flop goes to the free site nearest the gate's in the same row.
   foreach xbar {u_request_xbar u_return_xbar} {
     set gate [lindex [instances_of [list $xbar.g_output\[$k\].u_output_gate.]] 0]
     set flops [instances_of [list $xbar.g_output\[$k\].word $xbar.g_output\[$k\].valid]]
@@ -186,6 +188,11 @@ foreach inst [$block getInsts] {
     }
     set centre_x [expr {$sum_x / [llength $flops]}]
     set centre_y [expr {$sum_y / [llength $flops]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set others {}
+    foreach interval [dict get $::occupied $gate_y] {
+      if {[lindex $interval 0] != $gate_x} { lappend others $interval }
+    }
     set nearest [lindex $flops 0]
     set best inf
     foreach flop $flops {
@@ -196,8 +203,19 @@ foreach inst [$block getInsts] {
         set nearest $flop
       }
     }
-    lassign [$gate getLocation] gate_x gate_y
     lassign [$nearest getLocation] flop_x flop_y
+    set flop_width [[$nearest getMaster] getWidth]
+    set site_width [[[dict get $::rows $gate_y] getSite] getWidth]
+    set new_x ""
+    for {set x $x0} {$x + $flop_width <= $x1} {incr x $site_width} {
+      if {[free_at $others $x [expr {$x + $flop_width}]]
+          && ($new_x eq "" || abs($x - $gate_x) < abs($new_x - $gate_x))} {
+        set new_x $x
+      }
+    }
+    if {$new_x eq ""} {
+      utl::error FLW 947 "no free site for [$nearest getName] in the row of [$gate getName]"
+    }
     set gate_orient [$gate getOrient]
     set flop_orient [$nearest getOrient]
     foreach inst [list $gate $nearest] {
@@ -206,10 +224,15 @@ foreach inst [$block getInsts] {
     $gate setOrient $flop_orient
     $gate setLocation $flop_x $flop_y
     $nearest setOrient $gate_orient
-    $nearest setLocation $gate_x $gate_y
+    $nearest setLocation $new_x $gate_y
     foreach inst [list $gate $nearest] {
       $inst setPlacementStatus FIRM
     }
+    dict set ::occupied $gate_y [list {*}$others [list $new_x [expr {$new_x + $flop_width}]]]
+    set box [$gate getBBox]
+    dict set ::occupied $flop_y [lmap interval [dict get $::occupied $flop_y] {
+      expr {[lindex $interval 0] == $flop_x ? [list $flop_x [$box xMax]] : $interval}
+    }]
   }
   utl::info FLW 942 "u_tile$k: [llength $registers] registers beside the tile"
 }
