@@ -638,30 +638,34 @@ and the queue are wider than first assumed. The first count also used only the h
 router's 25% layer adjustment and the M6 power straps about 26 tracks per um remain, which set the spine at
 75 um.
 
-The spine as built is 64.8 um (240 rows). There M4 gives 1,350 tracks and M6 about 870 besides its straps, or
-about 1,660 together after the adjustment, which is about 330 short of the count. The track assumption gives, not
-the spine. The spine's cells cover only about a fifth of its area (6,700 um2 of synthesized cells in 35,700 um2),
-so M2 is mostly free for wires along it. M2 has about 22 tracks per um besides the rail of each row, or about
-1,080 tracks in the spine after the adjustment, and the count needs about a third of them. The top's global route
-is the check. If it overflows in the spine, we first merge the events of each half before they cross (about 120
-wires), and then add rows to the spine (each row of 0.27 um adds about 7 tracks on M4 and M6).
+The first spine was 64.8 um (240 rows). There M4 gives 1,350 tracks and M6 about 870 besides its straps, and M2
+about 1,080 after the router's adjustment. The top's global route fitted, but on the placed top of run
+``top_wide_place`` about 2,300 nets cross each cut between x = 200 and 375 um, more than the count above,
+because the crossbars' input buffers and arbiters gather in the middle and every tile's words travel to them and
+back. The detailed router then left 9,945 violations after three passes in those rows (run ``top_step_103``),
+at the cells' pins on M2 to M4, where the long wires had taken the tracks. With M2 and M3 derated to 0.6 and 0.45
+so that the pins keep their tracks, the global route overflowed by 82,245 in the spine (run ``top_m2_derate``).
+The spine is therefore 86.4 um (320 rows), a third more tracks along it, which at 2,300 wires and about 47 usable
+tracks a micron uses about 57% of them.
 
 Die outline
 -----------
 
-The width is a 2.16 um margin at each edge for the port pins, a 14.256 um strip along the west edge, four tiles
-and three channels: 2.16 + 14.256 + 4 x 133.272 + 3 x 9.72 + 2.16 = 580.824 um. The height is two tiles, the
-spine and the margins: 2.16 + 119.61 + 64.8 + 119.61 + 2.16 = 308.34 um. The die is thus 580.824 x 308.34 um,
-1.88 to 1. With the earlier near-square tile (125.064 x 123.66 um) it was 547.992 x 316.44 um, 1.73 to 1.
+The width is a 2.16 um margin at each edge for the port pins, a 27.648 um strip along the west edge, four tiles
+and three channels: 2.16 + 27.648 + 4 x 133.272 + 3 x 9.72 + 2.16 = 594.216 um. The height is two tiles, the
+spine and the margins: 2.16 + 119.61 + 86.4 + 119.61 + 2.16 = 329.94 um. The die is thus 594.216 x 329.94 um,
+1.80 to 1. With the 64.8 um spine and a 14.256 um strip it was 580.824 x 308.34 um (1.88 to 1), and with the
+earlier near-square tile (125.064 x 123.66 um) 547.992 x 316.44 um (1.73 to 1).
 The strip runs from the core_clk pin at the south-west corner up past the spine and holds the clock
 trunk's first buffers beside the pin, which would otherwise lie under tile 4 with its nearest site 130 um away.
-At 14.256 um its rows get taps, and the first tile column stays on the M5 tracks.
+It is a whole number of sites and of M5 tracks (0.432 um steps), so its rows get taps and the first tile column
+stays on the M5 tracks, and it is as wide as the taller spine needs for the outline to stay at 1.8 to 1.
 
 The channels are 180 sites or 9.72 um. The tile pitch (142.992 um) is then a whole number of sites and of M5
 tracks (48 nm), so the tiles' M5 pins lie on the top's M5 tracks. The next wider channel that keeps both is
 10.152 um, over the specification's 10 um. The router port (132 pins),
-``core_rst_n`` and the 73 scan pins share the 64.8 um of the spine's west edge, on M4, one track in six. The
-memory port has 380 pins on the south edge within 90 um of the centre, on M7, at least five tracks apart.
+``core_rst_n`` and the 73 scan pins share the 86.4 um of the spine's west edge, on M4, one track in six. The
+memory port has 380 pins on the south edge within 90 um of the central channel, on M7, at least five tracks apart.
 The placer's own choice packed them at about eight a micron at the ends of a 120 um region, more than M7
 carries over the tiles between the top's straps. The channels between the bottom tiles have no rows, so no
 port buffer, repeater or tie cell stands at their foot with a wire that would have to run along the die's

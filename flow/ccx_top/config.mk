@@ -36,8 +36,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1080
 
 # Floorplan
-export DIE_AREA = 0 0 580.824 308.34
-export CORE_AREA = 2.16 2.16 578.664 306.18
+export DIE_AREA = 0 0 594.216 329.94
+export CORE_AREA = 2.16 2.16 592.056 327.78
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54

@@ -11,14 +11,16 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 
 # Channel and spine sizes in whole sites and rows. The tile pitch is also a whole number of M5
 # tracks, so that the tiles' M5 pins lie on the top's M5 tracks (9.99 um channels left three
-# columns of pins off track).
+# columns of pins off track). At 64.8 um about 2,300 nets crossed the spine's middle and the detailed
+# router did not converge there (run top_step_103); 86.4 um gives a third more tracks along it.
 set channel 9.72
-set spine 64.8
+set spine 86.4
 
 # A strip along the west edge, from the core_clk pin at the south-west corner up past the spine, holds
 # the clock trunk's first buffers beside the pin. Without it the pin lies under tile 4 and the nearest
-# site is 130 um away. At 14.256 um the strip's rows get taps, and the tile pitch stays on the M5 tracks.
-set strip 14.256
+# site is 130 um away. Its width is a whole number of sites and of M5 tracks, and keeps the die at
+# 1.8 to 1 with the taller spine.
+set strip 27.648
 if {$channel > 10.0} {
   utl::error FLW 940 "channels wider than the specification's 10 um: $channel um"
 }

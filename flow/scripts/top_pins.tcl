@@ -4,13 +4,12 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x [ord::dbu_to_microns [$die xMin]]
 set die_y [ord::dbu_to_microns [$die yMin]]
-set die_width [ord::dbu_to_microns [$die dx]]
 set core [$block getCoreArea]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
 set tile_master [[ord::get_db] findMaster ccx_tile]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
-set spine 64.8
+set spine 86.4
 
 proc port_names {patterns} {
   set names {}
@@ -36,6 +35,8 @@ set_io_pin_constraint -region left:$spine_low-$spine_high \
   -pin_names [port_names {rtr_* core_rst_n scan_*}]
 
 # Memory port on the south edge, around the central channel; its wires cross the bottom row on M7.
-set middle [expr {$die_x + $die_width / 2}]
+set west [[[ord::get_db_block] findInst u_tile5] getBBox]
+set east [[[ord::get_db_block] findInst u_tile6] getBBox]
+set middle [ord::dbu_to_microns [expr {([$west xMax] + [$east xMin]) / 2}]]
 set_io_pin_constraint -region bottom:[expr {$middle - 90}]-[expr {$middle + 90}] \
   -pin_names [port_names {axi_* mem_clk mem_rst_n}]
