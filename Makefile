@@ -295,10 +295,10 @@ early-ccx_top: $(TOP_WORK)/synth.done
 
 # Sign-off of both routed levels, then the project's own checks of what the command does not measure.
 # Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := signoff-ccx_tile signoff-ccx_top flat-timing flat-clock flat-ir floorplan-targets \
+SIGNOFF_STEPS := signoff-ccx_tile signoff-ccx_top flat-timing flat-clock top-ir flat-ir floorplan-targets \
   scan-shift-sim four-state-sim
 
-.PHONY: signoff signoff-ccx_tile signoff-ccx_top flat-timing flat-clock flat-ir floorplan-targets \
+.PHONY: signoff signoff-ccx_tile signoff-ccx_top flat-timing flat-clock top-ir flat-ir floorplan-targets \
   scan-shift-sim four-state-sim
 signoff:
 	@failed=""; \
@@ -331,9 +331,23 @@ flat-clock: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
 	$(FLAT_INPUTS) FLAT_LIBS="$(call tile_libs,SLOW)" FLAT_REPORT=$(BUILD)/flat/clock.txt \
 	  sta -no_splash -exit -threads $(NUM_CORES) scripts/flat_clock.tcl
 
-# Flat IR from the two levels' drop maps, which the sign-off runs above write
+# The top's own IR drop, fed at the bumps, since signoff stops the top's IR check on the SRAM powers
+# that the locked limits give the top. Each tile draws the power of the tile's sign-off run. It runs at
+# the workload's power, as flat-ir scales the sum of both levels itself.
+TOP_IR_DIR := $(BUILD)/top_ir
+
+top-ir: $(TOP_WORK)/final.done
+	tile_watts=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1000)' \
+	  $(BUILD)/signoff/ccx_tile/report.json) && \
+	TOP_IR_ODB=$(TOP_RESULTS)/6_final.odb TOP_IR_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  TOP_IR_LIBS="$(call flow_setting,$(TOP_PLACED_FLOW),SLOW_LIB_FILES)" TOP_IR_TILE_POWER_W=$$tile_watts \
+	  TOP_IR_SCALE=1.0 TOP_IR_LIMIT_PCT=$(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/ccx_top.limits.toml) \
+	  TOP_IR_RESULTS=$(TOP_IR_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/top_ir.tcl
+
+# Flat IR from the tile's sign-off drop map and the top's own
 flat-ir:
-	FLAT_IR_TILE_DIR=$(BUILD)/signoff/ccx_tile/ir FLAT_IR_TOP_DIR=$(BUILD)/signoff/ccx_top/ir \
+	FLAT_IR_TILE_DIR=$(BUILD)/signoff/ccx_tile/ir FLAT_IR_TOP_DIR=$(TOP_IR_DIR) \
 	  $(PYTHON) scripts/flat_ir.py
 
 # The top's IR feed points, from its grid; signoff/ccx_top.bumps.toml is committed, so this runs by hand
