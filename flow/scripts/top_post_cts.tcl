@@ -64,7 +64,7 @@ proc root_arrival {} {
   return [expr {$total / [dict size $::register_roots]}]
 }
 
-# The trunk is routed on M6 and M7 at twice the width and spacing (top_pre_cts.tcl), which estimates
+# The trunk is routed on M6 and M7 at twice the width (top_pre_cts.tcl), which estimates
 # on M5 don't see. So the trunk's side is read with clock wires of half M6's resistance and 1.1 times
 # its capacitance, and the register trees below their roots with M5's own: the offset is the registers'
 # mean less the tile pins' mean less the tile's mean internal latency.

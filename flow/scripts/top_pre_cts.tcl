@@ -18,7 +18,9 @@ set block [ord::get_db_block]
 set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set ::trunk_count 0
 set ::trunk_stage 85.0
-create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+# The trunk's rule doubles the width only. With double spacing as well, the global router counted about
+# 200 tracks of use for a trunk net in a gcell of 19 and never converged (run top_tall_spine).
+create_ndr -name clock_trunk -width {M6 *2 M7 *2}
 
 proc trunk_buffer {x y input} {
   set block [ord::get_db_block]
