@@ -25,6 +25,13 @@ set skew_input_slack $::env(ECO_SKEW_INPUT_SLACK)
 eco_begin
 set rewired {}
 
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
 # 1. Useful skew at the crossbar outputs
 # The registers that move are hung on a buffer of their own under the net above their leaf. Hung on that
 # net itself, 24 registers made it drive 30 loads: their clock pins saw 94.9 ps of slew at TT and the
@@ -62,15 +69,16 @@ foreach port [get_ports {rq_out_valid rq_out_data[*] rt_out_valid rt_out_data[*]
   }
   # A new buffer on the net above the leaf sits at the leaf's own depth and gains only the lighter load
   # (run tile_eco_skew: 27 outputs still missed by up to 13.4 ps). One level higher it skips a buffer,
-  # but never climbs past a clock gate.
+  # but only where a buffer drives that net. Hung on the request queue's output gate, eight new buffers
+  # slowed the ICGx1 so much that every output under it lost about 100 ps (run tile_slvt_route).
   set parent [[$leaf_buffer findITerm A] getNet]
   for {set level 1} {$level < $::env(ECO_SKEW_LEVELS)} {incr level} {
-    set driver NULL
-    foreach iterm [$parent getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set driver [eco_driver $parent]
     if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-    set parent [[$driver findITerm A] getNet]
+    set above [[$driver findITerm A] getNet]
+    set above_driver [eco_driver $above]
+    if {$above_driver eq "NULL" || ![regexp {^BUF} [[$above_driver getMaster] getName]]} break
+    set parent $above
   }
   if {[dict exists $moves $name]} continue
   dict set moves $name [list $clock_iterm $leaf $parent \
