@@ -644,7 +644,8 @@ about 1,080 after the router's adjustment. The top's global route fitted, but on
 because the crossbars' input buffers and arbiters gather in the middle and every tile's words travel to them and
 back. The detailed router then left 9,945 violations after three passes in those rows (run ``top_step_103``),
 at the cells' pins on M2 to M4, where the long wires had taken the tracks. With M2 and M3 derated to 0.6 and 0.45
-so that the pins keep their tracks, the global route overflowed by 82,245 in the spine (run ``top_m2_derate``).
+so that the pins keep their tracks, the global route overflowed in 9,750 gcells of the spine after five extra
+iterations, by 13,464 tracks in all, not counting the trunk's nets (run ``top_m2_derate``).
 The spine is therefore 86.4 um (320 rows), a third more tracks along it, which at 2,300 wires and about 47 usable
 tracks a micron uses about 57% of them.
 
@@ -842,7 +843,14 @@ stress       AXI and router back-pressure and latency, also on the misses and fa
 model        the cases found by the model check
 ===========  ==============================================================================================
 
-A figure counts the instructions issued over all clusters per 1,000 core_clk cycles. The bench runs from
-``make ci`` and the model check from ``make model``. The tile is routed, and its gate-level runs, its scan flush
-and the RTL four-state run pass. Flat timing, the flat clock and IR scripts and the top's gate-level, scan and
-four-state runs need the routed top and have not been run yet.
+A figure counts the instructions issued over all clusters per 1,000 core_clk cycles. The bench, with its
+coverage and mutants, runs from ``make ci`` and the model check from ``make model``. Both levels have been routed,
+and the gate-level runs, the scan flush through every chain and the four-state runs pass on their final
+netlists. Flat timing, the flat clock and the flat IR drop run from ``make signoff``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7779d78, the RTL of runs ``top_step_103``, ``tile_slvt_route`` and ``top_tall_spine``.
+A change to it from here on needs a reason from a report, a review or a failing test, and is named in its commit
+together with that reason. Layout fixes go into the flow or into an ECO on the routed database.

@@ -1,0 +1,67 @@
+Top: the spine's height and the trunk's rule (``top_wide_place``, ``top_m2_derate``, ``top_tall_spine``)
+=========================================================================================================
+
+These runs took the top of the present flow (SLVT clock cells, column register roots, spread register groups)
+to global route with the tile's views from its clock tree stage (run ``tile_wide_cts``), each in a build of its
+own on 7 threads, to find why run ``top_step_103``'s detailed route did not converge.
+
+Wider die, 64.8 um spine (``top_wide_place``)
+---------------------------------------------
+
+On the 580.824 x 308.34 um die the detailed placement first stopped::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_return_xbar.g_output\[4\].word\[28\]$_DFF_P_ (SDFHx1_ASAP7_75t_R) overlaps TAP_TAPCELL_ROW_454_7709 (TAPCELL_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+``top_registers.tcl`` swaps each crossbar output gate with the register nearest its group's centre. The gate
+(ICGx1, 0.972 um) had been placed just before a tap, and the scan flop (1.35 um) that took its site reached over
+the tap. The flop now goes to the free site nearest the gate's in the same row; the fixed groups of the new
+floorplan then have no overlap. The run went on from the legalized database. Global placement took 672
+iterations (HPWL 978,780 um), the placement repair ended at +0.002 ps and the clock tree stage's at +0.465 ps,
+hold +5.0 ps with 405 buffers; the trunk read tile pins 306.8 ps and registers 527.1 ps.
+
+The nets that cross each vertical cut of the spine, counted from the placed database's pins::
+
+    cut x (um)   100    150    200    225    250    275    300    350    375    400    450
+    nets       1,358  1,772  2,124  2,257  2,344  2,213  2,205  2,314  2,240  1,769  1,070
+
+The plan's count was 1,993 wires, and the 64.8 um spine gives about 1,660 tracks on M4 and M6 and 1,080 on M2
+after the router's adjustments. Between x = 200 and 375 um the crossing nets use most of the horizontal
+tracks, which is where ``top_step_103``'s router left its violations, at the cells' pins on M2 to M4.
+
+Pins' tracks kept free (``top_m2_derate``)
+------------------------------------------
+
+The same database with M2 and M3 derated to 0.6 and 0.45, so that the global router keeps the pins' tracks
+free. After five extra iterations 10,488 gcells were over. 738 of them, with 68,781 of the 82,245 tracks of
+overflow, lay on the trunk's nets (see below); the other 9,750 gcells, 13,464 tracks over, were all in the
+spine, horizontal, between x = 0 and 450 um. The spine cannot carry its wires with the pins' tracks left free,
+so the spine was made 86.4 um tall (320 rows), with the west strip widened to 27.648 um to keep the outline
+at 1.80 to 1 (594.216 x 329.94 um), and the memory port is now centred on the central channel.
+
+86.4 um spine (``top_tall_spine``)
+----------------------------------
+
+Global placement took 683 iterations (HPWL 1,028,077 um, 71% utilization with the tiles), the placement repair
+ended at +0.021 ps, and the clock tree stage's repair went from -670.4 ps (a line-fill word gate's enable) to
++0.133 ps, hold +5.0 ps with 364 buffers. The trunk read::
+
+    [INFO FLW-0958] leaves balanced: registers 535.3 ps (roots 301.4 ps), tile pins 317.5 ps, tile latency 212.1 ps, offset 5.6 ps
+
+The global route with the stock derating of M2 and M3 went into its extra iterations, and its congestion report
+after ten held 27 gcells with 4,556 tracks over, of which 26 lay on trunk nets, each counted at about 200 tracks
+in a gcell of 19::
+
+    srcs: net:_07966_ net:_09235_ net:net19906 net:clock_trunk_5_net
+    comment: capacity:20 usage:203 overflow:183
+
+After all its iterations the router takes the rule off one trunk net and starts again (GRT-0273), so it does
+not end. The trunk's rule was twice the width and twice the spacing. With twice the width only, the same
+database routed globally with no overflow after three extra iterations (1,410,353 um; M2 29%, M4 30%, M6 24%
+of their derated tracks). The flow's trunk rule is now double width only (``top_pre_cts.tcl``); this run's
+database, built before that change, gets the same rule in its global route. With M2 and M3 at 0.45 and 0.35
+and that rule, 4,986 tracks were still over after three extra iterations, mostly on M6 and M7, so the stock
+derating stays.
+
+The detailed route of this run is recorded below once it has run.
