@@ -85,7 +85,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        the first full IR run.
      - The early top-grid IR run (``runs/ir_early_top.rst``: VDD 2.21%, open). Signoff ``ir`` at the tile
        (``runs/tile_budget.rst``: VDD 0.364%, VSS 0.405% against 0.4%, open; 1.37% in ``runs/tile_route.rst``).
-       Signoff ``ir`` at the top and the flat IR script have not been run yet.
+       Signoff ``ir`` at the tile of the present flow: 0.289% (``runs/tile_slvt_route.rst``, met). Signoff ``ir``
+       at the top stops on the locked limits; our own top analysis (``scripts/top_ir.tcl``) reads VDD 2.58% on
+       ``top_step_103`` and the flat IR script 3.36% from it (``runs/top_ir.rst``, open).
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
@@ -158,8 +160,10 @@ four-state runs, and the top's sign-off run) have not been run yet.
        and flat timing is the check.
      - Flat timing at FF (``scripts/flat_timing.tcl``), which waits for the routed top. The routed tile alone
        holds +1.1 ps at FF on an input port, under the 6 ps (``runs/tile_budget.rst``, open in
-       ``signoff/pending``); ``tile_grid`` held +6.8 ps. The tile's ECO stage repairs hold to 10 ps on the
-       routed tile, but its detailed route has not run through (``runs/tile_eco.rst``).
+       ``signoff/pending``); ``tile_grid`` held +6.8 ps. The tile's ECO stage repairs hold to 10 ps on its
+       estimate, and the routed tile then held +4.6 ps (``tile_eco_skew``) and -2.1 ps (``tile_slvt_route``) at
+       FF, open. Flat timing on ``top_step_103`` read hold -40.9 ps at FF in the top's own registers
+       (``runs/top_route.rst``).
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.

@@ -146,6 +146,17 @@ latency as the flow does.
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_gate_moves           | top   | clock tree     | -40.4  | -95.7   | +5.0     |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| tile_slvt_route          | tile  | GDS            | -13.2  | -185.5  | +31.7,   |          | 0   | 8,525.3     | 55.9%  |           |
+|                          |       |                | (port) |         | FF -2.1  |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_wide_place           | top   | clock tree     | +0.5   | 0       | +5.0     |          |     |             | 78%    |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_m2_derate            | top   | global route   |        |         |          | 13,464   |     |             |        |           |
+|                          |       | (g)            |        |         |          | (g)      |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_tall_spine           | top   | detailed route | +0.0   | 0       | +5.0     | 0        | (h) |             | 71%    |           |
+|                          |       | (first pass)   | (GRT)  | (GRT)   | (CTS)    |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 
 Records: ``threads.rst`` (the choice of THREADS), ``tile_place_6threads.rst``,
 ``tile_4threads.rst`` (placement and clock tree), ``top_place.rst`` (the four top placements),
@@ -158,7 +169,7 @@ the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spr
 by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route),
 ``top_route.rst`` (the global route without overflow, the repair after it, the diverged placement and
 the top's detailed routes), ``tile_eco.rst`` (the ECO on the routed tile and its fourth whole sign-off
-run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if; the runs ``tile_wide_cts`` and ``top_column_roots`` of the flow's SLVT clock cells, column roots and wider outline). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
+run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if; the runs ``tile_wide_cts`` and ``top_column_roots`` of the flow's SLVT clock cells, column roots and wider outline). ``top_spine.rst`` (the wider die, the spine's height and the trunk's rule: ``top_wide_place``, ``top_m2_derate``, ``top_tall_spine``), ``top_ir.rst`` (the top's own IR analysis and the grid study on the taller spine: ``top_ir_step_103``, ``top_grid_study``), ``tile_slvt_route.rst`` (the tile of the present flow routed, its ECO and its fifth whole sign-off run). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
 marked (GRT) are the flow's own, on the global route's parasitics; ``top_route`` skips that repair and
 carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
 detailed router's first pass, when it was stopped. (c) After the placement repair, whose global placement had
@@ -167,4 +178,7 @@ diverged (``top_route.rst``). (d) In the router's third pass, when it stopped on
 after its third, where it was told to stop (3 h 1 min on 8 threads); the timing figures of that row are
 sign-off's at SS and FF on the routed top with those violations (``top_route.rst``). Figures
 marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``top_spread_route.rst``). (f) The flow's repair after the tree, with its 10 ps setup margin included, on the four output ports that miss; the ECO's skew step is meant for them. The tile's DRC column counts the router's violations; the
-sign-off run's DRC check passed. Its area is standard cells and macros.
+sign-off run's DRC check passed. Its area is standard cells and macros. (g) Tracks over after five extra
+iterations of the global route with M2 and M3 derated to 0.6 and 0.45, in 9,750 gcells, leaving out the
+trunk's nets (``top_spine.rst``). (h) 32,944 violations after the detailed router's first pass (1 h 16 min on
+7 threads), with the tile's clock-tree views; its later passes are in ``top_spine.rst``.

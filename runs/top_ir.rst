@@ -43,3 +43,34 @@ Not covered: psm draws each tile's current at the tile's centre, tied to the mid
 which is pessimistic along a strap and evens out the straps; bump and package resistance, decap and dynamic
 drop are left out; ``mem_clk`` logic is counted at ``core_clk``'s rate; the tile's 47.16 mW holds 44.1 mW of
 macro power from its sign-off run, where the plan gives 20.2 mW of SRAM power a tile.
+
+The grid on the taller spine (``top_grid_study``)
+-------------------------------------------------
+
+The same script, without extraction (placement estimates for the nets' loads), on the placed database of
+``top_tall_spine`` (594.216 x 329.94 um, feed points regenerated for it). The top's cells draw 128.1 mW there,
+and the grid of ``top_pdn.tcl`` reads 33.01 mV (5.24%) on VDD at (243.4, 147.2 um), a line-fill clock gate in the
+spine's centre, and 24.64 mV (3.91%) on VSS. The voltage file gives only the cells' terminals, so the drop was
+split by layer by making the layers nearly free of resistance one at a time, from M9 down (VDD, mV):
+
+=======================================  ============================  ============
+part                                     worst spine cell              ``u_tile7``
+=======================================  ============================  ============
+M9                                       6.05                          2.02
+M8                                       6.11                          9.93
+V8, V7, M7, V6                           0.66                          0.74
+M6, V5, M5 (the tile: its M6 pins)       3.13                          3.02
+V2 to V4 stacks to the rails             6.05                          0
+M1 and M2 rails, V1                      11.01                         0
+total                                    33.01                         15.71
+=======================================  ============================  ============
+
+In the spine's centre the 64 line-fill clock gates and the crossbar registers draw up to 43 uA/um2 in one
+5.4 um square of the grid, against 4.7 uA/um2 on average over a tile, so half of the drop lies in the rails and
+the via stacks between M5 straps 5.4 um apart. A tile's drop lies mostly in M8, whose straps are at their rule
+limit (2.0 um wide, 1.0 um apart). The best grid of M7, M8 and M9 changes that keeps the rules (M7 at the tile
+pitch over 24, a strap on either side of every tile's middle, and thirteen 2.0 um M9 straps 3 um apart over each
+bump column) reads 27.24 mV (4.32%) on VDD and 20.54 mV (3.26%) on VSS, every tile under 2.0% (1.88% and 1.89%),
+and 615 spine cells still over 12.6 mV, all at x = 175 to 400 um. Wider M9 straps read better but break the
+2 um width limit. So the spine's centre needs its cells spread or more vias to its rails (M5 carries 8% of its
+tracks in the global route), which has not been tried; the grid change is not in the flow yet.

@@ -214,7 +214,7 @@ output flops (164 ps after its pin) reach top registers clocked at the mean (208
 tree and hold repair, which are not written yet, must close it.
 
 Not run: the top's clock tree, routing, hold at FF, the shift mode. The final guided placement is
-the one in the repository and in ``ccx_top_place.png``.
+the one in the repository then, and was in ``ccx_top_place.png`` until run ``top_tall_spine``.
 
 Output registers alone
 ----------------------

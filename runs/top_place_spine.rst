@@ -157,6 +157,6 @@ and after the placement-stage repair::
     u_return_xbar.g_input[4]                  -1.9  u_return_xbar.g_input[4].u_buffer.credit$_SDFF_PN0_/D
 
 The repaired placement has 61,956 instances with the eight tiles, 9,059.0 um2 of the top's own cells and 78%
-utilization. ``ccx_top_place.png`` is this placement.
+utilization. ``ccx_top_place.png`` showed this placement until run ``top_tall_spine`` (``top_spine.rst``).
 
 Not run at this stage: hold at FF, the shift mode, and any figure with the top's clock tree.

@@ -64,4 +64,7 @@ database, built before that change, gets the same rule in its global route. With
 and that rule, 4,986 tracks were still over after three extra iterations, mostly on M6 and M7, so the stock
 derating stays.
 
+``ccx_top_place.png`` shows this run's placement. The cells fill the spine from the router port at the west end
+to about x = 450 um, densest in its middle rows, and leave its east end mostly empty.
+
 The detailed route of this run is recorded below once it has run.
