@@ -14,6 +14,8 @@ export ECO_REROUTE = all
 # estimate, hence the 20 ps.
 export ECO_SKEW_SLACK = 20
 export ECO_SKEW_LEVELS = 2
+# Clock gates above the moved registers are clocked one buffer earlier as well.
+export ECO_SKEW_GATES = 1
 export ECO_SKEW_INPUT_SLACK = 80
 # The registers that move hang on new buffers of at most this many registers each
 export ECO_SKEW_GROUP = 8

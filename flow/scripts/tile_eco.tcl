@@ -132,6 +132,33 @@ foreach parent [lsort -unique [lmap {name move} $moves {lindex $move 2}]] {
 }
 set moved_registers [dict size $moves]
 
+# Clock gates above the moved registers take their clock one buffer earlier. The request queue's output
+# registers hang under its gate, which no new buffer can load, so they kept their leaves' depth and missed
+# by up to 13.2 ps (run tile_slvt_route). Moving the gate's own clock pin adds no load to the gate.
+set gates {}
+foreach parent [lsort -unique [lmap {name move} $moves {lindex $move 2}]] {
+  set driver [eco_driver $parent]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set gate [eco_driver [[$driver findITerm A] getNet]]
+  if {$gate eq "NULL" || ![regexp {^ICG} [[$gate getMaster] getName]]} continue
+  dict set gates [$gate getName] $gate
+}
+if {!$::env(ECO_SKEW_GATES)} { set gates {} }
+dict for {name gate} $gates {
+  set clock_iterm [$gate findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  set buffer [eco_driver $leaf]
+  if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    eco_note "$name: its clock net [$leaf getName] has no buffer driver, left"
+    continue
+  }
+  set above [[$buffer findITerm A] getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $above
+  lappend rewired $leaf $above
+  eco_note "$name: clock from [$leaf getName] to [$above getName]"
+}
+
 # The new clock nets have no extraction, so their slew is read with their pins' load alone, which leaves
 # out their wires; it is written to the report as a check on the grouping.
 proc skew_slew {label} {
