@@ -65,8 +65,15 @@ power                       47.2 mW             47.7 mW
 
 The routed outputs came out about 25 ps worse than the ECO's estimate again. The worst miss is a request queue
 output, and those 80 registers could not move up, since their leaves hang under the queue's output gate.
-Two changes are left for the next ECO round and have not been tried: clocking that gate itself from the net
-above its own (one buffer earlier for all 80 registers, with no new load on the ICGx1), and a second round on
-the rerouted database with its own extraction, so that the estimate starts from the final wires. The clock slew
+The ECO now also clocks that gate itself from the net above its own (``ECO_SKEW_GATES``), one buffer earlier for
+all 80 registers with no new load on the ICGx1. On this run's route, with the detailed router left out, that
+read::
+
+    u_cluster.u_request_queue.u_output_gate.u_icg: clock from clknet_leaf_9_core_clk to clknet_1_0__leaf_core_clk
+    after skew, slow: setup -2.83 ps at rq_out_data[23]; hold 11.39 ps at u_cluster.u_writeback.g_entry[1].rd[1]$_SDFF_PN0_/SI
+    after repair, slow: setup 13.62 ps at u_cluster.u_writeback.g_entry[1].u_gate.u_icg/ENA; hold 29.68 ps at u_bank.b2_old_tag[1]$_SDFF_PN0_/SI
+
+The tile has not been routed again with it. A second round on the rerouted database with its own extraction,
+so that the estimate starts from the final wires, has not been tried either. The clock slew
 miss and the hold miss at FF were not read further. The clock slew row is now in the pending list, so a run on
 this database reads OPEN and not FAIL (not run again).

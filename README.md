@@ -105,9 +105,9 @@ Open:
 - The tile's outputs and hold (`runs/tile_slvt_route.rst`). 37 of 253 crossbar outputs miss their budget by up
   to 13.2 ps and hold at FF misses by 2.1 ps on 10 endpoints; the ECO's estimate read +11.6 ps and +10.0 ps, and
   the routed tile came out about 25 ps worse on the outputs, as in `tile_eco_skew`. The request queue's 80
-  output registers cannot move up the tree, because they hang under its output gate. Clock slew at TT is 60.3 ps
-  on 2 pins, over signoff's 60 ps. Next: clock the request queue's output gate one buffer earlier, and a second
-  ECO round from the rerouted database's own extraction.
+  output registers could not move up the tree, because they hang under its output gate. The ECO on this commit
+  clocks that gate one buffer earlier, which its estimate reads as about 21 ps for those outputs, but the tile
+  has not been routed again with it. Clock slew at TT is 60.3 ps on 2 pins, over signoff's 60 ps.
 - The top's routing (`runs/top_route.rst`, `runs/top_spine.rst`). About 2,300 nets cross the middle of the
   first 64.8 um spine, and `top_step_103`'s detailed router left 9,945 violations after three passes there. The
   spine is now 86.4 um (die 594.216 x 329.94 um, 1.80 to 1) and the trunk's rule has double width only, since
