@@ -181,4 +181,4 @@ marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``
 sign-off run's DRC check passed. Its area is standard cells and macros. (g) Tracks over after five extra
 iterations of the global route with M2 and M3 derated to 0.6 and 0.45, in 9,750 gcells, leaving out the
 trunk's nets (``top_spine.rst``). (h) 32,944 violations after the detailed router's first pass (1 h 16 min on
-7 threads), with the tile's clock-tree views; its later passes are in ``top_spine.rst``.
+7 threads) and 6,643 after its second, with the tile's clock-tree views (``top_spine.rst``).

@@ -67,4 +67,18 @@ derating stays.
 ``ccx_top_place.png`` shows this run's placement. The cells fill the spine from the router port at the west end
 to about x = 450 um, densest in its middle rows, and leave its east end mostly empty.
 
-The detailed route of this run is recorded below once it has run.
+The detailed route (7 threads, stopped after three passes by ``DETAILED_ROUTE_END_ITERATION=2``) took 1 h 16 min
+for its first pass and 1 h 22 min for its second, at up to 24.7 GB:
+
+============  ====================  ====================
+pass          ``top_step_103``      ``top_tall_spine``
+============  ====================  ====================
+first         44,542                32,944
+second        10,578                6,643
+============  ====================  ====================
+
+After the second pass 5,735 of the 6,643 lie on M2, M3 and M4, 1,536 of them end-of-line keep-out on M2. The third
+pass had not ended when the session's runs were stopped, and where the violations lie was not read (the router
+writes its map only at the end). The route converges faster than ``top_step_103``'s but not yet to a finished
+top; the crossbars' logic packed in the spine's middle rows, which also sets the top's IR drop
+(``top_ir.rst``), is the next suspect.

@@ -112,8 +112,8 @@ Open:
   first 64.8 um spine, and `top_step_103`'s detailed router left 9,945 violations after three passes there. The
   spine is now 86.4 um (die 594.216 x 329.94 um, 1.80 to 1) and the trunk's rule has double width only, since
   its double spacing kept the global router from converging; the global route then has no overflow, and the
-  detailed router's first pass left 32,944 violations (44,542 before), still 80% on M2 to M4. Its later
-  passes had not ended when this was written. The top has not been run with the routed tile's views.
+  detailed router's first two passes left 32,944 and 6,643 violations (44,542 and 10,578 before), still mostly
+  on M2 to M4; its third pass was stopped. The top has not been run with the routed tile's views.
 - The top's power and IR checks stop on the locked limits: they give the four SRAMs' powers under the top's
   `[power]`, and the SRAMs are macros of the tile, not of the top's layout (`signoff/pending`, `ccx_top:power`
   and `ccx_top:ir`; signoff 1.6d gives the same message). Our own analysis reads 2.58% on VDD and 2.36% on VSS
