@@ -19,7 +19,11 @@ export ECO_SKEW_GATES = 1
 export ECO_SKEW_INPUT_SLACK = 80
 # The registers that move hang on new buffers of at most this many registers each
 export ECO_SKEW_GROUP = 8
-# Setup is repaired to 5 ps over zero on the extracted wires. Hold is repaired to 10 ps: the plan keeps 6 ps
-# for flat timing, and the cells that the repair adds are timed on estimates until they are routed.
+# A clock leaf's registers whose clock slew at SS exceeds this many ps on the ECO's extraction go onto a buffer
+# of their own. Sign-off's 60 ps at TT read 64.0 ps at SS here (run tile_slvt_route).
+export ECO_LEAF_SLEW = 52
+# Setup is repaired to 5 ps over zero on the extracted wires. Hold is repaired to 20 ps: the plan keeps 6 ps
+# for flat timing, the cells that the repair adds are timed on estimates until they are routed, and a repair
+# to 10 ps read -2.1 ps at FF in sign-off once routed (run tile_slvt_route).
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 20

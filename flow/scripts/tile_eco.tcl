@@ -161,20 +161,70 @@ dict for {name gate} $gates {
 
 # The new clock nets have no extraction, so their slew is read with their pins' load alone, which leaves
 # out their wires; it is written to the report as a check on the grouping.
-proc skew_slew {label} {
+proc skew_slew {label {pins {}} {what "the moved registers"}} {
+  if {$pins eq ""} { set pins $::skew_pins }
   set worst 0.0
   set worst_pin ""
-  foreach pin $::skew_pins {
+  foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
   }
-  eco_note [format "%s: clock slew at the moved registers at most %.1f ps (%s)" $label $worst $worst_pin]
+  eco_note [format "%s: clock slew at %s at most %.1f ps (%s)" $label $what $worst $worst_pin]
 }
 if {$moved_registers > 0} {
   skew_slew "after skew"
+}
+
+# 1b. Far sinks of a clock leaf
+# The tree builder's clusters can take a register far from its leaf's buffer: two registers of each of
+# four fill-queue entries sat about 50 um from their leaves' buffers, and their clock pins saw 60.3 ps of
+# slew at TT against sign-off's 60 ps (64.0 ps at SS on the ECO's extraction; run tile_slvt_route). Each
+# leaf's clock pins over ECO_LEAF_SLEW ps at SS go onto a buffer of their own, of the leaf buffer's master,
+# at their centre and under the net above the leaf, so that they keep the leaf's depth.
+set ::leaf_pins {}
+set far {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(ECO_LEAF_SLEW)} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set clock_iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set leaf [$clock_iterm getNet]
+  set buffer [eco_driver $leaf]
+  if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    eco_note "[get_full_name $pin]: its clock net [$leaf getName] has no buffer driver, left"
+    continue
+  }
+  eco_note [format "%s: clock slew %.1f ps at SS on %s" [get_full_name $pin] [get_property $pin slew_max] \
+    [$leaf getName]]
+  dict lappend far [$leaf getName] [list $clock_iterm $leaf $buffer $pin]
+}
+set leaf_buffers 0
+dict for {leaf_name members} $far {
+  lassign [lindex $members 0] clock_iterm leaf leaf_buffer pin
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco_leaf_buffer_$leaf_buffers]
+  set net [odb::dbNet_create $block eco_leaf_buffer_${leaf_buffers}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member clock_iterm leaf leaf_buffer pin
+    lassign [$clock_iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    lappend ::leaf_pins $pin
+  }
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  lappend rewired $leaf $net $parent
+  eco_note "eco_leaf_buffer_$leaf_buffers: [llength $members] registers of $leaf_name, from [$parent getName]"
+  incr leaf_buffers
 }
 
 # 2. Macro clock buffers over a ground strap
@@ -225,6 +275,9 @@ eco_repair
 eco_slacks "after repair"
 if {$moved_registers > 0} {
   skew_slew "after repair"
+}
+if {$leaf_buffers > 0} {
+  skew_slew "after repair" $::leaf_pins "the far sinks of clock leaves"
 }
 eco_note "$moved_registers registers clocked one level up, on [llength $skew_buffers] buffers"
 eco_route $rewired macro_clock_buffer_*
