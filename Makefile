@@ -82,8 +82,11 @@ $(TILE_WORK)/eco.key: $(TILE_WORK)/route.key FORCE
 	$(call key,$(TILE_WORK)/route.key flow/ccx_tile/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_util.tcl \
 	  flow/scripts/tile_eco.tcl,)
 
-$(TILE_WORK)/final.key: $(TILE_WORK)/eco.key FORCE
-	$(call key,$(TILE_WORK)/eco.key,)
+$(TILE_WORK)/eco2.key: $(TILE_WORK)/eco.key FORCE
+	$(call key,$(TILE_WORK)/eco.key flow/ccx_tile/eco2.mk,)
+
+$(TILE_WORK)/final.key: $(TILE_WORK)/eco2.key FORCE
+	$(call key,$(TILE_WORK)/eco2.key,)
 
 $(TILE_WORK)/views.key: $(TILE_WORK)/$(TILE_VIEW_STAGE).key FORCE
 	$(call key,$(TILE_WORK)/$(TILE_VIEW_STAGE).key flow/scripts/tile_views.tcl constraints/ccx_tile.func.sdc,$(TILE_VIEW_STAGE))
@@ -115,22 +118,28 @@ $(TILE_WORK)/route.done: $(TILE_WORK)/route.key $(TILE_WORK)/cts.done
 	touch $@
 
 # The ECO on the routed database (runs/tile_eco.rst) reads the route stage's 5_3_fillcell.odb and writes
-# 5_4_eco.odb, which becomes the 5_route.odb that the finishing stage reads. ORFS's 'run' pipes its log
-# through tee, so the stage is also judged by its report's last line, which must count no violation.
-# $(1) is the level's work folder, $(2) its flow command, $(3) its ECO settings and $(4) its ECO script.
+# 5_4_eco.odb; the tile's second round reads that and writes 5_5_eco.odb. The last round's database becomes
+# the 5_route.odb that the finishing stage reads. ORFS's 'run' pipes its log through tee, so the stage is
+# also judged by its report's last line, which must count no violation.
+# $(1) is the level's work folder, $(2) its flow command, $(3) its ECO settings, $(4) its ECO script and
+# $(5) the round's stem (ECO_REPORT_STEM).
 define eco_stage
-	rm -f $(1)/reports/asap7/$(notdir $(1))/base/5_4_eco.txt
-	$(2) DESIGN_CONFIG=$(3) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(2) DESIGN_CONFIG=$(3) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=5_4_eco
-	tail -1 $(1)/reports/asap7/$(notdir $(1))/base/5_4_eco.txt | grep -q '^detailed routing left 0 violations$$'
-	cp $(1)/results/asap7/$(notdir $(1))/base/5_4_eco.odb $(1)/results/asap7/$(notdir $(1))/base/5_route.odb
+	rm -f $(1)/reports/asap7/$(notdir $(1))/base/$(5).txt
+	$(2) DESIGN_CONFIG=$(3) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(5)_extract
+	$(2) DESIGN_CONFIG=$(3) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(5)
+	tail -1 $(1)/reports/asap7/$(notdir $(1))/base/$(5).txt | grep -q '^detailed routing left 0 violations$$'
+	cp $(1)/results/asap7/$(notdir $(1))/base/$(5).odb $(1)/results/asap7/$(notdir $(1))/base/5_route.odb
 endef
 
 $(TILE_WORK)/eco.done: $(TILE_WORK)/eco.key $(TILE_WORK)/route.done
-	$(call eco_stage,$(TILE_WORK),$(TILE_FLOW),flow/ccx_tile/eco.mk,flow/scripts/tile_eco.tcl)
+	$(call eco_stage,$(TILE_WORK),$(TILE_FLOW),flow/ccx_tile/eco.mk,flow/scripts/tile_eco.tcl,5_4_eco)
 	touch $@
 
-$(TILE_WORK)/final.done: $(TILE_WORK)/final.key $(TILE_WORK)/eco.done
+$(TILE_WORK)/eco2.done: $(TILE_WORK)/eco2.key $(TILE_WORK)/eco.done
+	$(call eco_stage,$(TILE_WORK),$(TILE_FLOW),flow/ccx_tile/eco2.mk,flow/scripts/tile_eco.tcl,5_5_eco)
+	touch $@
+
+$(TILE_WORK)/final.done: $(TILE_WORK)/final.key $(TILE_WORK)/eco2.done
 	$(TILE_ROUTE_FLOW) do-finish
 	$(TILE_ROUTE_FLOW) do-gds
 	touch $@
@@ -220,7 +229,7 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.key $(TOP_WORK)/cts.done
 	touch $@
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
-	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco.mk,flow/scripts/top_eco.tcl)
+	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco.mk,flow/scripts/top_eco.tcl,5_4_eco)
 	touch $@
 
 $(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco.done $(TILE_WORK)/final.done
@@ -229,14 +238,15 @@ $(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco.done $(TILE_WORK)/
 	touch $@
 
 # Stages by level
-.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-eco ccx_tile-final \
-  ccx_tile-views
+.PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-eco ccx_tile-eco2 \
+  ccx_tile-final ccx_tile-views
 ccx_tile-synth: $(TILE_WORK)/synth.done
 ccx_tile-floorplan: $(TILE_WORK)/floorplan.done
 ccx_tile-place: $(TILE_WORK)/place.done
 ccx_tile-cts: $(TILE_WORK)/cts.done
 ccx_tile-route: $(TILE_WORK)/route.done
 ccx_tile-eco: $(TILE_WORK)/eco.done
+ccx_tile-eco2: $(TILE_WORK)/eco2.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 

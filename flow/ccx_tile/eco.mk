@@ -1,7 +1,9 @@
 # Churchill-CCX tile: settings of the ECO on the routed database (flow/scripts/tile_eco.tcl)
 include flow/ccx_tile/route.mk
 
-# Stem of the stage's extraction, report and database in the flow's folders
+# The routed database that the stage reads, and the stem of its extraction, report and database in the
+# flow's folders
+export ECO_INPUT = 5_3_fillcell.odb
 export ECO_REPORT_STEM = 5_4_eco
 # The whole tile is routed again from the guides, with the placement kept: routing only the nets around the
 # changed cells stopped twice in the router's third pass with DRT-1231 on an untouched flop's D pin. The

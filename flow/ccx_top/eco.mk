@@ -1,7 +1,9 @@
 # Churchill-CCX top: settings of the ECO on the routed database (flow/scripts/top_eco.tcl)
 include flow/ccx_top/route.mk
 
-# Stem of the stage's extraction, report and database in the flow's folders
+# The routed database that the stage reads, and the stem of its extraction, report and database in the
+# flow's folders
+export ECO_INPUT = 5_3_fillcell.odb
 export ECO_REPORT_STEM = 5_4_eco
 # Only the nets around the changed cells are routed again: the top's first detailed route pass alone took
 # about 85 minutes.

@@ -3,7 +3,7 @@
 # and the detailed router, run on the rewritten database, read 352,143 violations halfway through its first
 # pass.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_REPORT_STEM).spef

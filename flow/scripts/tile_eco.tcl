@@ -1,7 +1,8 @@
 # Tile ECO on the routed database: the last violations of the routed tile, fixed with its routes kept
 #
-# Run by the Makefile after the route stage (ORFS 'run', RUN_SCRIPT). It reads 5_3_fillcell.odb and writes
-# 5_4_eco.odb, so that a second run starts from the same routed database.
+# Run by the Makefile after the route stage (ORFS 'run', RUN_SCRIPT). Its first round reads 5_3_fillcell.odb
+# and writes 5_4_eco.odb, so that a second run starts from the same routed database; its second round
+# (eco2.mk) reads 5_4_eco.odb with its own extraction, moves no clock pin and only repairs.
 #
 # What it changes, each for a cause read in the routed tile's sign-off run (runs/tile_budget.rst):
 # 1. Crossbar outputs whose launch register misses the port budget are clocked ECO_SKEW_LEVELS nets above
@@ -16,7 +17,7 @@
 # sign-off's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 
 source [file join [file dirname [info script]] eco_util.tcl]
 set block [ord::get_db_block]
@@ -261,6 +262,11 @@ foreach inst [$block getInsts] {
   }
   if {$best eq ""} {
     utl::error FLW 991 "[$inst getName] has no M5 ground strap over its row"
+  }
+  # A second round finds the buffers where the first one left them.
+  if {$best >= [$box xMin] && $best <= [$box xMax]} {
+    eco_note [format "%s: already over the ground strap at %.3f um" [$inst getName] [expr {$best / 1000.0}]]
+    continue
   }
   set x [expr {$best - [$box getDX] / 2}]
   set x [expr {$x - $x % $site_width}]

@@ -9,7 +9,7 @@
 # sign-off's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 
 source [file join [file dirname [info script]] eco_util.tcl]
 eco_begin

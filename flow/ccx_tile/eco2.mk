@@ -1,0 +1,18 @@
+# Churchill-CCX tile: settings of the ECO's second round on the routed database (flow/scripts/tile_eco.tcl)
+#
+# The first round's estimate leaves out the wires of the clock nets that it changes: the nets of its new
+# buffers and the new branches of the nets above them. Routed, the clock under those nets came later than
+# estimated, and run tile_eco_leaf read 8 outputs up to 10.5 ps short and hold at FF -5.5 ps on 8 scan
+# inputs, where the first round's estimate gave +13.6 ps and +14.7 ps. The second round reads the routed
+# database of the first with its own extraction, so that every clock net has its wires, changes no clock
+# net, and repairs setup and hold.
+include flow/ccx_tile/eco.mk
+
+export ECO_INPUT = 5_4_eco.odb
+export ECO_REPORT_STEM = 5_5_eco
+# No output moves up the tree and no clock leaf is split
+export ECO_SKEW_SLACK = -1000000
+export ECO_SKEW_GATES = 0
+export ECO_LEAF_SLEW = 1000000
+# Only the nets around the cells that the repair adds or resizes are routed again.
+export ECO_REROUTE = changed
