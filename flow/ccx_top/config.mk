@@ -68,6 +68,13 @@ export PLACE_DENSITY = 0.40
 # bounded at 1.03 it took 674 iterations and ended at overflow 0.099 and 0.94 m, with the mean position of
 # each crossbar input within 60 um of where it lay before the RTL change.
 export MAX_PLACE_STEP_COEF = 1.03
+# Each cell keeps a site free on either side in global and detailed placement. Most of the violations
+# that the detailed router left were end-of-line keep-outs at the cells' pins on M2 to M4 (top_step_103:
+# 3,565 on M2, 2,367 on M3 and 2,702 on M4 of 9,945), gathered in the densest bins of the router port
+# and the spine's centre, and the top's drop on the placed tall spine sat in the rails under the same
+# packed cells (runs/top_ir.rst).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SCAN_CHAINS = core_clk:32 core_clk:33 core_clk:34 mem_clk:35
 # The routability pass inflated cells and went back to its snapshot again and again in the register
 # guides, so their placement never settled. Routing is judged at global route instead.

@@ -60,6 +60,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 946 "[llength $channel_rows] rows and $channel_taps taps taken out of the channels below the spine"
 
+# The detailed placer pads every cell with CELL_PAD_IN_SITES_DETAIL_PLACEMENT sites on either side, taps
+# too, and fails on fixed cells whose pads meet (DPL-0011: 49 registers one site from a tap), so the
+# groups keep twice that gap to what is placed.
+set ::cell_pad [expr {2 * ([info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0)}]
+
 # Occupied sites in each row: taps and anything else placed so far. The flow sources this file
 # inside a procedure, so what the procedures share is global.
 set ::rows {}
@@ -95,11 +100,12 @@ proc place_in_rows {insts row_ys x0 x1 {fill 1.0}} {
     set origin_x [lindex [$row getOrigin] 0]
     set x [expr {$origin_x + (($x0 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
     set intervals [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    set pad [expr {$::cell_pad * $site_width}]
     while {[llength $remaining]} {
       set inst [lindex $remaining 0]
       set width [[$inst getMaster] getWidth]
       if {$x + $width > $x1} break
-      if {![free_at $intervals $x [expr {$x + $width}]]} {
+      if {![free_at $intervals [expr {$x - $pad}] [expr {$x + $width + $pad}]]} {
         incr x $site_width
         continue
       }
@@ -140,6 +146,11 @@ proc instances_of {prefixes} {
 # 1,032 flops filled 10 um bins to 92 to 100%, and those bins held 15% of the 9,945 violations that
 # three passes of detailed routing left.
 set ::register_fill 0.5
+# The router port's block takes a third of its rows' sites. At half, global placement filled the gaps
+# with the port's logic and clock buffers, and its 10 um bins held 72 to 82% of their area in cells
+# (run top_tall_spine, global route), the densest of the top; the same block held the most violations
+# of top_step_103's detailed route.
+set router_fill 0.33
 
 # Bands beside the tiles, inset from the tile's ends and kept off its edge, so that port and repair
 # buffers can still be legalized along the edge
@@ -208,7 +219,7 @@ foreach inst [$block getInsts] {
     set site_width [[[dict get $::rows $gate_y] getSite] getWidth]
     set new_x ""
     for {set x $x0} {$x + $flop_width <= $x1} {incr x $site_width} {
-      if {[free_at $others $x [expr {$x + $flop_width}]]
+      if {[free_at $others [expr {$x - $::cell_pad * $site_width}] [expr {$x + $flop_width + $::cell_pad * $site_width}]]
           && ($new_x eq "" || abs($x - $gate_x) < abs($new_x - $gate_x))} {
         set new_x $x
       }
@@ -247,5 +258,5 @@ set middle [expr {($spine_low + $spine_high) / 2}]
 set middle_rows [lsort -integer -command [list apply {{middle a b} {
   expr {abs($a - $middle) - abs($b - $middle)}
 }} $middle] [lmap y $row_ys {expr {$y > $spine_low && $y < $spine_high ? $y : [continue]}}]]
-place_in_rows $registers $middle_rows [expr {$core_x + $band}] [expr {$core_x + 6 * $band}] $::register_fill
+place_in_rows $registers $middle_rows [expr {$core_x + $band}] [expr {$core_x + 6 * $band}] $router_fill
 utl::info FLW 942 "router port: [llength $registers] registers at the west end"
