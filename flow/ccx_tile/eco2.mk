@@ -14,5 +14,8 @@ export ECO_REPORT_STEM = 5_5_eco
 export ECO_SKEW_SLACK = -1000000
 export ECO_SKEW_GATES = 0
 export ECO_LEAF_SLEW = 1000000
+# The setup repair's buffer removal crashed here (signal 11 in Resizer::stitchTrees, called from
+# UnbufferMove on rq_out_data[78]'s path), so the second round removes no buffer.
+export ECO_SETUP_ARGS = -skip_buffer_removal
 # Only the nets around the cells that the repair adds or resizes are routed again.
 export ECO_REROUTE = changed

@@ -60,9 +60,11 @@ proc eco_begin {} {
 # The scan flops may grow here: SDF* is on the dont-use list so that synthesis maps to plain flops for the
 # scan swap, which also kept the repair from sizing the tile's output registers, whose clock to QN was 92.4 ps
 # of the 174.7 ps from clock to port (run tile_eco_reroute).
+# ECO_SETUP_ARGS, where set, adds flags to the setup repair.
 proc eco_repair {} {
   unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  set extra [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$extra
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
