@@ -74,3 +74,53 @@ bump column) reads 27.24 mV (4.32%) on VDD and 20.54 mV (3.26%) on VSS, every ti
 and 615 spine cells still over 12.6 mV, all at x = 175 to 400 um. Wider M9 straps read better but break the
 2 um width limit. So the spine's centre needs its cells spread or more vias to its rails (M5 carries 8% of its
 tracks in the global route), which has not been tried; the grid change is not in the flow yet.
+
+After the clock tree (``top_grid_cts``)
+---------------------------------------
+
+The same grid of M7, M8 and M9, built on the clocked database of ``top_tall_spine`` (``4_cts.odb``, placement
+estimates for the loads, feed points of that grid) reads 13.19 mV (2.09%) on VDD and 14.14 mV (2.25%) on VSS,
+against 4.32% and 3.26% on the placed database. The top's cells draw 102.0 mW there (128.1 mW placed). Before the
+tree, each line-fill clock gate drives its registers' whole clock net, and the power of that net's switching is
+drawn at the gate, so 64 gates packed in the spine's centre drew the gated trees' power in a few grid squares;
+after it, that power is spread over the leaf buffers beside the registers. A placed database therefore
+overstates the spine's drop, and the top's drop is judged from the clock tree on. The worst points are now
+placement repair buffers in the spine's lowest rows (``place22838`` at 222.0, 122.9 um on VDD; ``place22854``
+at 367.4, 123.1 um on VSS); every tile reads under 12 mV (1.88%). The grid is in the flow from run
+``top_pad_v7`` on, with its feed points regenerated (``make bump-sources``: 42 bumps a rail, 15 points a bump).
+
+
+On run ``top_pad_v7`` (``top_pad_v7_ir``)
+-----------------------------------------
+
+The same analysis on ``top_pad_v7``'s global-route database (padded cells, the grid of M7 to M9 in the flow,
+feed points of ``signoff/ccx_top.bumps.toml``), placement estimates for the loads. The flow connects the
+supplies of the cells that the clock tree and the repairs add only in its later stages: 4,312 cells had no
+VDD net there, and psm drew 0.4630 W against the 0.4816 W of the cells and tiles, which the script failed. On a
+copy with ``global_connect`` run first (the top's cells 104.4 mW, 481.6 mW in all)::
+
+    FAIL  VDD worst drop 13.198 mV (2.095% of 0.63 V) at place23379/VDD (221.5350, 123.3900), limit 2.00% (12.600 mV)
+    PASS  VSS worst drop 12.245 mV (1.944% of 0.63 V) at u_linefill.taken_tag\[118\]$_DFF_P_/VSS (371.8710, 123.6600), limit 2.00% (12.600 mV)
+
+Both worst points lie in the spine's lowest rows, 1.6 and 1.9 um above the bottom tiles (the spine spans
+y = 121.77 to 208.17 um). The spine's lowest VDD strap on M6 is at y = 127.1 um, so the rows below it draw their current up the
+0.12 um M5 straps from one side only, where the rows further up have a VDD strap on M6 within 2.7 um on either
+side. VDD misses by 0.6 mV.
+
+M5 at half the pitch (``top_m5_half``): the clocked database of ``top_pad_v7`` (``4_cts.odb``, supplies
+connected), its grid rebuilt with M5 straps every 2.7 um instead of 5.4 um, everything else unchanged (on the
+global-route database the rebuild stopped, PDN-0179, since the flow blocks M8 there for the routers). The same
+database with the flow's grid read first::
+
+    FAIL  VDD worst drop 13.213 mV (2.097% of 0.63 V) at place23379/VDD (221.5350, 123.3900), limit 2.00% (12.600 mV)
+    PASS  VSS worst drop 12.243 mV (1.943% of 0.63 V) at u_linefill.taken_tag\[118\]$_DFF_P_/VSS (371.8710, 123.6600), limit 2.00% (12.600 mV)
+
+and with M5 at 2.7 um::
+
+    PASS  VDD worst drop 11.849 mV (1.881% of 0.63 V) at u_tile7/VDD (525.4200, 61.7430), limit 2.00% (12.600 mV)
+    PASS  VSS worst drop 11.794 mV (1.872% of 0.63 V) at u_tile2/VSS (382.4280, 267.8130), limit 2.00% (12.600 mV)
+
+The spine's worst point now lies under the tiles' (11.8 mV, the tile's current drawn at its centre from every
+M6 pin strap, which is pessimistic). The flow takes M5 at 2.7 um from commit after ``top_pad_v7``; the straps
+take 12% of M5's tracks and twice as many via stacks to the rails in the spine, whose effect on the detailed
+route has not been run. These are placement estimates; the drop on extracted wires is not known.

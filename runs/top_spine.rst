@@ -82,3 +82,33 @@ pass had not ended when the session's runs were stopped, and where the violation
 writes its map only at the end). The route converges faster than ``top_step_103``'s but not yet to a finished
 top; the crossbars' logic packed in the spine's middle rows, which also sets the top's IR drop
 (``top_ir.rst``), is the next suspect.
+
+Padded cells, a sparser router port and the new grid (``top_pad_v7``)
+---------------------------------------------------------------------
+
+The flow of commit b1b2d90, in a build of its own on 7 threads, with the views of the routed tile of run
+``tile_slvt_route`` (its mean clock latency at SS reads 178.6 ps there, against 212.1 ps in the clock-tree
+views). Every cell keeps a site free on either side in global and detailed placement
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` at 1), the router port's
+registers take a third of their rows' sites instead of half, and the top's grid is the M7 to M9 grid of
+``top_ir.rst``. The first try stopped in detailed placement on 49 fixed registers one site from a tap
+(DPL-0011: the placer pads both), so the register groups now keep two sites to what is placed.
+
+The densest 10 um bins of the legalized placement (cells' area over the bin's, taps left out), against the
+same bins of ``top_tall_spine`` after its clock tree and global route:
+
+=====================================  ====================  ====================
+bins                                   ``top_tall_spine``    ``top_pad_v7``
+=====================================  ====================  ====================
+router port's block (x = 10 to 60 um)  57 to 82%             41 to 57%
+spine's centre (x = 190 to 410 um)     up to 60%             up to 41%
+=====================================  ====================  ====================
+
+(``top_pad_v7``'s figures are before the tree, whose buffers add a few points.) The placement repair went from
+-15.2 to +2.97 ps, the clock tree stage's repair from -645.9 ps (a clone of the line-fill word gate's enable)
+to +0.071 ps, hold +5.04 ps with 320 buffers, and the trunk read::
+
+    [INFO FLW-0958] leaves balanced: registers 513.3 ps (roots 292.6 ps), tile pins 339.4 ps, tile latency 178.6 ps, offset -4.6 ps
+
+The global route ended with no overflow (1,430,624 um), and its repair went from -62.0 to +0.301 ps.
+``ccx_top_place.png`` now shows this run's placement.

@@ -11,7 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the pitch of M6 and M7. At 5.4 um the spine's lowest rows, below its first VDD strap on M6, drew
+# their current up the M5 straps from one side only and read 2.10% on VDD after the clock tree of run
+# top_pad_v7 (placement estimates); at 2.7 um the same database read 1.88% and 1.87%, a tile the worst
+# (runs/top_ir.rst). M5 carried about 8% of its tracks in the global route.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 repeats with the tile pitch, 24 pairs to a tile, with a VDD and a VSS strap just to either side
 # of every tile's middle. The IR analysis draws a tile's current at the middle of its M6 pin straps, and
