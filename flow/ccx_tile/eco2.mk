@@ -17,5 +17,7 @@ export ECO_LEAF_SLEW = 1000000
 # The setup repair's buffer removal crashed here (signal 11 in Resizer::stitchTrees, called from
 # UnbufferMove on rq_out_data[78]'s path), so the second round removes no buffer.
 export ECO_SETUP_ARGS = -skip_buffer_removal
-# Only the nets around the cells that the repair adds or resizes are routed again.
-export ECO_REROUTE = changed
+# The whole tile is routed again from the guides, as in the first round. Routing only the 11,391 nets around the
+# 327 cells that the repair had changed stalled at 123 and 122 violations in the detailed router's sixth and
+# seventh passes (run tile_eco_round2), where the first round's whole route converged in seven.
+export ECO_REROUTE = all
