@@ -87,7 +87,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        (``runs/tile_budget.rst``: VDD 0.364%, VSS 0.405% against 0.4%, open; 1.37% in ``runs/tile_route.rst``).
        Signoff ``ir`` at the tile of the present flow: 0.289% (``runs/tile_slvt_route.rst``, met). Signoff ``ir``
        at the top stops on the locked limits; our own top analysis (``scripts/top_ir.tcl``) reads VDD 2.58% on
-       ``top_step_103`` and the flat IR script 3.36% from it (``runs/top_ir.rst``, open).
+       ``top_step_103`` and the flat IR script 3.36% from it (``runs/top_ir.rst``, open). After the clock tree of
+       ``top_pad_v7``, on placement estimates, the grid with M5 at half the pitch reads 1.88% and 1.87%
+       (``top_m5_half``), not yet on an extracted top.
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
@@ -162,7 +164,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        holds +1.1 ps at FF on an input port, under the 6 ps (``runs/tile_budget.rst``, open in
        ``signoff/pending``); ``tile_grid`` held +6.8 ps. The tile's ECO stage repairs hold to 10 ps on its
        estimate, and the routed tile then held +4.6 ps (``tile_eco_skew``) and -2.1 ps (``tile_slvt_route``) at
-       FF, open. Flat timing on ``top_step_103`` read hold -40.9 ps at FF in the top's own registers
+       FF; repaired to 20 ps on the estimate, -5.5 ps (``tile_eco_leaf``), since the estimate left out the wires
+       of the clock nets that the ECO edits. A second round on the routed tile's own extraction repairs it to
+       20.0 ps on its estimate and has not been routed to the end (``runs/tile_eco_rounds.rst``), open. Flat timing on ``top_step_103`` read hold -40.9 ps at FF in the top's own registers
        (``runs/top_route.rst``).
    * - R18
      - minor

@@ -59,3 +59,10 @@ equalled sign-off's figures of the first round (setup -10.30 ps at ``rq_out_data
 
 with 27 cells swapped to a faster threshold and 35 hold buffers; 327 cells were new, resized or moved, and 11,391
 nets, those of the changed cells, of the cells beside them and of the wires across them, were routed again.
+
+Its detailed route of those nets went 11,619, 1,273, 940, 176, 129, 123 and 122 violations in its first seven
+passes (about 35 minutes for the first, 5 to 20 for each of the others, on 8 threads beside the top's detailed
+route on 7), where the first round's route of the whole tile had converged in seven (10,341, 1,644, 1,350, 57, 9,
+9, 0). It was stopped in its eighth pass, so the tile was not finished or signed off with the second round, and
+the top's views are still those of ``tile_slvt_route``. The second round now routes the whole tile again as
+well (``ECO_REROUTE = all``, commit 9259ea5), which has not been run.

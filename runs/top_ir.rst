@@ -121,6 +121,6 @@ and with M5 at 2.7 um::
     PASS  VSS worst drop 11.794 mV (1.872% of 0.63 V) at u_tile2/VSS (382.4280, 267.8130), limit 2.00% (12.600 mV)
 
 The spine's worst point now lies under the tiles' (11.8 mV, the tile's current drawn at its centre from every
-M6 pin strap, which is pessimistic). The flow takes M5 at 2.7 um from commit after ``top_pad_v7``; the straps
+M6 pin strap, which is pessimistic). The flow takes M5 at 2.7 um from commit 5d17c51 on; the straps
 take 12% of M5's tracks and twice as many via stacks to the rails in the spine, whose effect on the detailed
 route has not been run. These are placement estimates; the drop on extracted wires is not known.

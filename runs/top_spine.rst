@@ -112,3 +112,19 @@ to +0.071 ps, hold +5.04 ps with 320 buffers, and the trunk read::
 
 The global route ended with no overflow (1,430,624 um), and its repair went from -62.0 to +0.301 ps.
 ``ccx_top_place.png`` now shows this run's placement.
+
+Its detailed route (7 threads, beside the tile's ECO on 8) took 1 h 22 min for its first pass and 1 h 32 min
+for its second, at up to 25.4 GB:
+
+============  ====================  ====================  ====================
+pass          ``top_step_103``      ``top_tall_spine``    ``top_pad_v7``
+============  ====================  ====================  ====================
+first         44,542                32,944                30,204
+second        10,578                6,643                 5,772
+============  ====================  ====================  ====================
+
+The padding and the sparser router port took 8% off the first pass and 13% off the second against
+``top_tall_spine``. The third pass was running when the session's runs were stopped at its landing, and where
+the violations lie was not read (the router writes its map only at the end). The flow of this run has M5 straps
+5.4 um apart; the flow from commit 5d17c51 has them 2.7 um apart, which adds via stacks to the rails in the
+spine and has not been routed.
