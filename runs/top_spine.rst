@@ -124,7 +124,7 @@ second        10,578                6,643                 5,772
 ============  ====================  ====================  ====================
 
 The padding and the sparser router port took 8% off the first pass and 13% off the second against
-``top_tall_spine``. The third pass was running when the session's runs were stopped at its landing, and where
+``top_tall_spine``. The third pass was running when the session's runs were stopped, and where
 the violations lie was not read (the router writes its map only at the end). The flow of this run has M5 straps
 5.4 um apart; the flow from commit 5d17c51 has them 2.7 um apart, which adds via stacks to the rails in the
 spine and has not been routed.

@@ -119,7 +119,7 @@ Open:
   violations after three passes on the first 64.8 um spine. On the 86.4 um spine with padded cells and a sparser
   router port (`top_pad_v7`) the global route has no overflow, setup closes after it on estimates (+0.301 ps),
   and the detailed router's first pass left 30,204 violations (32,944 in `top_tall_spine`, 44,542 in
-  `top_step_103`); its second pass left 5,772 (6,643 and 10,578), and the third was stopped at this commit's landing. The top has not been routed to the end with any flow since `top_step_103`.
+  `top_step_103`); its second pass left 5,772 (6,643 and 10,578), and the third was stopped unfinished. The top has not been routed to the end with any flow since `top_step_103`.
 - The top's power and IR checks stop on the locked limits: they give the four SRAMs' powers under the top's
   `[power]`, and the SRAMs are macros of the tile, not of the top's layout (`signoff/pending`, `ccx_top:power`
   and `ccx_top:ir`; signoff 1.6d gives the same message). Our own analysis reads 2.58% on VDD and 2.36% on VSS
