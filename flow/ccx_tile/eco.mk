@@ -24,8 +24,10 @@ export ECO_SKEW_GROUP = 8
 # A clock leaf's registers whose clock slew at SS exceeds this many ps on the ECO's extraction go onto a buffer
 # of their own. Sign-off's 60 ps at TT read 64.0 ps at SS here (run tile_slvt_route).
 export ECO_LEAF_SLEW = 52
-# Setup is repaired to 5 ps over zero on the extracted wires. Hold is repaired to 20 ps: the plan keeps 6 ps
-# for flat timing, the cells that the repair adds are timed on estimates until they are routed, and a repair
-# to 10 ps read -2.1 ps at FF in sign-off once routed (run tile_slvt_route).
+# Setup is repaired to 5 ps over zero on the extracted wires, and hold to 10 ps. This round's estimate leaves
+# out the wires of the clock nets that it edits, so its hold figure is not final either way: a repair to 10 ps
+# read -2.1 ps at FF once routed (run tile_slvt_route) and one to 20 ps -5.5 ps (run tile_eco_leaf), whose
+# extra buffers took the cell area from 3,688.3 to 3,852.6 um2 and the utilization to 56.9%. The second round
+# (eco2.mk) repairs hold on the routed result's own extraction.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 20
+export ECO_HOLD_MARGIN = 10

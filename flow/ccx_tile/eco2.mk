@@ -14,6 +14,10 @@ export ECO_REPORT_STEM = 5_5_eco
 export ECO_SKEW_SLACK = -1000000
 export ECO_SKEW_GATES = 0
 export ECO_LEAF_SLEW = 1000000
+# Hold is repaired to 10 ps: this round's estimate before its repair equalled sign-off's figures of the routed
+# first round (-10.30 ps setup, -5.52 ps hold, run tile_eco_round2), so only the cells that it adds are timed on
+# estimates, and the plan keeps 6 ps for flat timing.
+export ECO_HOLD_MARGIN = 10
 # The setup repair's buffer removal crashed here (signal 11 in Resizer::stitchTrees, called from
 # UnbufferMove on rq_out_data[78]'s path), so the second round removes no buffer.
 export ECO_SETUP_ARGS = -skip_buffer_removal
