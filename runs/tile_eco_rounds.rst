@@ -66,3 +66,54 @@ route on 7), where the first round's route of the whole tile had converged in se
 9, 0). It was stopped in its eighth pass, so the tile was not finished or signed off with the second round, and
 the top's views are still those of ``tile_slvt_route``. The second round now routes the whole tile again as
 well (``ECO_REROUTE = all``, commit 9259ea5), which has not been run.
+
+Both rounds at 10 ps of hold (``tile_eco_hold10``)
+--------------------------------------------------
+
+The flow of commit 30f9d01, built from an empty build folder with ``make ccx_tile-views NUM_CORES=14`` and then
+``signoff run signoff/ccx_tile.toml --record``. Since the second round repairs hold on the first round's routed
+extraction, both rounds now repair hold to 10 ps instead of 20 ps. The stages up to the route reproduced
+``tile_slvt_route``: the same 207,860 um of global route and the same estimate before the ECO (setup -30.73 ps
+at ``rq_out_data[23]``, hold 29.68 ps). The router's pass counts differ from the 8-thread run (6,893, 1,391,
+1,101, 58, 5, 5, 0). The first round's report::
+
+    after repair, slow: setup 13.62 ps at u_cluster.u_writeback.g_entry[1].u_gate.u_icg/ENA; hold 29.68 ps at u_bank.b2_old_tag[1]$_SDFF_PN0_/SI
+    after repair, fast: setup 93.41 ps at rt_out_data[19]; hold 10.01 ps at u_cluster.u_writeback.g_entry[0].rd[2]$_SDFF_PN0_/SI
+    109 cells new, resized or moved
+
+so the 20 ps repair of ``tile_eco_leaf`` had changed 1,673 cells where this one changed 109. The whole tile was
+routed again (6,890, 1,384, 1,022, 35, 4, 4, 0). The second round read the routed result and repaired it::
+
+    before, slow: setup -12.78 ps at rq_out_data[78]; hold 18.03 ps at u_cluster.u_return_buffer.g_entry[1].word[34]$_DFF_P_/D
+    before, fast: setup 73.50 ps at rq_out_valid; hold -3.65 ps at u_bank.lf_miss_line[24]$_SDFFE_PN0P_/SI
+    after repair, slow: setup 4.98 ps at rq_out_data[70]; hold 32.63 ps at u_bank.u_fill_queue.g_entry[1].value[60]$_DFF_P_/D
+    after repair, fast: setup 76.28 ps at rt_out_data[19]; hold 10.16 ps at u_bank.u_fill_queue.g_entry[1].value[1]$_DFF_P_/D
+    134 cells new, resized or moved
+    every signal net routed again (25957 nets with wires)
+    detailed routing left 0 violations
+
+with 98 hold buffers, and its whole route converged in seven passes (7,040, 1,434, 1,091, 32, 2, 2, 0; 21 min).
+On 14 threads the tile took about 2 h 10 min from synthesis to its views. Sign-off passed every check but
+slack, whose only failure was the pending row of the misses that this run closed; with the row taken out, the
+run with ``--record`` gave SIGNOFF PASS (``ccx_tile_signoff.txt``)::
+
+    pass output_setup/func/SS: 0.005234 ns (at least 0), u_bank.u_return_queue.out_data[19]$_SDFFE_PN0P_/QN to rt_out_data[19]
+    pass hold/func/FF: 0.008173 ns (at least 0), rq_in_data[35] to u_bank.u_sram1.u_macro/addr_in[0]
+
+==========================  ==================  ==================
+figure                      ``tile_eco_leaf``   ``tile_eco_hold10``
+==========================  ==================  ==================
+worst output setup at SS    -10.5 ps (8 miss)   +5.2 ps
+worst hold at FF            -5.5 ps             +8.2 ps
+cell area                   3,852.6 um2         3,703.3 um2
+utilization                 56.9%               56.0%
+placed cells                27,353              25,890
+clock slew at TT            43.4 ps             42.7 ps
+clock latency at SS (mean)  205.2 ps            205.8 ps
+clock skew                  54.7 ps             52.2 ps
+IR drop (VDD)               0.289%              0.289%
+==========================  ==================  ==================
+
+The second round's estimate after its repair (4.98 ps and 10.16 ps) came within 0.3 ps of sign-off on setup
+and 2.0 ps on hold, where its new buffers were timed before they were routed. Hold at FF keeps the 6 ps that the plan
+reserves for flat timing, by 2.2 ps. The utilization is at the top edge of the project's 54% +/- 2.
