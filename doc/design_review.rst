@@ -165,8 +165,10 @@ four-state runs, and the top's sign-off run) have not been run yet.
        ``signoff/pending``); ``tile_grid`` held +6.8 ps. The tile's ECO stage repairs hold to 10 ps on its
        estimate, and the routed tile then held +4.6 ps (``tile_eco_skew``) and -2.1 ps (``tile_slvt_route``) at
        FF; repaired to 20 ps on the estimate, -5.5 ps (``tile_eco_leaf``), since the estimate left out the wires
-       of the clock nets that the ECO edits. A second round on the routed tile's own extraction repairs it to
-       20.0 ps on its estimate and has not been routed to the end (``runs/tile_eco_rounds.rst``), open. Flat timing on ``top_step_103`` read hold -40.9 ps at FF in the top's own registers
+       of the clock nets that the ECO edits. A second round on the routed tile's own extraction now repairs hold to
+       10 ps, and the tile routed with both rounds holds +8.2 ps at FF in its passing sign-off
+       (``tile_eco_hold10``, ``runs/tile_eco_rounds.rst``), over the 6 ps. Flat timing at FF on that tile waits
+       for a routed top, open. Flat timing on ``top_step_103`` read hold -40.9 ps at FF in the top's own registers
        (``runs/top_route.rst``).
    * - R18
      - minor

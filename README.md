@@ -11,16 +11,16 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 
 ![routed tile](runs/ccx_tile_route.png)
 
-The routed tile after the first round of its ECO, run `tile_eco_leaf` (commit 52aa095's flow). The routed top of run `top_step_103`, with its detailed router's violations left in, is
+The routed tile after both rounds of its ECO, run `tile_eco_hold10` (commit 30f9d01's flow), which passes sign-off. The routed top of run `top_step_103`, with its detailed router's violations left in, is
 `runs/ccx_top_route.png`, and the placed top of run `top_pad_v7` (padded cells, commit b1b2d90's flow) is
 `runs/ccx_top_place.png`.
 
 ## Targets
 
 Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from the runs named in the last
-column, whose records are in `runs/`, or from `signoff run signoff/ccx_tile.toml` (the tile's whole run on
-`tile_eco_leaf`, `runs/tile_eco_rounds.rst`, commit 52aa095's flow; the flow of this commit adds the ECO's second
-round, which has not been routed to the end) and `signoff run signoff/ccx_top.toml`
+column, whose records are in `runs/`, or from `signoff run signoff/ccx_tile.toml --record` (the tile's whole run on
+`tile_eco_hold10`, `runs/tile_eco_rounds.rst`, commit 30f9d01's flow, built from an empty build folder on 14
+threads) and `signoff run signoff/ccx_top.toml`
 (the top's whole run on `top_step_103`, `runs/top_route.rst`). Run `top_step_103` is branch `top-pass1`
 (commits 372254a to 99d8ee0) on the views and GDS of `tile_budget`, and its detailed route was stopped after
 three passes with 9,945 violations, so its timing figures are those of an unfinished route. The top's flow
@@ -31,31 +31,31 @@ apart) and the tile's ECO. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk, tile | 1.1765 ns, no negative slack | routed, sign-off extraction: internal paths pass; 8 of 253 crossbar outputs miss their 960 ps budget at SS by up to 10.5 ps (`rq_out_data[78]`, 23.7 ps in all), and hold at FF misses by 5.5 ps on 8 scan inputs; signoff `slack` open (37 outputs up to 13.2 ps and hold -2.1 ps in `tile_slvt_route`); the ECO's second round did not finish its detailed route (stopped at 122 violations) | `tile_eco_leaf` |
+| core_clk, tile | 1.1765 ns, no negative slack | met: +5.2 ps at SS (crossbar output `rt_out_data[19]` against its 960 ps budget), hold +8.2 ps at FF and +31.6 ps at SS, in both modes (signoff `slack` passes) | `tile_eco_hold10` |
 | core_clk, top | 1.1765 ns, no negative slack | sign-off on the unfinished route of `top_step_103`: setup -88.3 ps on 249 endpoints, hold -50.6 ps at SS and -40.9 ps at FF; flat (both netlists and extractions): setup -98.3 ps at SS on 287 endpoints. Run `top_pad_v7` (commit b1b2d90's flow, the routed tile's views): +0.071 ps after the tree's repair and +0.301 ps after the global route's, hold +5.04 ps (not routed) | `top_step_103`, `top_pad_v7` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
 | mem_clk | 1.8762 ns, no negative slack | not yet measured with a tree | |
-| scan shift | 100 MHz (10 ns) on both clocks | tile: setup passes in shift mode (+5.38 ns), hold at FF misses by 5.5 ps as in functional mode; top: hold misses by 50.6 ps at SS in shift mode on the unfinished route | `tile_eco_leaf`, `top_step_103` |
+| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: hold misses by 50.6 ps at SS in shift mode on the unfinished route | `tile_eco_hold10`, `top_step_103` |
 | router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
 | memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
-| utilization of the tile | 54% | 56.9% routed after the ECO (signoff's figure; over the project's 54% +/- 2, since the ECO's hold repair to 20 ps added cells: 3,852.6 um2 of cells against 3,688.3 in `tile_slvt_route`, which read 55.9%) | `tile_eco_leaf` |
+| utilization of the tile | 54% | 56.0% routed after both ECO rounds (signoff's figure; inside the project's 54% +/- 2 at its edge; 56.9% in `tile_eco_leaf`, whose first round repaired hold to 20 ps) | `tile_eco_hold10` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
 | top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, on this commit, with an 86.4 um spine (global route without overflow); 547.992 x 316.44 um, 1.73 to 1, in `top_step_103` | top floorplan setting, `top_tall_spine` |
-| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat, the old tree of `top_step_103`: 629.4 to 812.9 ps (not met); on the clock-tree estimates of `top_pad_v7`: tile pins at 339.4 ps on average, the tile's registers 178.6 ps after its pin in the routed tile's view at SS (205.2 ps in the sign-off of `tile_eco_leaf`, which drives the clock pin from a cell), the top's registers at 513.3 ps on average; the routed trunk of `top_step_103` came out about 60 ps over its estimate (`runs/clock_insertion.rst`, `runs/top_spine.rst`) | `top_step_103`, `top_pad_v7` |
-| clock skew | at most 100 ps | routed flat, `top_step_103`: 183.5 ps (not met); tile alone: 54.7 ps (signoff's figure); the tile's clock slew now passes (43.4 ps at most, 60.3 ps in `tile_slvt_route`) | `top_step_103`, `tile_eco_leaf` |
+| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat, the old tree of `top_step_103`: 629.4 to 812.9 ps (not met); on the clock-tree estimates of `top_pad_v7`: tile pins at 339.4 ps on average, the tile's registers 178.6 ps after its pin in the routed tile's view at SS (205.8 ps in the sign-off of `tile_eco_hold10`, which drives the clock pin from a cell), the top's registers at 513.3 ps on average; the routed trunk of `top_step_103` came out about 60 ps over its estimate (`runs/clock_insertion.rst`, `runs/top_spine.rst`) | `top_step_103`, `top_pad_v7` |
+| clock skew | at most 100 ps | routed flat, `top_step_103`: 183.5 ps (not met); tile alone: 52.2 ps (signoff's figure); the tile's clock slew passes (42.7 ps at most, 60.3 ps in `tile_slvt_route`) | `top_step_103`, `tile_eco_hold10` |
 | SLVT cells | at most 28% | clock cells only (589 in the tile at its clock tree, about 2%); not yet counted on a routed top of this flow | `tile_wide_cts`, `tile_slvt_route` |
 | static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 3.36% on VDD and 3.11% on VSS (not met), from our own top analysis on `top_step_103` and the tile's sign-off map of `tile_eco_skew`, two different tile builds, so an estimate (`runs/top_ir.rst`) | `top_ir_step_103` |
 | static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`): 2.58% on VDD and 2.36% on VSS on `top_step_103` (not met). After the clock tree of `top_pad_v7`, placement estimates: 2.10% on VDD at the spine's lowest rows and 1.94% on VSS with that run's grid; 1.88% and 1.87% with M5 at half the pitch, which the flow now has (a tile the worst); a placed database, before the tree, overstates the spine's drop (`runs/top_ir.rst`) | `top_ir_step_103`, `top_pad_v7_ir`, `top_m5_half` |
-| static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_eco_leaf` |
+| static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_eco_hold10` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 20,814 (THREADS = 4) | `tile_route` |
-| placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 27,353 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_eco_leaf` |
+| placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 25,890 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_eco_hold10` |
 | synthesized cells, top's own logic | at most 1.5 x 36,000 | 42,455 (planned 18,000) | `top_step_103` |
 | issue rate, power-virus workload | at least 6,000 per 1,000 cycles | 7,554 | bench `+test=workload` |
 | issue rate, best run | at least 7,800 per 1,000 cycles | 7,895 | bench `+test=compute` |
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors listed; tile run: 2) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile (`tile_eco_leaf`): open on slack, and FAIL on the pending list's clock-slew row, which no longer fails (now taken out), and on the recorded cell area of `runs/signoff.csv`, which this run was not recorded over; every other check passed with DRC and LVS; top: its first whole run read FAIL only because the branch's older pending list still held rows for checks that now pass; open are routing, lvs, slack, clocks, electrical and levels, power and ir stopped on the locked limits, and drc was stopped after 70 of its 352 windows | `tile_slvt_route`, `top_step_103` |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: its first whole run read FAIL only because the branch's older pending list still held rows for checks that now pass; open are routing, lvs, slack, clocks, electrical and levels, power and ir stopped on the locked limits, and drc was stopped after 70 of its 352 windows | `tile_eco_hold10`, `top_step_103` |
 
 ## Build and test
 
@@ -97,24 +97,16 @@ needs a reason from a report, a review or a failing test. Closed: the specificat
 table, the Murphi model check of the line-fill protocol and the bank pipeline, the full RTL, the reference model
 and the self-checking bench (mutants and coverage above their bars, coverage in CI, every surviving mutant either
 killed or listed as judged equivalent), THREADS set to 4 from the cell count, the tile of the present flow routed
-to GDS with its ECO and a whole sign-off run in which every design check but slack passes (run `tile_eco_leaf`:
-DRC, LVS, IR 0.289%, clock slew 43.4 ps; the run's FAIL comes from the pending list's clock-slew row, taken out
-since, and from the cell area recorded by `tile_slvt_route`), and the top routed to GDS once and run through a whole
+to GDS with its two ECO rounds from an empty build folder and signed off (run `tile_eco_hold10`: SIGNOFF PASS,
+output setup +5.2 ps, hold +8.2 ps at FF, DRC, LVS, IR 0.289%, clock slew 42.7 ps), and the top routed to GDS once and run through a whole
 sign-off (run `top_step_103`), on which the final netlist's checks (gatesim, equiv, rtl, structure, crossings),
 placement, macros, grid, corners, parasitics and the timing constraints' checks pass. The top's IR drop, which
 signoff cannot read (below), now has a stand-in of our own (`scripts/top_ir.tcl`).
 
 Open:
 
-- The tile's outputs and hold (`runs/tile_eco_rounds.rst`). After the ECO's first round with the gate move, the
-  far sinks' buffers and hold repaired to 20 ps (`tile_eco_leaf`), 8 of 253 crossbar outputs miss by up to
-  10.5 ps and hold at FF by 5.5 ps on 8 scan inputs; the clock slew passes. Its estimate was again about 24 ps
-  optimistic on the outputs and 20 ps on hold, since it reads the wires of the clock nets that it edits from the
-  extraction before the edit. The ECO's second round (`ccx_tile-eco2`), which reads the first round's routed
-  database with its own extraction and only repairs, read the same -10.3 ps and -5.5 ps before its repair and
-  +5.8 ps and +20.0 ps after it; its partial detailed route stalled at 122 violations in its seventh pass and was stopped, so the tile
-  has not been finished or signed off with it; the round now routes the whole tile again, not yet run. The tile's utilization reads 56.9%, over the project's
-  54% +/- 2, from the hold buffers of the 20 ps repair.
+- The tile's clock insertion of 205.8 ps at SS against the plan's 200 ps inside the tile (`tile_clock_budget`),
+  and its utilization of 56.0%, at the edge of the project's 54% +/- 2 (`runs/tile_eco_rounds.rst`).
 - The top's routing (`runs/top_route.rst`, `runs/top_spine.rst`). `top_step_103`'s detailed router left 9,945
   violations after three passes on the first 64.8 um spine. On the 86.4 um spine with padded cells and a sparser
   router port (`top_pad_v7`) the global route has no overflow, setup closes after it on estimates (+0.301 ps),
