@@ -128,3 +128,34 @@ The padding and the sparser router port took 8% off the first pass and 13% off t
 the violations lie was not read (the router writes its map only at the end). The flow of this run has M5 straps
 5.4 um apart; the flow from commit 5d17c51 has them 2.7 um apart, which adds via stacks to the rails in the
 spine and has not been routed.
+
+The top with M5 at half the pitch, on the signed-off tile (``top_m5_half_route``)
+-------------------------------------------------------------------------------
+
+The flow of commit 30f9d01 with the views and GDS of ``tile_eco_hold10``, ``make ccx_top-final NUM_CORES=12``
+from an empty build folder. The tree's repair ended at -0.053 ps on one endpoint with hold +5.00 ps (348
+buffers), the global route had no overflow (1,430,536 um) and its repair ended at +0.442 ps. The detailed
+router (12 threads, about 23 GB) converged at first and then stalled:
+
+==========  ==========
+pass        violations
+==========  ==========
+1           31,494
+2           9,200
+3           7,216
+4           667
+5 to 64     345 to 771
+==========  ==========
+
+It ended after its 64 passes with 420 violations, about 1 h 40 min in all. Of the 465 in the report of pass 55,
+406 are on M5 against VSS (Metal Spacing, end-of-line spacing and keep-out), every one of them at
+y = 207.88 to 208.02 um, the upper edge of the spine's top M6 VSS strap (y = 207.729 to 208.017 um), where the
+M5 straps end, and spread along the spine's whole width. So the router cannot clear the signal wires on M5
+that pass the ends of the M5 straps there, which the half pitch doubled in number. The other 59 are scattered
+(M3 and M4 spacing, 20 shorts on M5). The ECO stage then stopped at once on the route's database::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_48845_/Y' and net '_23577_' at grid (308085, 158175): found route to 1 pins, expected 4
+
+So no top GDS came from this run. Not yet tried: ending the spine's M5 straps on the M6 strap's centre line or
+one row below it, or a grid whose M5 straps stop short of the spine's edge; the figure to beat is this run's
+420 violations, and the IR drop of the spine's lowest rows (``runs/top_ir.rst``) must not come back over 2%.

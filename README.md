@@ -107,7 +107,10 @@ Open:
 
 - The tile's clock insertion of 205.8 ps at SS against the plan's 200 ps inside the tile (`tile_clock_budget`),
   and its utilization of 56.0%, at the edge of the project's 54% +/- 2 (`runs/tile_eco_rounds.rst`).
-- The top's routing (`runs/top_route.rst`, `runs/top_spine.rst`). `top_step_103`'s detailed router left 9,945
+- The top's routing (`runs/top_route.rst`, `runs/top_spine.rst`). With M5 straps 2.7 um apart on the signed-off
+  tile (`top_m5_half_route`, this commit's flow) the detailed router converged to 667 violations in four passes and
+  then stalled, ending at 420 after 64; 406 of 465 read in its 55th pass lie on M5 against VSS where the spine's
+  M5 straps end at its top M6 VSS strap (y = 208 um), and the ECO stage stopped on that database with RSZ-0074. `top_step_103`'s detailed router left 9,945
   violations after three passes on the first 64.8 um spine. On the 86.4 um spine with padded cells and a sparser
   router port (`top_pad_v7`) the global route has no overflow, setup closes after it on estimates (+0.301 ps),
   and the detailed router's first pass left 30,204 violations (32,944 in `top_tall_spine`, 44,542 in
