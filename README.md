@@ -26,8 +26,8 @@ threads) and `signoff run signoff/ccx_top.toml`
 three passes with 9,945 violations, so its timing figures are those of an unfinished route. The top's flow
 (86.4 um spine, 594.216 x 329.94 um die, SLVT trunk and column roots, padded cells) has run to its global route
 and two passes of its detailed route with the routed tile's views of `tile_slvt_route` (`top_pad_v7`, commit
-b1b2d90's flow, `runs/top_spine.rst`); the flow of this commit differs from it in the top's M5 straps (2.7 um
-apart) and the tile's ECO. The design is not signed off.
+b1b2d90's flow, `runs/top_spine.rst`); the flow of this commit, with M5 straps 2.7 um apart, was run to the
+end of its detailed route on the signed-off tile (`top_m5_half_route`, 420 violations left) and stopped in its ECO stage. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
