@@ -382,6 +382,11 @@ four-state-sim: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
 	FOUR_STATE_WORK=$(BUILD)/four_state/netlist FOUR_STATE_NETLIST=$(TOP_RESULTS)/6_final.v \
 	  FOUR_STATE_TILE_NETLIST=$(TILE_RESULTS)/6_final.v scripts/four_state_sim.sh
 
+# Equivalence proofs of the mutants that the bench cannot kill, outside CI
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py --build $(BUILD)/mutant_proofs
+
 # Model check, outside CI
 .PHONY: model
 model:
