@@ -112,9 +112,10 @@ def judge(case, text, returncode, seconds):
         if status == "PASS" and returncode == 0 and "successful proof by k-induction" in text:
             return "proved by k-induction (depth %d, %.0f s)" % (case["depth"], seconds)
         raise CaseError("not proved: sby says %s" % status)
-    failed = re.search(r"failed assertion (\S+) at (\S+) step (\d+)", text)
+    failed = re.search(r"failed assertion (\S+) at *(\S*) step (\d+)", text)
     if status == "FAIL" and "counterexample trace [basecase]" in text and failed:
-        return "counterexample as expected, %s at step %s (%.0f s)" % (failed.group(2), failed.group(3), seconds)
+        where = failed.group(2) or failed.group(1)
+        return "counterexample as expected, %s at step %s (%.0f s)" % (where, failed.group(3), seconds)
     raise CaseError("no counterexample: sby says %s" % status)
 
 
