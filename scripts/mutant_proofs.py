@@ -51,10 +51,16 @@ def load_cases():
 def write_mutant(case, work):
     with open(os.path.join(ROOT, case["source"])) as handle:
         lines = handle.read().split("\n")
-    index = case["line"] - 1
-    if index >= len(lines) or lines[index].count(case["original"]) != 1:
-        raise CaseError("%s:%d does not hold '%s' exactly once" % (case["source"], case["line"], case["original"]))
-    lines[index] = lines[index].replace(case["original"], case["mutated"])
+    # The report names the first line of a statement, which may run on over several lines
+    first = case["line"] - 1
+    last = first
+    while last < len(lines) - 1 and ";" not in lines[last]:
+        last += 1
+    places = [i for i in range(first, min(last + 1, len(lines))) if case["original"] in lines[i]]
+    if len(places) != 1 or lines[places[0]].count(case["original"]) != 1:
+        raise CaseError("the statement at %s:%d does not hold '%s' exactly once" % (case["source"], case["line"],
+                                                                                  case["original"]))
+    lines[places[0]] = lines[places[0]].replace(case["original"], case["mutated"])
 
     header = re.compile(r"^module\s+%s\b" % re.escape(case["module"]))
     headers = [i for i, line in enumerate(lines) if header.match(line)]
