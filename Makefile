@@ -179,7 +179,7 @@ $(TOP_WORK)/synth.key: FORCE
 
 $(TOP_WORK)/floorplan.key: $(TOP_WORK)/synth.key $(TILE_WORK)/views.key FORCE
 	$(call key,$(TOP_WORK)/synth.key $(TILE_WORK)/views.key $(TOP_CONFIG) flow/scripts/top_floorplan.tcl \
-	  flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_util.tcl,)
+	  flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_util.tcl,)
 
 $(TOP_WORK)/place.key: $(TOP_WORK)/floorplan.key FORCE
 	$(call key,$(TOP_WORK)/floorplan.key flow/scripts/top_registers.tcl flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \

@@ -42,6 +42,7 @@ export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = flow/scripts/top_post_pdn.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export RESET_SYNCHRONIZED_PORTS = core_rst_n mem_rst_n
 
