@@ -12,7 +12,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 
 source [file join [file dirname [info script]] eco_util.tcl]
+
+# The incremental global route at the end routes every net again, so it gets the route stage's layers,
+# derates and M8 blockage: with the platform's own it ended in congestion (GRT-0116).
+source [file join [file dirname [info script]] top_pre_grt.tcl]
+
 eco_begin
 eco_repair
 eco_slacks "after repair, on the extraction and estimates for new wires"
 eco_route {}
+
+# M8 blockage out again
+source [file join [file dirname [info script]] top_post_drt.tcl]
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_REPORT_STEM).odb
