@@ -74,8 +74,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        they feed. That broke the 100 ps skew limit and needed thousands of hold buffers.
      - The top's register groups are clocked at the tile's mean internal latency.
      - Flat insertion-delay and skew script (``scripts/flat_clock.tcl``), flat timing at SS and FF
-       (``scripts/flat_timing.tcl``), signoff ``clocks``. The scripts are written but wait for the routed top;
-       the first trials of the top's tree are in ``runs/top_cts_trial.rst``.
+       (``scripts/flat_timing.tcl``), signoff ``clocks``. On the top routed without violations and finished
+       without its ECO (``top_m5_cut_noeco``, ``runs/top_m5_cut.rst``) the flat insertion is 535.0 to 669.6 ps
+       and the skew 134.6 ps, over 595 and 100 ps, the latest sinks being the crossbars' output words (open).
    * - R8
      - serious
      - At 1.5 W/mm2 from the SRAMs and one bump per rail per 5,000 um2, the top's share of the drop could not be
@@ -89,7 +90,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        at the top stops on the locked limits; our own top analysis (``scripts/top_ir.tcl``) reads VDD 2.58% on
        ``top_step_103`` and the flat IR script 3.36% from it (``runs/top_ir.rst``, open). After the clock tree of
        ``top_pad_v7``, on placement estimates, the grid with M5 at half the pitch reads 1.88% and 1.87%
-       (``top_m5_half``), not yet on an extracted top.
+       (``top_m5_half``). On the routed, extracted top of ``top_m5_cut_noeco`` our own top analysis reads 1.903%
+       on VDD and 1.895% on VSS and the flat IR script 2.739% and 2.719% at 1.25 times the power (met,
+       ``runs/top_m5_cut.rst``).
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
@@ -123,8 +126,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        come from flops cleared by the synchronized reset (see S3).
      - ``+test=reset_core`` and ``+test=reset_mem`` with a transfer offered at the reset edge. Signoff
        ``gatesim`` from random and all-ones starts passed on the routed tile (``runs/tile_route.rst``). The
-       four-state Icarus run (``scripts/four_state_sim.sh``) passes on the RTL; its gate-level run and the top's
-       ``gatesim`` wait for the routed top.
+       four-state Icarus run (``scripts/four_state_sim.sh``) passes on the RTL. On the top of ``top_m5_cut_noeco``
+       signoff ``gatesim`` passes (24 of 24 items) and so does the four-state run on the final netlists
+       (``runs/top_m5_cut.rst``).
    * - R13
      - minor
      - Instruction fill words queued in the return buffer and waited for rare free macro cycles, blocking loads
@@ -167,9 +171,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        FF; repaired to 20 ps on the estimate, -5.5 ps (``tile_eco_leaf``), since the estimate left out the wires
        of the clock nets that the ECO edits. A second round on the routed tile's own extraction now repairs hold to
        10 ps, and the tile routed with both rounds holds +8.2 ps at FF in its passing sign-off
-       (``tile_eco_hold10``, ``runs/tile_eco_rounds.rst``), over the 6 ps. Flat timing at FF on that tile waits
-       for a routed top, open. Flat timing on ``top_step_103`` read hold -40.9 ps at FF in the top's own registers
-       (``runs/top_route.rst``).
+       (``tile_eco_hold10``, ``runs/tile_eco_rounds.rst``), over the 6 ps. Flat timing at FF on that tile and the
+       top of ``top_m5_cut_noeco``, finished without the top's hold ECO, reads +1.4 ps in functional mode and
+       -0.1 ps on one endpoint in shift mode (``runs/top_m5_cut.rst``, open).
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.

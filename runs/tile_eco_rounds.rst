@@ -117,3 +117,8 @@ IR drop (VDD)               0.289%              0.289%
 The second round's estimate after its repair (4.98 ps and 10.16 ps) came within 0.3 ps of sign-off on setup
 and 2.0 ps on hold, where its new buffers were timed before they were routed. Hold at FF keeps the 6 ps that the plan
 reserves for flat timing, by 2.2 ps. The utilization is at the top edge of the project's 54% +/- 2.
+
+The tile of ``tile_eco_hold10`` was built again from an empty build folder on a new machine, with the same flow
+and 14 threads (``make ccx_tile-views NUM_CORES=14``, 1 h 33 min to its views). Both ECO rounds changed the same
+cells (109 in the first round), and a whole sign-off run read the recorded figures exactly: SIGNOFF PASS, setup
++5.234 ps, hold +8.173 ps, 47.71 mW, 3,703.3 um2 of cells.
