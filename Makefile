@@ -196,8 +196,14 @@ $(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
 	$(call key,$(TOP_WORK)/route.key flow/ccx_top/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_util.tcl \
 	  flow/scripts/top_eco.tcl,)
 
-$(TOP_WORK)/final.key: $(TOP_WORK)/eco.key $(TILE_WORK)/final.key FORCE
-	$(call key,$(TOP_WORK)/eco.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
+$(TOP_WORK)/eco2.key: $(TOP_WORK)/eco.key FORCE
+	$(call key,$(TOP_WORK)/eco.key flow/ccx_top/eco2.mk flow/scripts/top_eco2.tcl,)
+
+$(TOP_WORK)/eco3.key: $(TOP_WORK)/eco2.key FORCE
+	$(call key,$(TOP_WORK)/eco2.key flow/ccx_top/eco3.mk,)
+
+$(TOP_WORK)/final.key: $(TOP_WORK)/eco3.key $(TILE_WORK)/final.key FORCE
+	$(call key,$(TOP_WORK)/eco3.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
 
 # The top's netlist is synthesized with the tile as a black box, so it needs no view of the tile.
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
@@ -232,7 +238,17 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
 	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco.mk,flow/scripts/top_eco.tcl,5_4_eco)
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco.done $(TILE_WORK)/final.done
+# The second round reads the first's routed database with its own extraction (flow/ccx_top/eco2.mk).
+$(TOP_WORK)/eco2.done: $(TOP_WORK)/eco2.key $(TOP_WORK)/eco.done
+	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco2.mk,flow/scripts/top_eco2.tcl,5_5_eco)
+	touch $@
+
+# The third round runs the second's script on its routed result (flow/ccx_top/eco3.mk).
+$(TOP_WORK)/eco3.done: $(TOP_WORK)/eco3.key $(TOP_WORK)/eco2.done
+	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco3.mk,flow/scripts/top_eco2.tcl,5_6_eco)
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco3.done $(TILE_WORK)/final.done
 	$(TOP_ROUTE_FLOW) do-finish
 	$(TOP_ROUTE_FLOW) do-gds
 	touch $@
@@ -250,16 +266,18 @@ ccx_tile-eco2: $(TILE_WORK)/eco2.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
-.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-final
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-final
 ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
 ccx_top-cts: $(TOP_WORK)/cts.done
 ccx_top-route: $(TOP_WORK)/route.done
 ccx_top-eco: $(TOP_WORK)/eco.done
+ccx_top-eco2: $(TOP_WORK)/eco2.done
+ccx_top-eco3: $(TOP_WORK)/eco3.done
 ccx_top-final: $(TOP_WORK)/final.done
 
-# Pictures of the placed levels
+# Pictures of the placed and routed levels
 flow_setting = $(shell $(1) print-$(2) | sed -n 's/^$(2): //p')
 flow_lefs = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call flow_setting,$(1),$(name)))
 
@@ -269,7 +287,7 @@ IMAGE_ODB=$(1)/$(3).odb IMAGE_DEF=$(1)/$(3)_image.def IMAGE_PNG=$@ IMAGE_LEFS="$
 endef
 
 .PHONY: images
-images: runs/ccx_tile_place.png runs/ccx_tile_route.png runs/ccx_top_place.png
+images: runs/ccx_tile_place.png runs/ccx_tile_route.png runs/ccx_top_place.png runs/ccx_top_route.png
 
 runs/ccx_tile_place.png: $(TILE_WORK)/place.done scripts/layout_image.tcl scripts/layout_image.py
 	$(call layout_image,$(TILE_RESULTS),$(call flow_lefs,$(TILE_FLOW)),3_place)
@@ -279,6 +297,8 @@ runs/ccx_tile_route.png: $(TILE_WORK)/final.done scripts/layout_image.tcl script
 
 runs/ccx_top_place.png: $(TOP_WORK)/place.done scripts/layout_image.tcl scripts/layout_image.py
 	$(call layout_image,$(TOP_RESULTS),$(call flow_lefs,$(TOP_PLACED_FLOW)),3_place)
+runs/ccx_top_route.png: $(TOP_WORK)/final.done scripts/layout_image.tcl scripts/layout_image.py
+	$(call layout_image,$(TOP_RESULTS),$(call flow_lefs,$(TOP_ROUTE_FLOW)),6_final)
 
 # Floorplan and scan targets of the placed tile
 .PHONY: check-floorplan
