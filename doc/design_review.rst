@@ -76,7 +76,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
      - Flat insertion-delay and skew script (``scripts/flat_clock.tcl``), flat timing at SS and FF
        (``scripts/flat_timing.tcl``), signoff ``clocks``. On the top routed without violations and finished
        without its ECO (``top_m5_cut_noeco``, ``runs/top_m5_cut.rst``) the flat insertion is 535.0 to 669.6 ps
-       and the skew 134.6 ps, over 595 and 100 ps, the latest sinks being the crossbars' output words (open).
+       and the skew 134.6 ps, over 595 and 100 ps, the latest sinks being the crossbars' output words; after the
+       first two ECO rounds (``top_eco_slew``, ``runs/top_eco_slew.rst``) 535.3 to 678.7 ps and 143.4 ps (open).
    * - R8
      - serious
      - At 1.5 W/mm2 from the SRAMs and one bump per rail per 5,000 um2, the top's share of the drop could not be
@@ -92,7 +93,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
        ``top_pad_v7``, on placement estimates, the grid with M5 at half the pitch reads 1.88% and 1.87%
        (``top_m5_half``). On the routed, extracted top of ``top_m5_cut_noeco`` our own top analysis reads 1.903%
        on VDD and 1.895% on VSS and the flat IR script 2.739% and 2.719% at 1.25 times the power (met,
-       ``runs/top_m5_cut.rst``).
+       ``runs/top_m5_cut.rst``); after the first two ECO rounds (``top_eco_slew``) 1.903% and 1.896%, and
+       2.739% and 2.720% (met, ``runs/top_eco_slew.rst``).
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave
@@ -128,7 +130,7 @@ four-state runs, and the top's sign-off run) have not been run yet.
        ``gatesim`` from random and all-ones starts passed on the routed tile (``runs/tile_route.rst``). The
        four-state Icarus run (``scripts/four_state_sim.sh``) passes on the RTL. On the top of ``top_m5_cut_noeco``
        signoff ``gatesim`` passes (24 of 24 items) and so does the four-state run on the final netlists
-       (``runs/top_m5_cut.rst``).
+       (``runs/top_m5_cut.rst``), and both again on ``top_eco_slew`` (``runs/top_eco_slew.rst``).
    * - R13
      - minor
      - Instruction fill words queued in the return buffer and waited for rare free macro cycles, blocking loads
@@ -173,7 +175,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        10 ps, and the tile routed with both rounds holds +8.2 ps at FF in its passing sign-off
        (``tile_eco_hold10``, ``runs/tile_eco_rounds.rst``), over the 6 ps. Flat timing at FF on that tile and the
        top of ``top_m5_cut_noeco``, finished without the top's hold ECO, reads +1.4 ps in functional mode and
-       -0.1 ps on one endpoint in shift mode (``runs/top_m5_cut.rst``, open).
+       -0.1 ps on one endpoint in shift mode (``runs/top_m5_cut.rst``); after the top's first two ECO rounds
+       (``top_eco_slew``) -1.7 ps at FF and -10.6 ps at SS on one endpoint each, a top path (``runs/top_eco_slew.rst``,
+       open).
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.
