@@ -75,8 +75,8 @@ A trial on the route of ``top_m5_cut`` (``ECO_TRIAL=1``, which stops before rout
 19 leaves on 44 buffers, 559 nets over 280 ps, 482 drivers sized up and 134 nets with repeaters, and then
 setup +5.02 ps and hold +5.06 ps on the estimate.
 
-The run on ``top_m5_cut_eco``'s database (``make ccx_top-final NUM_CORES=12``, with this commit's second
-round): 209 registers of 19 leaves on 45 buffers (6 leaf buffers removed), 552 data nets over 280 ps, 476 drivers
+The run on ``top_m5_cut_eco``'s database (``make ccx_top-final NUM_CORES=12``, with the second round of
+commit d567754 before the two fixes described under ``top_eco_round3``): 209 registers of 19 leaves on 45 buffers (6 leaf buffers removed), 552 data nets over 280 ps, 476 drivers
 sized up, 136 nets with 230 repeaters; then 23 threshold-voltage swaps for setup (+5.09 ps on the estimate) and 16
 hold buffers (+5.27 ps at FF, +6.71 ps at SS), 790 cells new, resized or moved. Every net was routed again:
 38,835 violations after the first pass, 10,064, 7,533, then 39, 22, 22 and 0 (about 1 h 15 min, slower while
@@ -134,3 +134,46 @@ Known weaknesses of the round: the far-sink part repeats the tile ECO's (``tile_
 apart so that the signed-off tile's stage inputs do not change; a repeater that cannot reach rows ahead on its
 path goes back toward the driver instead of being dropped; and the new wires are not estimated, so the round's
 own slack and slew figures are optimistic for the nets it creates.
+
+``top_eco_round3``: the third round
+-----------------------------------
+
+``flow/ccx_top/eco3.mk`` runs the same script on the second round's routed database with its own extraction and
+repairs setup and hold to 10 ps (commit d567754's flow, whose ``top_eco2.tcl`` has two fixes made for this
+round: new cells and nets are numbered on from an earlier round's, since odb refuses a name in use, which stopped the
+first try of this round with ``invalid command name "NULL"``; and a leaf buffer without an input net is left
+alone). The second round's run used the script before those fixes, which change nothing for it, since it met
+no earlier names and no leaf buffer without an input. The round's script and the finishing stage were started by hand with the commands of the
+Makefile's recipes on the same build folder (the second round's key had changed with the fixes), and the
+stage files marked done after them.
+
+On the second round's extraction it found 5 far registers of 4 leaves (one of them under the top's delay
+buffer ``clock_delay_405``, which it removed, so that register lost that delay), 189 data nets over 280 ps
+(this extraction reads more nets over than sign-off's), sized up 164 drivers and gave 65 nets 80 repeaters;
+then 42 threshold-voltage swaps (setup +10.1 ps on the estimate) and 84 hold buffers (+10.1 ps), 374 cells
+changed. The whole reroute: 38,957 violations after the first pass, 9,567, 7,942, then 30, 30 and 0.
+
+Sign-off with the same checks (``-j 10 --record``), and the project's scripts:
+
+===================  =============================================  =============================================
+check                top_eco_slew (two rounds)                      top_eco_round3 (three rounds)
+===================  =============================================  =============================================
+setup at SS          -11.6 ps, 22 endpoints                         -55.9 ps, 40 endpoints, 1,123 ps in all
+                                                                    (``axi_wready`` to
+                                                                    ``u_axi_master.w_next_mask[3]``, mem_clk)
+hold                 -7.8 ps at SS, -1.7 ps at FF                   passes at every corner and mode
+clock slew (TT)      105.77 ps, 3 pins                              passes (every clocks item)
+data slew (SS)       11 pins, 0.898 ns                              9 pins, 0.613 ns (``eco_repeater_295/A``)
+flat timing          -11.6 ps; hold -10.6 ps at SS                  -55.9 ps (40 endpoints); hold +28.0 ps at
+                                                                    SS, +7.4 ps at FF; shift mode passes
+flat clock           535.3 to 678.7 ps, skew 143.4 ps               537.1 to 674.1 ps, skew 137.1 ps
+top IR, flat IR      1.903% / 1.896%; 2.739% / 2.720%               1.903% / 1.896%; 2.739% / 2.721% (pass)
+other scripts        floorplan, scan flush, four-state pass         the same pass (SLVT 0.2% top, 1.8% overall)
+cell area            9,808.5 um2                                    9,848.7 um2
+===================  =============================================  =============================================
+
+So the third round closed hold and the clock slew, and lost setup on the memory port's input paths: the
+repeater it put on ``axi_wready`` (and on other port nets) adds delay to paths that enter with 940 ps of
+input delay, and, as in the second round, its estimate left out the new wires. The repeaters are placed
+without regard to slack, and the setup repair that follows swaps threshold voltages only, so it cannot take a
+repeater out. The clocks check of this run fails only on its pending row, since removed.

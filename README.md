@@ -12,7 +12,7 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 ![routed tile](runs/ccx_tile_route.png)
 
 The routed tile after both rounds of its ECO, run `tile_eco_hold10` (commit 30f9d01's flow), which passes sign-off. The top
-routed without violations after its first two ECO rounds, run `top_eco_slew` (commit d567754's flow), is
+routed without violations after its three ECO rounds, run `top_eco_round3` (commit d567754's flow), is
 `runs/ccx_top_route.png` (`make images`), and the placed top of run `top_pad_v7` (padded cells, commit b1b2d90's flow) is
 `runs/ccx_top_place.png`.
 
@@ -23,28 +23,29 @@ column, whose records are in `runs/`. The tile's come from `signoff run signoff/
 `tile_eco_hold10` (commit 30f9d01's flow, built from an empty build folder on 14 threads, `runs/tile_eco_rounds.rst`),
 which a rebuild from an empty folder with the flow of commit 506d0f6 repeated figure for figure. The top's come from
 run `top_m5_cut` (commit 506d0f6's flow on that tile, 12 threads), routed with no violation, and from its ECO
-rounds: `top_m5_cut_eco` (the first round, commit 6934a99's flow) and `top_eco_slew` (the second round for slew,
-commit d567754's flow, `make ccx_top-final NUM_CORES=12`). Each had `signoff run signoff/ccx_top.toml --only`
-every check but coverage, mutants, drc and rebuilt, and `top_eco_slew` the project's own scripts and
-`--record` (`runs/top_eco_slew.rst`). The design is not signed off.
+rounds: `top_m5_cut_eco` (the first round, commit 6934a99's flow), `top_eco_slew` (the second round for slew,
+commit d567754's flow before two fixes to its script that do not touch that round, `make ccx_top-final
+NUM_CORES=12`) and `top_eco_round3` (the third round, commit d567754's flow). Each had `signoff run signoff/ccx_top.toml --only` every check but coverage, mutants, drc and rebuilt, and
+the last two the project's own scripts; `runs/signoff.csv` holds `top_eco_round3`'s figures
+(`runs/top_eco_slew.rst`). The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | met: +5.2 ps at SS (crossbar output `rt_out_data[19]` against its 960 ps budget), hold +8.2 ps at FF and +31.6 ps at SS, in both modes (signoff `slack` passes) | `tile_eco_hold10` |
-| core_clk, top | 1.1765 ns, no negative slack | not met: setup -11.6 ps at SS on 22 endpoints, hold -7.8 ps at SS and -1.7 ps at FF on one endpoint each (signoff); flat (both netlists and extractions) the same setup on 26 endpoints and hold -10.6 ps at SS. The first ECO round alone read -4.2 ps on 5 endpoints with hold passing; before any ECO -42.6 ps | `top_eco_slew`, `top_m5_cut_eco` |
+| core_clk, top | 1.1765 ns, no negative slack | hold met at every corner (signoff; flat +28.0 ps at SS, +7.4 ps at FF); setup not met: -55.9 ps at SS on 40 endpoints, all on the memory port's input paths behind the third ECO round's repeaters (signoff and flat alike). After two rounds -11.6 ps with hold -7.8 ps, after one -4.2 ps with hold passing, before any -42.6 ps | `top_eco_round3`, `top_eco_slew`, `top_m5_cut_eco` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
-| mem_clk | 1.8762 ns, no negative slack | not met flat: -10.8 ps at SS at the AXI master's `aw_line` (`scripts/flat_timing.tcl`; signoff, which times the tile by its view, passes mem_clk); mem_clk's tree reaches its 901 sinks at 253.0 to 366.7 ps | `top_eco_slew` |
-| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: setup met, hold -7.8 ps at SS from `scan_in[33]` and -1.7 ps at FF in signoff's shift mode, one endpoint each; the scan flush passes on every chain | `tile_eco_hold10`, `top_eco_slew` |
+| mem_clk | 1.8762 ns, no negative slack | not met: the worst setup path, -55.9 ps, runs from the input `axi_wready` to `u_axi_master.w_next_mask[3]` (signoff and `scripts/flat_timing.tcl`); mem_clk's tree reaches its 901 sinks at 254.4 to 369.0 ps | `top_eco_round3` |
+| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: met in signoff's and the flat shift mode (hold +7.4 ps at FF flat); the scan flush passes on every chain | `tile_eco_hold10`, `top_eco_round3` |
 | router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
 | memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
 | utilization of the tile | 54% | 56.0% routed after both ECO rounds (signoff's figure; inside the project's 54% +/- 2 at its edge; 56.9% in `tile_eco_leaf`, whose first round repaired hold to 20 ps) | `tile_eco_hold10` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
-| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_slew` |
-| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 535.3 to 678.7 ps, mean 592.9 ps (not met); the tiles' registers 562.4 to 646.6 ps, the top's 535.3 to 678.7 ps, the latest the line-fill queue's `fill_word[147]` and the return crossbar's output words (`runs/top_eco_slew.rst`) | `top_eco_slew` |
-| clock skew | at most 100 ps | routed flat: 143.4 ps (not met; 134.6 ps before the ECO rounds); tile alone: 52.2 ps (signoff's figure); the tile's clock slew passes (42.7 ps at most), the top's reads 105.77 ps at TT on 3 pins (60 allowed; 159 before the second ECO round) | `top_eco_slew`, `tile_eco_hold10` |
-| SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (119 cells), 1.7% overall (scripts/floorplan_targets.tcl) | `top_eco_slew` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.720% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_slew` |
-| static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst | `top_eco_slew` |
+| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_round3` |
+| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 537.1 to 674.1 ps, mean 594.0 ps (not met); the latest are top registers of the line-fill queue and the return crossbar's outputs (`runs/top_eco_slew.rst`) | `top_eco_round3` |
+| clock skew | at most 100 ps | routed flat: 137.1 ps (not met; 134.6 ps before the ECO rounds); tile alone: 52.2 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round3`, `tile_eco_hold10` |
+| SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (161 cells), 1.8% overall (scripts/floorplan_targets.tcl) | `top_eco_round3` |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round3` |
+| static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst | `top_eco_round3` |
 | static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_eco_hold10` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 20,814 (THREADS = 4) | `tile_route` |
 | placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 25,890 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_eco_hold10` |
@@ -54,7 +55,7 @@ every check but coverage, mutants, drc and rebuilt, and `top_eco_slew` the proje
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); four of the five are proved equivalent by `make mutant-proofs`, one is open (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: 21 checks pass after the first two ECO rounds, with routing, LVS, gatesim, equiv and rtl; slack, clocks and electrical open, power and IR stopped on the locked limits, record failing only on its now removed pending row, and drc not run (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_slew` |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its three ECO rounds every check passes but slack (setup only) and electrical (9 pins), which are open, power and IR, stopped on the locked limits, and drc, not run; clocks failed only on its pending row, since removed (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round3` |
 
 ## Build and test
 
@@ -102,25 +103,24 @@ mutants proved equivalent), THREADS set to 4 from the cell count, the tile of th
 its two ECO rounds from an empty build folder and signed off (run `tile_eco_hold10`: SIGNOFF PASS, output setup
 +5.2 ps, hold +8.2 ps at FF, DRC, LVS, IR 0.289%, clock slew 42.7 ps, repeated figure for figure on a rebuild),
 and the top routed with no violation on that tile (run `top_m5_cut`), taken through its ECO rounds by the flow
-itself to GDS (`make ccx_top-final`). After the first two rounds (`top_eco_slew`) sign-off's routing, LVS, levels,
-gatesim, equiv, rtl, structure, crossings, placement, macros, grid, corners, parasitics and constraint checks
-pass, and so do our own top IR (1.90%), flat IR (2.74%), floorplan targets, scan flush and four-state reset run.
+itself to GDS (`make ccx_top-final`). After its three rounds (`top_eco_round3`) sign-off's routing, LVS, levels,
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, corners, parasitics, clocks and constraint
+checks pass, hold passes at every corner, and so do our own top IR (1.90%), flat IR (2.74%), floorplan targets, scan flush and four-state reset run.
 
 Open:
 
-- Top timing after the second ECO round: setup -11.6 ps at SS on 22 endpoints, hold -7.8 ps at SS and -1.7 ps
-  at FF on one endpoint each; flat timing reads the same setup, hold -10.6 ps at SS, and mem_clk -10.8 ps. The
-  round's own estimate leaves out the wires of its repeaters and clock buffers. The third round, which repairs
-  on the second's extraction to 10 ps, is in the flow (`flow/ccx_top/eco3.mk`); see the run table in
-  `runs/README.rst` for whether it has been run and signed off.
-- Slew: 11 data pins over the limit at SS, all at repeater inputs on port nets whose path crosses a tile, and
-  3 clock pins at up to 105.77 ps at TT (from 349 and 158 before the second round, `runs/top_eco_slew.rst`).
-- Flat clock insertion of 535.3 to 678.7 ps against the 595 ps cap, and skew of 143.4 ps against 100 ps; the
-  latest sinks are the line-fill queue's and the return crossbar's output registers.
+- Top setup after the third ECO round: -55.9 ps at SS on 40 endpoints, the memory port's input paths, which
+  the round's repeaters slowed; hold passes everywhere. The rounds place repeaters without regard to slack and
+  estimate no wire for the cells that they add, and the setup repair swaps threshold voltages only
+  (`runs/top_eco_slew.rst`).
+- Slew: 9 data pins over the limit at SS, at repeater inputs on port nets whose path crosses a tile; the clock
+  slew passes.
+- Flat clock insertion of 537.1 to 674.1 ps against the 595 ps cap, and skew of 137.1 ps against 100 ps; the
+  latest sinks are the line-fill queue's and the return crossbar's output registers. Not worked on here.
 - The far-sink part of `flow/scripts/top_eco2.tcl` repeats the tile ECO's (`tile_eco.tcl`); it is kept apart so
   that the signed-off tile's stage inputs do not change, and is to be shared at the tile's next rebuild.
 - The top's drc check has not run on this GDS (about 7 hours for the top); `runs/signoff.csv` holds the top's
-  figures of `top_eco_slew`.
+  figures of `top_eco_round3`.
 - The top's power and IR checks stop on the locked limits: they give the four SRAMs' powers under the top's
   `[power]`, and the SRAMs are macros of the tile, not of the top's layout (`signoff/pending`, `ccx_top:power`
   and `ccx_top:ir`; signoff 1.6d gives the same message). Our own top IR analysis stands in and passes.
