@@ -202,8 +202,14 @@ $(TOP_WORK)/eco2.key: $(TOP_WORK)/eco.key FORCE
 $(TOP_WORK)/eco3.key: $(TOP_WORK)/eco2.key FORCE
 	$(call key,$(TOP_WORK)/eco2.key flow/ccx_top/eco3.mk,)
 
-$(TOP_WORK)/final.key: $(TOP_WORK)/eco3.key $(TILE_WORK)/final.key FORCE
-	$(call key,$(TOP_WORK)/eco3.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
+$(TOP_WORK)/eco4.key: $(TOP_WORK)/eco3.key FORCE
+	$(call key,$(TOP_WORK)/eco3.key flow/ccx_top/eco4.mk flow/scripts/top_eco4.tcl,)
+
+$(TOP_WORK)/eco5.key: $(TOP_WORK)/eco4.key FORCE
+	$(call key,$(TOP_WORK)/eco4.key flow/ccx_top/eco5.mk,)
+
+$(TOP_WORK)/final.key: $(TOP_WORK)/eco5.key $(TILE_WORK)/final.key FORCE
+	$(call key,$(TOP_WORK)/eco5.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
 
 # The top's netlist is synthesized with the tile as a black box, so it needs no view of the tile.
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
@@ -248,7 +254,17 @@ $(TOP_WORK)/eco3.done: $(TOP_WORK)/eco3.key $(TOP_WORK)/eco2.done
 	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco3.mk,flow/scripts/top_eco2.tcl,5_6_eco)
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco3.done $(TILE_WORK)/final.done
+# The fourth round rebuilds the memory port's chains (flow/scripts/top_eco4.tcl).
+$(TOP_WORK)/eco4.done: $(TOP_WORK)/eco4.key $(TOP_WORK)/eco3.done
+	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco4.mk,flow/scripts/top_eco4.tcl,5_7_eco)
+	touch $@
+
+# The fifth round runs the fourth's script on its routed result (flow/ccx_top/eco5.mk).
+$(TOP_WORK)/eco5.done: $(TOP_WORK)/eco5.key $(TOP_WORK)/eco4.done
+	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco5.mk,flow/scripts/top_eco4.tcl,5_8_eco)
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco5.done $(TILE_WORK)/final.done
 	$(TOP_ROUTE_FLOW) do-finish
 	$(TOP_ROUTE_FLOW) do-gds
 	touch $@
@@ -266,7 +282,7 @@ ccx_tile-eco2: $(TILE_WORK)/eco2.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
-.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-final
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-eco4 ccx_top-eco5 ccx_top-final
 ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
@@ -275,6 +291,8 @@ ccx_top-route: $(TOP_WORK)/route.done
 ccx_top-eco: $(TOP_WORK)/eco.done
 ccx_top-eco2: $(TOP_WORK)/eco2.done
 ccx_top-eco3: $(TOP_WORK)/eco3.done
+ccx_top-eco4: $(TOP_WORK)/eco4.done
+ccx_top-eco5: $(TOP_WORK)/eco5.done
 ccx_top-final: $(TOP_WORK)/final.done
 
 # Pictures of the placed and routed levels

@@ -137,3 +137,32 @@ added. The grid cannot close it alone, since M8 is at its widest. The remedies a
 split of the 2.4% between the levels after the first full IR run at both levels. Both belong to the
 first full pass.
 
+
+Rerun on the present floorplan
+------------------------------
+
+Run ``ir_early_top_m5_cut``: the same script, unchanged, on the placed top of run ``top_m5_cut`` (commit
+506d0f6's flow: the 594.216 um die, 42 bumps of each rail) with the placed tile of the same build, on 2
+threads::
+
+    openroad -exit -no_splash -threads 2 scripts/ir_early_top.tcl
+
+Its lines::
+
+    VDD: 2376 sinks, 161.6 mW over 8 tiles
+    VSS: 2304 sinks, 161.6 mW over 8 tiles
+    VDD: 42 bumps, 0 with no VDD strap under the pad
+    VSS: 42 bumps, 0 with no VSS strap under the pad
+    IR VDD: worst drop 4.97 mV (0.790% of 0.63 V) at (411.6900 3.6930) um, limit 12.60 mV (2.00%): pass
+    IR VSS: worst drop 12.22 mV (1.940% of 0.63 V) at (585.5280 325.8630) um, limit 12.60 mV (2.00%): pass
+    IR EARLY PASS
+
+psm's own report agrees (VDD "Percentage drop : 0.79 %", VSS "1.94 %"). At SRAM power alone both rails are
+now inside the top's 2.0%. The rail with the odd column count has changed, so VSS is now the worse one, and
+its worst point is the die's north-east corner, on the east edge strip of u_tile3 and u_tile7, which is
+furthest from a VSS column (picture ``ir_early_top_m5_cut.png``, VSS on M7). VSS has 0.38 mV left there
+for the logic. The full analysis on the routed, extracted top at the workload's power, with the logic
+included (``scripts/top_ir.tcl``, run ``top_eco_round3``), reads 1.903% on VDD and 1.896% on VSS. That
+analysis models the tile differently, so the two figures are not directly comparable.
+
+.. image:: ir_early_top_m5_cut.png

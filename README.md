@@ -12,7 +12,7 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 ![routed tile](runs/ccx_tile_route.png)
 
 The routed tile after both rounds of its ECO, run `tile_eco_hold10` (commit 30f9d01's flow), which passes sign-off. The top
-routed without violations after its three ECO rounds, run `top_eco_round3` (commit d567754's flow), is
+routed without violations after its five ECO rounds, run `top_eco_round5` (this commit's flow), is
 `runs/ccx_top_route.png` (`make images`), and the placed top of run `top_pad_v7` (padded cells, commit b1b2d90's flow) is
 `runs/ccx_top_place.png`.
 
@@ -25,27 +25,30 @@ which a rebuild from an empty folder with the flow of commit 506d0f6 repeated fi
 run `top_m5_cut` (commit 506d0f6's flow on that tile, 12 threads), routed with no violation, and from its ECO
 rounds: `top_m5_cut_eco` (the first round, commit 6934a99's flow), `top_eco_slew` (the second round for slew,
 commit d567754's flow before two fixes to its script that do not touch that round, `make ccx_top-final
-NUM_CORES=12`) and `top_eco_round3` (the third round, commit d567754's flow). Each had `signoff run signoff/ccx_top.toml --only` every check but coverage, mutants, drc and rebuilt, and
-the last two the project's own scripts; `runs/signoff.csv` holds `top_eco_round3`'s figures
-(`runs/top_eco_slew.rst`). The design is not signed off.
+NUM_CORES=12`), `top_eco_round3` (the third round, commit d567754's flow), `top_eco_port_chains` (the fourth round,
+which builds the memory port's chains again) and `top_eco_round5` (the fifth, the same script again; both with this
+commit's flow, the fourth before two fixes to its script that do not touch it). Each had `signoff run
+signoff/ccx_top.toml --only` every check but coverage, mutants, drc and rebuilt, and the last four the project's own
+scripts; `runs/signoff.csv` holds `top_eco_round5`'s figures (`runs/top_eco_port_chains.rst`). The design is not
+signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | met: +5.2 ps at SS (crossbar output `rt_out_data[19]` against its 960 ps budget), hold +8.2 ps at FF and +31.6 ps at SS, in both modes (signoff `slack` passes) | `tile_eco_hold10` |
-| core_clk, top | 1.1765 ns, no negative slack | hold met at every corner (signoff; flat +28.0 ps at SS, +7.4 ps at FF); setup not met: -55.9 ps at SS on 40 endpoints, all on the memory port's input paths behind the third ECO round's repeaters (signoff and flat alike). After two rounds -11.6 ps with hold -7.8 ps, after one -4.2 ps with hold passing, before any -42.6 ps | `top_eco_round3`, `top_eco_slew`, `top_m5_cut_eco` |
+| core_clk, top | 1.1765 ns, no negative slack | met in signoff: setup +1.9 ps at SS (`u_tile3/rt_out_valid` into the return crossbar), hold +8.3 ps at FF, every corner and mode; not met flat: -6.4 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew (hold +27.6 ps at SS, +8.2 ps at FF flat). After four rounds +3.0 ps (flat -4.8 ps on one endpoint), after three -55.9 ps on the memory port's inputs | `top_eco_round5`, `top_eco_port_chains`, `top_eco_round3` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
-| mem_clk | 1.8762 ns, no negative slack | not met: the worst setup path, -55.9 ps, runs from the input `axi_wready` to `u_axi_master.w_next_mask[3]` (signoff and `scripts/flat_timing.tcl`); mem_clk's tree reaches its 901 sinks at 254.4 to 369.0 ps | `top_eco_round3` |
-| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: met in signoff's and the flat shift mode (hold +7.4 ps at FF flat); the scan flush passes on every chain | `tile_eco_hold10`, `top_eco_round3` |
+| mem_clk | 1.8762 ns, no negative slack | met: the worst path, from the input `axi_wready` to `u_axi_master.aw_line[15]`, reads +23.5 ps flat (+3.0 ps after four rounds, -55.9 ps after three, before its chain was built again); mem_clk's tree reaches its 901 sinks at 250.9 to 363.5 ps | `top_eco_round5` |
+| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: met in signoff's and the flat shift mode (hold +8.2 ps at FF flat); the scan flush passes on every chain | `tile_eco_hold10`, `top_eco_round5` |
 | router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
 | memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
 | utilization of the tile | 54% | 56.0% routed after both ECO rounds (signoff's figure; inside the project's 54% +/- 2 at its edge; 56.9% in `tile_eco_leaf`, whose first round repaired hold to 20 ps) | `tile_eco_hold10` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
-| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_round3` |
-| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 537.1 to 674.1 ps, mean 594.0 ps (not met); the latest are top registers of the line-fill queue and the return crossbar's outputs (`runs/top_eco_slew.rst`) | `top_eco_round3` |
-| clock skew | at most 100 ps | routed flat: 137.1 ps (not met; 134.6 ps before the ECO rounds); tile alone: 52.2 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round3`, `tile_eco_hold10` |
-| SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (161 cells), 1.8% overall (scripts/floorplan_targets.tcl) | `top_eco_round3` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round3` |
-| static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst | `top_eco_round3` |
+| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_round5` |
+| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 537.0 to 675.8 ps, mean 592.5 ps (not met); the latest are the return crossbar's output registers, and the top's own registers alone span 537.0 to 675.8 ps (`runs/top_eco_port_chains.rst`) | `top_eco_round5` |
+| clock skew | at most 100 ps | routed flat: 138.8 ps (not met; 134.6 ps before the ECO rounds); tile alone: 52.2 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round5`, `tile_eco_hold10` |
+| SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (163 cells), 1.8% overall (scripts/floorplan_targets.tcl) | `top_eco_round5` |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round5` |
+| static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst; the early check on the grid at SRAM power alone now passes too (0.790% and 1.940%, `runs/ir_early_top.rst`) | `top_eco_round5`, `ir_early_top_m5_cut` |
 | static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_eco_hold10` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 20,814 (THREADS = 4) | `tile_route` |
 | placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 25,890 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_eco_hold10` |
@@ -55,7 +58,7 @@ the last two the project's own scripts; `runs/signoff.csv` holds `top_eco_round3
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); four of the five are proved equivalent by `make mutant-proofs`, one is open (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its three ECO rounds every check passes but slack (setup only) and electrical (9 pins), which are open, power and IR, stopped on the locked limits, and drc, not run; clocks failed only on its pending row, since removed (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round3` |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its five ECO rounds 22 checks pass; electrical is open (1 pin at 0.324 ns against 0.32), power and IR stop on the locked limits, and drc has not run; slack failed only on its pending row, since removed (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round5` |
 
 ## Build and test
 
@@ -75,8 +78,9 @@ through every chain (`scripts/scan_shift_sim.py`) and the four-state reset run i
 (`scripts/four_state_sim.sh`). Each level's stages are also targets of their own (`ccx_tile-synth` to
 `ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final`). `ccx_tile-eco` and `ccx_top-eco` run
 each level's ECO on its routed database, `ccx_tile-eco2` the tile's second round on the first one's result, and
-`ccx_top-eco2` and `ccx_top-eco3` the top's rounds for slew and then timing (`flow/scripts/top_eco2.tcl`), whose
-last result the finishing stage reads. `make images` draws the placed and routed levels into `runs/`. The flow's runs are pinned to
+`ccx_top-eco2` and `ccx_top-eco3` the top's rounds for slew and then timing (`flow/scripts/top_eco2.tcl`), and
+`ccx_top-eco4` its fourth round, which builds the memory port's chains again from the rows nearest each pin
+(`flow/scripts/top_eco4.tcl`); the finishing stage reads the last round's result. `make images` draws the placed and routed levels into `runs/`. The flow's runs are pinned to
 `NUM_CORES` threads (4 by default). `make bump-sources` writes the top's IR feed points under the bumps
 (`signoff/ccx_top.bumps.toml`, committed) from its floorplan, and is run by hand when the die or the M9 straps
 change.
@@ -103,24 +107,32 @@ mutants proved equivalent), THREADS set to 4 from the cell count, the tile of th
 its two ECO rounds from an empty build folder and signed off (run `tile_eco_hold10`: SIGNOFF PASS, output setup
 +5.2 ps, hold +8.2 ps at FF, DRC, LVS, IR 0.289%, clock slew 42.7 ps, repeated figure for figure on a rebuild),
 and the top routed with no violation on that tile (run `top_m5_cut`), taken through its ECO rounds by the flow
-itself to GDS (`make ccx_top-final`). After its three rounds (`top_eco_round3`) sign-off's routing, LVS, levels,
-gatesim, equiv, rtl, structure, crossings, placement, macros, grid, corners, parasitics, clocks and constraint
-checks pass, hold passes at every corner, and so do our own top IR (1.90%), flat IR (2.74%), floorplan targets, scan flush and four-state reset run.
+itself to GDS (`make ccx_top-final`). After its five rounds (`top_eco_round5`) the top's setup and hold pass in
+sign-off at every corner and mode, and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure,
+crossings, placement, macros, grid, corners, parasitics, clocks and constraint checks, our own top IR (1.90%),
+flat IR, floorplan targets, scan flush and four-state reset run, and the early top-grid IR check on the present
+floorplan.
 
 Open:
 
-- Top setup after the third ECO round: -55.9 ps at SS on 40 endpoints, the memory port's input paths, which
-  the round's repeaters slowed; hold passes everywhere. The rounds place repeaters without regard to slack and
-  estimate no wire for the cells that they add, and the setup repair swaps threshold voltages only
-  (`runs/top_eco_slew.rst`).
-- Slew: 9 data pins over the limit at SS, at repeater inputs on port nets whose path crosses a tile; the clock
-  slew passes.
-- Flat clock insertion of 537.1 to 674.1 ps against the 595 ps cap, and skew of 137.1 ps against 100 ps; the
-  latest sinks are the line-fill queue's and the return crossbar's output registers. Not worked on here.
-- The far-sink part of `flow/scripts/top_eco2.tcl` repeats the tile ECO's (`tile_eco.tcl`); it is kept apart so
-  that the signed-off tile's stage inputs do not change, and is to be shared at the tile's next rebuild.
+- Slew: 1 data pin over the limit at SS, the BUFx2 output buffer of `axi_wdata[100]` at 0.324 ns against 0.32,
+  driving 149 um of wire over a bottom tile to its pin. The fourth and fifth ECO rounds build the memory port's
+  chains again from the row above each pin (`flow/scripts/top_eco4.tcl`), but only the chains that read slow
+  on the round's extraction, and each round's whole reroute moves the wires of the others
+  (`runs/top_eco_port_chains.rst`). The clock slew passes.
+- Flat timing: -6.4 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew; the top's own timing,
+  which sees each tile through its Liberty view, passes.
+- Flat clock insertion of 537.0 to 675.8 ps against the 595 ps cap, and skew of 138.8 ps against 100 ps. The
+  top's own registers alone span 537.0 to 675.8 ps, and the tiles' registers 564.0 to 642.1 ps. Not worked on
+  here; it needs the top's clock tree built again.
+- The ECO rounds' own estimates are optimistic for the long wires that they add (`axi_wready`: +122 ps on the
+  fourth round's estimate, +3.0 ps routed), and the estimate's summary line (`eco_slacks`) names the worst path
+  of the first path group only; the fourth and fifth rounds also note the worst over all groups.
+- The far-sink part of `flow/scripts/top_eco2.tcl` repeats the tile ECO's (`tile_eco.tcl`), and the path points of
+  `top_eco4.tcl` repeat `top_eco2.tcl`'s; they are kept apart so that the stage inputs of the signed-off tile and of
+  the earlier rounds do not change, and are to be shared at the next rebuild of those stages.
 - The top's drc check has not run on this GDS (about 7 hours for the top); `runs/signoff.csv` holds the top's
-  figures of `top_eco_round3`.
+  figures of `top_eco_round5`.
 - The top's power and IR checks stop on the locked limits: they give the four SRAMs' powers under the top's
   `[power]`, and the SRAMs are macros of the tile, not of the top's layout (`signoff/pending`, `ccx_top:power`
   and `ccx_top:ir`; signoff 1.6d gives the same message). Our own top IR analysis stands in and passes.
