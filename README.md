@@ -58,7 +58,7 @@ signed off.
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); four of the five are proved equivalent by `make mutant-proofs`, one is open (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its five ECO rounds 22 checks pass; electrical is open (1 pin at 0.324 ns against 0.32), power and IR stop on the locked limits, and drc has not run; slack failed only on its pending row, since removed (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round5` |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its five ECO rounds 22 checks pass; electrical is open (1 pin at 0.324 ns against 0.32), power and IR stop on the locked limits, and drc is open on 2 rules at the trunk's jogs (`top_drc_round5`); slack failed only on its pending row, since removed (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round5`, `top_drc_round5` |
 
 ## Build and test
 
@@ -123,16 +123,23 @@ Open:
 - Flat timing: -6.4 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew; the top's own timing,
   which sees each tile through its Liberty view, passes.
 - Flat clock insertion of 537.0 to 675.8 ps against the 595 ps cap, and skew of 138.8 ps against 100 ps. The
-  top's own registers alone span 537.0 to 675.8 ps, and the tiles' registers 564.0 to 642.1 ps. Not worked on
-  here; it needs the top's clock tree built again.
+  top's own registers alone span 537.0 to 675.8 ps, and the tiles' registers 564.0 to 642.1 ps. A sixth ECO
+  round on the tree was routed and not kept (below); it needs the top's clock tree built again.
 - The ECO rounds' own estimates are optimistic for the long wires that they add (`axi_wready`: +122 ps on the
   fourth round's estimate, +3.0 ps routed), and the estimate's summary line (`eco_slacks`) names the worst path
   of the first path group only; the fourth and fifth rounds also note the worst over all groups.
 - The far-sink part of `flow/scripts/top_eco2.tcl` repeats the tile ECO's (`tile_eco.tcl`), and the path points of
   `top_eco4.tcl` repeat `top_eco2.tcl`'s; they are kept apart so that the stage inputs of the signed-off tile and of
   the earlier rounds do not change, and are to be shared at the next rebuild of those stages.
-- The top's drc check has not run on this GDS (about 7 hours for the top); `runs/signoff.csv` holds the top's
+- The top's drc check, run on this GDS (run `top_drc_round5`, 28 minutes on 12 jobs), is open on rule/M6.W.3 and
+  rule/M7.W.3 (2 markers each) where the core_clk trunk jogs on the spine's middle line: the trunk's double-width
+  rule makes such a jog twice the least width, which the rules forbid, and it buys no resistance in the
+  extraction, which holds one width a layer (`runs/top_clock_eco.rst`). `runs/signoff.csv` holds the top's
   figures of `top_eco_round5`.
+- A sixth ECO round on the clock tree (the tiles' delay buffers out, the root buffers moved up to the taps'
+  inputs, 14 clock gates sized up, the trunk's rule off) was routed to 0 violations and not kept: flat skew
+  144.9 ps, flat setup -8.1 ps and the top's setup -8.1 ps in sign-off, all worse than the fifth round's
+  (`runs/top_clock_eco.rst`, run `top_clock_eco`). The tree's next change belongs in the clock-tree stage.
 - The top's power and IR checks stop on the locked limits: they give the four SRAMs' powers under the top's
   `[power]`, and the SRAMs are macros of the tile, not of the top's layout (`signoff/pending`, `ccx_top:power`
   and `ccx_top:ir`; signoff 1.6d gives the same message). Our own top IR analysis stands in and passes.
