@@ -167,6 +167,7 @@ TOP_CONFIG := flow/ccx_top/config.mk
 TOP_WORK := $(BUILD)/ccx_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ccx_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ccx_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/ccx_top/base
 TOP_SDC := constraints/ccx_top.flow.sdc constraints/ccx_top.func.sdc constraints/ccx_top.tile_latency.sdc \
   /opt/signoff/sdc.tcl
 TOP_FLOW := $(FLOW_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -208,8 +209,11 @@ $(TOP_WORK)/eco4.key: $(TOP_WORK)/eco3.key FORCE
 $(TOP_WORK)/eco5.key: $(TOP_WORK)/eco4.key FORCE
 	$(call key,$(TOP_WORK)/eco4.key flow/ccx_top/eco5.mk,)
 
-$(TOP_WORK)/final.key: $(TOP_WORK)/eco5.key $(TILE_WORK)/final.key FORCE
-	$(call key,$(TOP_WORK)/eco5.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
+$(TOP_WORK)/eco6.key: $(TOP_WORK)/eco5.key FORCE
+	$(call key,$(TOP_WORK)/eco5.key flow/ccx_top/eco6.mk flow/scripts/top_trunk_plain.tcl,)
+
+$(TOP_WORK)/final.key: $(TOP_WORK)/eco6.key $(TILE_WORK)/final.key FORCE
+	$(call key,$(TOP_WORK)/eco6.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
 
 # The top's netlist is synthesized with the tile as a black box, so it needs no view of the tile.
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
@@ -264,7 +268,17 @@ $(TOP_WORK)/eco5.done: $(TOP_WORK)/eco5.key $(TOP_WORK)/eco4.done
 	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW),flow/ccx_top/eco5.mk,flow/scripts/top_eco4.tcl,5_8_eco)
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco5.done $(TILE_WORK)/final.done
+# The sixth round draws the core_clk trunk's wires at the layers' own width (flow/scripts/top_trunk_plain.tcl,
+# flow/ccx_top/eco6.mk). It changes no cell and no route, so it needs no extraction.
+$(TOP_WORK)/eco6.done: $(TOP_WORK)/eco6.key $(TOP_WORK)/eco5.done
+	rm -f $(TOP_REPORTS)/5_9_eco.txt
+	$(TOP_ROUTE_FLOW) DESIGN_CONFIG=flow/ccx_top/eco6.mk run RUN_SCRIPT=flow/scripts/top_trunk_plain.tcl \
+	  RUN_LOG_NAME_STEM=5_9_eco
+	tail -1 $(TOP_REPORTS)/5_9_eco.txt | grep -q '^trunk: [1-9][0-9]* nets drawn at the layers'"'"' own width$$'
+	cp $(TOP_RESULTS)/5_9_eco.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco6.done $(TILE_WORK)/final.done
 	$(TOP_ROUTE_FLOW) do-finish
 	$(TOP_ROUTE_FLOW) do-gds
 	touch $@
@@ -282,7 +296,7 @@ ccx_tile-eco2: $(TILE_WORK)/eco2.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
-.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-eco4 ccx_top-eco5 ccx_top-final
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-eco4 ccx_top-eco5 ccx_top-eco6 ccx_top-final
 ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
@@ -293,6 +307,7 @@ ccx_top-eco2: $(TOP_WORK)/eco2.done
 ccx_top-eco3: $(TOP_WORK)/eco3.done
 ccx_top-eco4: $(TOP_WORK)/eco4.done
 ccx_top-eco5: $(TOP_WORK)/eco5.done
+ccx_top-eco6: $(TOP_WORK)/eco6.done
 ccx_top-final: $(TOP_WORK)/final.done
 
 # Pictures of the placed and routed levels

@@ -80,7 +80,9 @@ four-state runs, and the top's sign-off run) have not been run yet.
        first two ECO rounds (``top_eco_slew``, ``runs/top_eco_slew.rst``) 535.3 to 678.7 ps and 143.4 ps; after
        five (``top_eco_round5``, ``runs/top_eco_port_chains.rst``) 537.0 to 675.8 ps and 138.8 ps, the top's own
        registers alone spanning 537.0 to 675.8 ps, and flat timing misses by 6.4 ps on 18 tile-to-crossbar paths
-       from that skew while the top's own timing passes (open).
+       from that skew while the top's own timing passes; after six (``top_eco_round6``, ``runs/top_eco_round6.rst``)
+       535.7 to 674.4 ps and 138.7 ps, flat timing -6.2 ps on 18 paths (open). A tree built again at the
+       clock-tree stage was studied to the global route and is not in the flow (``runs/top_cts_rework.rst``).
    * - R8
      - serious
      - At 1.5 W/mm2 from the SRAMs and one bump per rail per 5,000 um2, the top's share of the drop could not be
@@ -98,7 +100,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
        on VDD and 1.895% on VSS and the flat IR script 2.739% and 2.719% at 1.25 times the power (met,
        ``runs/top_m5_cut.rst``); after the first two ECO rounds (``top_eco_slew``) 1.903% and 1.896%, and
        2.739% and 2.720% (met, ``runs/top_eco_slew.rst``); after five (``top_eco_round5``) 1.903% and 1.896%,
-       and 2.739% and 2.721% (met, ``runs/top_eco_port_chains.rst``). The early top-grid run repeated on the present floorplan reads
+       and 2.739% and 2.721% (met, ``runs/top_eco_port_chains.rst``); after six (``top_eco_round6``) the same
+       (met, ``runs/top_eco_round6.rst``). The early top-grid run repeated on the present floorplan reads
        VDD 0.790% and VSS 1.940% at SRAM power alone (``ir_early_top_m5_cut``, ``runs/ir_early_top.rst``, met).
    * - R9
      - serious
@@ -136,7 +139,7 @@ four-state runs, and the top's sign-off run) have not been run yet.
        four-state Icarus run (``scripts/four_state_sim.sh``) passes on the RTL. On the top of ``top_m5_cut_noeco``
        signoff ``gatesim`` passes (24 of 24 items) and so does the four-state run on the final netlists
        (``runs/top_m5_cut.rst``), and both again on ``top_eco_slew`` (``runs/top_eco_slew.rst``) and on
-       ``top_eco_round5`` (``runs/top_eco_port_chains.rst``).
+       ``top_eco_round5`` (``runs/top_eco_port_chains.rst``) and ``top_eco_round6`` (``runs/top_eco_round6.rst``).
    * - R13
      - minor
      - Instruction fill words queued in the return buffer and waited for rare free macro cycles, blocking loads
@@ -183,8 +186,8 @@ four-state runs, and the top's sign-off run) have not been run yet.
        top of ``top_m5_cut_noeco``, finished without the top's hold ECO, reads +1.4 ps in functional mode and
        -0.1 ps on one endpoint in shift mode (``runs/top_m5_cut.rst``); after the top's first two ECO rounds
        (``top_eco_slew``) -1.7 ps at FF and -10.6 ps at SS on one endpoint each, a top path (``runs/top_eco_slew.rst``);
-       after five (``top_eco_round5``) flat hold passes, +8.2 ps at FF and +27.6 ps at SS in both modes
-       (``runs/top_eco_port_chains.rst``, met).
+       after five (``top_eco_round5``) and six (``top_eco_round6``) flat hold passes, +8.2 ps at FF and
+       +27.6 ps at SS in both modes (``runs/top_eco_port_chains.rst``, ``runs/top_eco_round6.rst``, met).
    * - R18
      - minor
      - A cell limit at twice the estimate lets a synthesized netlist of three times the planned size pass.

@@ -18,10 +18,10 @@ ccx_top,core_area_um2,192082
 ccx_top,die_area_um2,196056
 ccx_top,excepted_endpoints,3024
 ccx_top,exceptions,20
-ccx_top,hold_slack_ns,0.008297
+ccx_top,hold_slack_ns,0.007649
 ccx_top,max_delays_ns,1.1765
 ccx_top,period_ns,1.1765
-ccx_top,setup_slack_ns,0.001899
+ccx_top,setup_slack_ns,0.002082
 ccx_top,synth_cells,42447
 ccx_top,timed_endpoints,56862
 ccx_top,wire_length_um,1.31459e+06

@@ -12,7 +12,7 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 ![routed tile](runs/ccx_tile_route.png)
 
 The routed tile after both rounds of its ECO, run `tile_eco_hold10` (commit 30f9d01's flow), which passes sign-off. The top
-routed without violations after its five ECO rounds, run `top_eco_round5` (this commit's flow), is
+routed without violations after its six ECO rounds, run `top_eco_round6` (this commit's flow), is
 `runs/ccx_top_route.png` (`make images`), and the placed top of run `top_pad_v7` (padded cells, commit b1b2d90's flow) is
 `runs/ccx_top_place.png`.
 
@@ -26,29 +26,30 @@ run `top_m5_cut` (commit 506d0f6's flow on that tile, 12 threads), routed with n
 rounds: `top_m5_cut_eco` (the first round, commit 6934a99's flow), `top_eco_slew` (the second round for slew,
 commit d567754's flow before two fixes to its script that do not touch that round, `make ccx_top-final
 NUM_CORES=12`), `top_eco_round3` (the third round, commit d567754's flow), `top_eco_port_chains` (the fourth round,
-which builds the memory port's chains again) and `top_eco_round5` (the fifth, the same script again; both with this
-commit's flow, the fourth before two fixes to its script that do not touch it). Each had `signoff run
+which builds the memory port's chains again), `top_eco_round5` (the fifth, the same script again; both with this
+commit's flow, the fourth before two fixes to its script that do not touch it) and `top_eco_round6` (the sixth, which
+draws the core_clk trunk's wires at the layers' own width; this commit's flow, `make ccx_top-final NUM_CORES=6`). Each had `signoff run
 signoff/ccx_top.toml --only` every check but coverage, mutants, drc and rebuilt, and the last four the project's own
-scripts; `runs/signoff.csv` holds `top_eco_round5`'s figures (`runs/top_eco_port_chains.rst`). The design is not
+scripts; `runs/signoff.csv` holds `top_eco_round6`'s figures (`runs/top_eco_round6.rst`). The design is not
 signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | met: +5.2 ps at SS (crossbar output `rt_out_data[19]` against its 960 ps budget), hold +8.2 ps at FF and +31.6 ps at SS, in both modes (signoff `slack` passes) | `tile_eco_hold10` |
-| core_clk, top | 1.1765 ns, no negative slack | met in signoff: setup +1.9 ps at SS (`u_tile3/rt_out_valid` into the return crossbar), hold +8.3 ps at FF, every corner and mode; not met flat: -6.4 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew (hold +27.6 ps at SS, +8.2 ps at FF flat). After four rounds +3.0 ps (flat -4.8 ps on one endpoint), after three -55.9 ps on the memory port's inputs | `top_eco_round5`, `top_eco_port_chains`, `top_eco_round3` |
+| core_clk, top | 1.1765 ns, no negative slack | met in signoff: setup +2.1 ps at SS (`u_tile3` into the return crossbar's input 1), hold +7.6 ps at FF, every corner and mode; not met flat: -6.2 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew (hold +27.6 ps at SS, +8.2 ps at FF flat). After five rounds +1.9 ps (flat -6.4 ps), after four +3.0 ps (flat -4.8 ps on one endpoint), after three -55.9 ps on the memory port's inputs | `top_eco_round6`, `top_eco_round5`, `top_eco_port_chains`, `top_eco_round3` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
-| mem_clk | 1.8762 ns, no negative slack | met: the worst path, from the input `axi_wready` to `u_axi_master.aw_line[15]`, reads +23.5 ps flat (+3.0 ps after four rounds, -55.9 ps after three, before its chain was built again); mem_clk's tree reaches its 901 sinks at 250.9 to 363.5 ps | `top_eco_round5` |
-| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: met in signoff's and the flat shift mode (hold +8.2 ps at FF flat); the scan flush passes on every chain | `tile_eco_hold10`, `top_eco_round5` |
+| mem_clk | 1.8762 ns, no negative slack | met: the worst path, from the input `axi_wready` to `u_axi_master.aw_line[15]`, reads +23.5 ps flat (+3.0 ps after four rounds, -55.9 ps after three, before its chain was built again); mem_clk's tree reaches its 901 sinks at 250.9 to 363.5 ps | `top_eco_round6` |
+| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: met in signoff's and the flat shift mode (hold +8.2 ps at FF flat); the scan flush passes on every chain | `tile_eco_hold10`, `top_eco_round6` |
 | router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
 | memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
 | utilization of the tile | 54% | 56.0% routed after both ECO rounds (signoff's figure; inside the project's 54% +/- 2 at its edge; 56.9% in `tile_eco_leaf`, whose first round repaired hold to 20 ps) | `tile_eco_hold10` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
-| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_round5` |
-| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 537.0 to 675.8 ps, mean 592.5 ps (not met); the latest are the return crossbar's output registers, and the top's own registers alone span 537.0 to 675.8 ps (`runs/top_eco_port_chains.rst`) | `top_eco_round5` |
-| clock skew | at most 100 ps | routed flat: 138.8 ps (not met; 134.6 ps before the ECO rounds); tile alone: 52.2 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round5`, `tile_eco_hold10` |
-| SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (163 cells), 1.8% overall (scripts/floorplan_targets.tcl) | `top_eco_round5` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round5` |
-| static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst; the early check on the grid at SRAM power alone now passes too (0.790% and 1.940%, `runs/ir_early_top.rst`) | `top_eco_round5`, `ir_early_top_m5_cut` |
+| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_round6` |
+| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 535.7 to 674.4 ps, mean 591.4 ps (not met); the latest are the return crossbar's output registers, and the top's own registers alone span 535.7 to 674.4 ps, the tiles' 562.6 to 640.9 ps. A tree built again at the clock-tree stage was studied to the global route and is not in the flow (`runs/top_cts_rework.rst`) | `top_eco_round6`, `top_cts_rework` |
+| clock skew | at most 100 ps | routed flat: 138.7 ps (not met; 138.8 ps after five rounds, 134.6 ps before the ECO rounds); tile alone: 52.2 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round6`, `tile_eco_hold10` |
+| SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (163 cells), 1.8% overall (scripts/floorplan_targets.tcl) | `top_eco_round6` |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round6` |
+| static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst; the early check on the grid at SRAM power alone now passes too (0.790% and 1.940%, `runs/ir_early_top.rst`) | `top_eco_round6`, `ir_early_top_m5_cut` |
 | static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_eco_hold10` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 20,814 (THREADS = 4) | `tile_route` |
 | placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 25,890 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_eco_hold10` |
@@ -58,7 +59,7 @@ signed off.
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); four of the five are proved equivalent by `make mutant-proofs`, one is open (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its five ECO rounds 22 checks pass; electrical is open (1 pin at 0.324 ns against 0.32), power and IR stop on the locked limits, and drc is open on 2 rules at the trunk's jogs (`top_drc_round5`); slack failed only on its pending row, since removed (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round5`, `top_drc_round5` |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its six ECO rounds 23 checks pass and drc passes in a run of its own (`top_drc_round6`); electrical is open (1 pin at 0.324 ns against 0.32), and power and IR stop on the locked limits (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round6`, `top_drc_round6` |
 
 ## Build and test
 
@@ -80,7 +81,9 @@ through every chain (`scripts/scan_shift_sim.py`) and the four-state reset run i
 each level's ECO on its routed database, `ccx_tile-eco2` the tile's second round on the first one's result, and
 `ccx_top-eco2` and `ccx_top-eco3` the top's rounds for slew and then timing (`flow/scripts/top_eco2.tcl`), and
 `ccx_top-eco4` its fourth round, which builds the memory port's chains again from the rows nearest each pin
-(`flow/scripts/top_eco4.tcl`); the finishing stage reads the last round's result. `make images` draws the placed and routed levels into `runs/`. The flow's runs are pinned to
+(`flow/scripts/top_eco4.tcl`), `ccx_top-eco5` the same script again, and `ccx_top-eco6` the sixth round, which
+draws the core_clk trunk's wires at the layers' own width (`flow/scripts/top_trunk_plain.tcl`); the finishing
+stage reads the last round's result. `make images` draws the placed and routed levels into `runs/`. The flow's runs are pinned to
 `NUM_CORES` threads (4 by default). `make bump-sources` writes the top's IR feed points under the bumps
 (`signoff/ccx_top.bumps.toml`, committed) from its floorplan, and is run by hand when the die or the M9 straps
 change.
@@ -107,11 +110,14 @@ mutants proved equivalent), THREADS set to 4 from the cell count, the tile of th
 its two ECO rounds from an empty build folder and signed off (run `tile_eco_hold10`: SIGNOFF PASS, output setup
 +5.2 ps, hold +8.2 ps at FF, DRC, LVS, IR 0.289%, clock slew 42.7 ps, repeated figure for figure on a rebuild),
 and the top routed with no violation on that tile (run `top_m5_cut`), taken through its ECO rounds by the flow
-itself to GDS (`make ccx_top-final`). After its five rounds (`top_eco_round5`) the top's setup and hold pass in
+itself to GDS (`make ccx_top-final`). After its six rounds (`top_eco_round6`) the top's setup and hold pass in
 sign-off at every corner and mode, and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure,
-crossings, placement, macros, grid, corners, parasitics, clocks and constraint checks, our own top IR (1.90%),
-flat IR, floorplan targets, scan flush and four-state reset run, and the early top-grid IR check on the present
-floorplan.
+crossings, placement, macros, grid, corners, parasitics, clocks and constraint checks (23 checks), our own top IR
+(1.90%), flat IR, floorplan targets, scan flush and four-state reset run, and the early top-grid IR check on the
+present floorplan.The top's drc check passes on the sixth round's GDS (run `top_drc_round6`, 36 minutes on 11
+jobs, the deck on 396 of the die's 1,980 windows): the round drew the core_clk trunk's wires at the layers'
+own width, where its rule of double width had broken rule/M6.W.3 and rule/M7.W.3 at its jogs
+(`runs/top_eco_round6.rst`).
 
 Open:
 
@@ -119,27 +125,37 @@ Open:
   driving 149 um of wire over a bottom tile to its pin. The fourth and fifth ECO rounds build the memory port's
   chains again from the row above each pin (`flow/scripts/top_eco4.tcl`), but only the chains that read slow
   on the round's extraction, and each round's whole reroute moves the wires of the others
-  (`runs/top_eco_port_chains.rst`). The clock slew passes.
-- Flat timing: -6.4 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew; the top's own timing,
+  (`runs/top_eco_port_chains.rst`). A round at a threshold of 150 ps rebuilt 201 chains and moved the miss to
+  another pin (0.377 ns) while setup and hold went negative, and was not kept (`top_eco_round6_chains`,
+  `runs/top_eco_round6.rst`). The clock slew passes.
+- Flat timing: -6.2 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew; the top's own timing,
   which sees each tile through its Liberty view, passes.
-- Flat clock insertion of 537.0 to 675.8 ps against the 595 ps cap, and skew of 138.8 ps against 100 ps. The
-  top's own registers alone span 537.0 to 675.8 ps, and the tiles' registers 564.0 to 642.1 ps. A sixth ECO
-  round on the tree was routed and not kept (below); it needs the top's clock tree built again.
+- Flat clock insertion of 535.7 to 674.4 ps against the 595 ps cap, and skew of 138.7 ps against 100 ps. The
+  top's own registers alone span 535.7 to 674.4 ps, and the tiles' registers 562.6 to 640.9 ps. A clock ECO on
+  the routed top came out worse (`runs/top_clock_eco.rst`, run `top_clock_eco`), and a tree built again at the
+  clock-tree stage was studied to the global route in a work tree of its own (`runs/top_cts_rework.rst`, its
+  changes in `runs/top_cts_rework.diff`, not in the flow): longer trunk stages, SLVT tree cells, clock gates of
+  three times the least drive on a root of their own and slow leaves cut in two took the tile pins from 361 to
+  310 ps and the top's registers to 451 to 545 ps on the clock-tree stage's estimates, but at the global route
+  the western columns' pins came up to 41 ps after the eastern ones, since the global router lays the trunk's
+  runs largely on M4 although the clock nets are given M6 to M8. The trunk has to be kept on M6 and M7 by
+  construction before the tree can be judged and taken into the flow; then the top is routed again with its
+  ECO rounds, a run longer than a session.
 - The ECO rounds' own estimates are optimistic for the long wires that they add (`axi_wready`: +122 ps on the
-  fourth round's estimate, +3.0 ps routed), and the estimate's summary line (`eco_slacks`) names the worst path
-  of the first path group only; the fourth and fifth rounds also note the worst over all groups.
+  fourth round's estimate, +3.0 ps routed; +126.7 ps and -13.7 ps in `top_eco_round6_chains`), and the
+  estimate's summary line (`eco_slacks`) names the worst path of the first path group only; the fourth and fifth
+  rounds also note the worst over all groups.
 - The far-sink part of `flow/scripts/top_eco2.tcl` repeats the tile ECO's (`tile_eco.tcl`), and the path points of
   `top_eco4.tcl` repeat `top_eco2.tcl`'s; they are kept apart so that the stage inputs of the signed-off tile and of
   the earlier rounds do not change, and are to be shared at the next rebuild of those stages.
-- The top's drc check, run on this GDS (run `top_drc_round5`, 28 minutes on 12 jobs), is open on rule/M6.W.3 and
-  rule/M7.W.3 (2 markers each) where the core_clk trunk jogs on the spine's middle line: the trunk's double-width
-  rule makes such a jog twice the least width, which the rules forbid, and it buys no resistance in the
-  extraction, which holds one width a layer (`runs/top_clock_eco.rst`). `runs/signoff.csv` holds the top's
-  figures of `top_eco_round5`.
-- A sixth ECO round on the clock tree (the tiles' delay buffers out, the root buffers moved up to the taps'
-  inputs, 14 clock gates sized up, the trunk's rule off) was routed to 0 violations and not kept: flat skew
-  144.9 ps, flat setup -8.1 ps and the top's setup -8.1 ps in sign-off, all worse than the fifth round's
-  (`runs/top_clock_eco.rst`, run `top_clock_eco`). The tree's next change belongs in the clock-tree stage.
+- The sixth round (`flow/scripts/top_trunk_plain.tcl`) mends the trunk's width on the routed database: the
+  clock-tree stage still gives the trunk its rule of double width, which the rebuilt tree drops
+  (`runs/top_cts_rework.diff`). Routing the trunk's 15 nets alone again stopped in the detailed router with
+  DRT-1231 on an untouched flop's pin (`runs/top_eco_round6.rst`).
+- `make signoff` has not yet run in one go from a clean checkout: the tile was rebuilt from an empty build
+  folder, and the top's stages have run one by one on a kept build folder, each from committed files. A whole
+  run, about 1.5 hours for the tile, 2.5 hours for the top to its route, 6 hours for the top's ECO rounds and
+  1.5 hours of sign-off, is longer than a session.
 - The top's power and IR checks stop on the locked limits: they give the four SRAMs' powers under the top's
   `[power]`, and the SRAMs are macros of the tile, not of the top's layout (`signoff/pending`, `ccx_top:power`
   and `ccx_top:ir`; signoff 1.6d gives the same message). Our own top IR analysis stands in and passes.
