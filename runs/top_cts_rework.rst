@@ -15,11 +15,11 @@ How the figures were read
 
 A script of the study (not in the repository) loads the stage's database into OpenROAD with the flow's
 libraries, propagates the clocks, unsets the tiles' pin latencies as ``top_post_cts.tcl`` does, and reads
-each register clock pin's arrival at SS with ``::clock_arrival::latencies`` of signoff's constraint helper
+each register clock pin's arrival at SS with ``::clock_arrival::latencies`` of signoff's constraint procedures
 (midway between the early and late arrival), on placement estimates with clock wires of M6's resistance and
 capacitance (the platform's ``setRC.tcl``), or on the global route's estimates. On the clock-tree database of
 ``top_m5_cut`` (the present flow's tree) this reads the tile pins at 361.0 to 362.5 ps and the top's 12,116
-registers at 507.1 to 592.7 ps. The same helper on the routed, extracted ``top_eco_round5`` (both levels'
+registers at 507.1 to 592.7 ps. The same procedure on the routed, extracted ``top_eco_round5`` (both levels'
 netlists and extractions in OpenSTA) reads the tiles' first clock buffers at 361.8 to 371.3 ps and each
 tile's registers 163.8 to 229.5 ps after it, 183.4 to 184.2 ps on average: the tile window that the top's
 registers must fit. (``scripts/flat_clock.tcl`` reads the late arrival, with the 5% derate, which is why its
@@ -37,7 +37,7 @@ base   this commit's flow                                                361.0 t
 1      trunk rule off; every top clock gate ICGx1 to ICGx3; the tree's   338.6 to 339.9   489.9 to 586.7, mean 522.4
        buffers swapped to SLVT before the balance (as in the tile)
 2      trunk stages of at most 150 um on one path from the pin to the    307.8 to 308.6   457.9 to 553.9, mean 495.8
-       centre, no shared centre buffer; the clock gates on a root of
+       centre, no common centre buffer; the clock gates on a root of
        their own at each column
 3      the gates' root fed from the half branch ahead of the tap; leaf    309.6 to 310.6   451.0 to 533.0, mean 480.3
        clusters within 30 um (40 before)
