@@ -114,10 +114,10 @@ itself to GDS (`make ccx_top-final`). After its six rounds (`top_eco_round6`) th
 sign-off at every corner and mode, and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure,
 crossings, placement, macros, grid, corners, parasitics, clocks and constraint checks (23 checks), our own top IR
 (1.90%), flat IR, floorplan targets, scan flush and four-state reset run, and the early top-grid IR check on the
-present floorplan.The top's drc check passes on the sixth round's GDS (run `top_drc_round6`, 43 minutes on 10
-jobs, the deck on the 396 of the die's 1,980 windows that signoff draws; no other seed was run): the round drew the core_clk trunk's wires at the layers'
-own width, where its rule of double width had broken rule/M6.W.3 and rule/M7.W.3 at its jogs
-(`runs/top_eco_round6.rst`).
+present floorplan. The top's drc check passes on the sixth round's GDS (run `top_drc_round6`, 43 minutes on
+10 jobs, the deck on the 396 of the die's 1,980 windows that signoff draws; no other seed was run): the round
+drew the core_clk trunk's wires at the layers' own width, where its rule of double width had broken
+rule/M6.W.3 and rule/M7.W.3 at its jogs (`runs/top_eco_round6.rst`).
 
 Open:
 
