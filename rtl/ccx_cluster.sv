@@ -44,6 +44,7 @@ module ccx_cluster #(
   logic [THREADS-1:0] packet_touch;
   logic [THREADS-1:0] start_done;
   logic [THREADS-1:0] thread_busy;
+  logic [THREADS-1:0] event_pending;
   logic [29:0] thread_pc [THREADS];
   logic issue_valid;
   logic [2:0] issue_thread;
@@ -493,16 +494,18 @@ module ccx_cluster #(
     .invalidate_done(invalidate_done),
     .evt_out_valid(evt_out_valid),
     .evt_out_data(evt_out_data),
-    .evt_out_credit(evt_out_credit)
+    .evt_out_credit(evt_out_credit),
+    .event_pending(event_pending)
   );
 
-  // Threads with work in flight, for thread start
+  // Threads with work in flight or an event not yet sent, for thread start
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       thread_busy[t] = (rr_valid && rr_thread == 3'(t))
                     || (ex_valid && ex_thread == 3'(t))
                     || fetch_busy[t]
-                    || writeback_busy[t];
+                    || writeback_busy[t]
+                    || event_pending[t];
     end
   end
 

@@ -1,6 +1,8 @@
 // Halt events of the cluster's threads and the icache invalidate-done event, sent on evt_out.
 // Each thread holds at most one pending event. A fault is reported only while the thread runs,
-// so what a halted or stopped thread still has in flight raises nothing.
+// so what a halted or stopped thread still has in flight raises nothing. A thread start waits until
+// the thread's pending event has been sent (event_pending feeds the cluster's thread_busy), so a
+// running thread never has a pending event, and the fault that halts it always has room.
 module ccx_cluster_events #(
   parameter int THREADS = ccx_pkg::THREADS
 ) (
@@ -24,7 +26,9 @@ module ccx_cluster_events #(
 
   output logic evt_out_valid,
   output logic [38:0] evt_out_data,
-  input  logic evt_out_credit
+  input  logic evt_out_credit,
+
+  output logic [THREADS-1:0] event_pending
 );
 
   import ccx_pkg::*;
@@ -51,6 +55,7 @@ module ccx_cluster_events #(
   assign send_thread = credit_ok ? pick : '0;
   assign send_invalidate = credit_ok && pending == '0 && invalidate_pending;
   assign send = send_thread != '0 || send_invalidate;
+  assign event_pending = pending;
 
   always_comb begin
     send_word = {CAUSE_ICACHE_INV_DONE, 3'd0, 32'd0};

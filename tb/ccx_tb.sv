@@ -6,6 +6,7 @@ module ccx_tb;
   localparam int MAX_PACKETS = 4096;
   localparam int DRAIN_CYCLES = 200;
   localparam int FAIL_GRACE_CYCLES = 50;
+  localparam int HOLD_MARGIN_CYCLES = 1000;
 
   localparam logic [7:0] ACTION_CORE_RESET = 8'd1;
   localparam logic [7:0] ACTION_MEM_RESET = 8'd2;
@@ -119,6 +120,7 @@ module ccx_tb;
   string prefix;
   logic verbose;
   int out_ready_percent;
+  longint out_hold_until;
   int packet_jitter;
   int read_latency;
   int write_latency;
@@ -151,6 +153,7 @@ module ccx_tb;
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .ready_percent     (out_ready_percent),
+    .hold_until        (out_hold_until),
     .verbose           (verbose),
     .rtr_in_valid      (rtr_in_valid),
     .rtr_in_data       (rtr_in_data),
@@ -246,6 +249,7 @@ module ccx_tb;
     quiet_limit = run_name == "compute" ? 20000 : 8000;
 
     out_ready_percent = 100;
+    out_hold_until = 0;
     packet_jitter = 0;
     read_latency = 6;
     write_latency = 6;
@@ -298,9 +302,18 @@ module ccx_tb;
         write_order_percent = 40;
       end
     endcase
+
+    // The config case's third wave of starts comes near cycle 3,340 and must find every event still held
+    if (case_name == "config") begin
+      out_hold_until = 5000;
+    end
+
     $display("run %s, case %s: rtr_out ready %0d%%, AXI ready %0d%%, response %0d%%, latency %0d/%0d, write order %0d%%",
              run_name, case_name, out_ready_percent, axi_ready_percent, axi_response_percent, read_latency,
              write_latency, write_order_percent);
+    if (out_hold_until > 0) begin
+      $display("run %s: rtr_out_ready held low up to core_clk cycle %0d", run_name, out_hold_until);
+    end
   endtask
 
   // Case files
@@ -416,6 +429,7 @@ module ccx_tb;
   endtask
 
   // Packet sequence
+  int awaited_events;
   longint phase_start;
   longint phase_instructions;
   logic phase_armed;
@@ -428,6 +442,7 @@ module ccx_tb;
     logic present_now;
 
     bench_failures = 0;
+    awaited_events = 0;
     core_resets = 0;
     phase_armed = 1'b0;
     have_figure = 1'b0;
@@ -462,9 +477,11 @@ module ccx_tb;
       // Wait for cycles or events
       if (!(present_now && !action)) begin
         if (wait_field[31]) begin
-          while (sync_count < int'(wait_field[29:0])) begin
+          awaited_events = int'(wait_field[29:0]);
+          while (sync_count < awaited_events) begin
             @(negedge core_clk);
           end
+          awaited_events = 0;
         end else begin
           repeat (wait_field[29:0]) begin
             @(negedge core_clk);
@@ -523,9 +540,11 @@ module ccx_tb;
     end
 
     // The last INVALIDATE_DONE leaves memory final and idle
+    awaited_events = sync_total;
     while (sync_count < sync_total) begin
       @(negedge core_clk);
     end
+    awaited_events = 0;
     if (!memory_idle) begin
       fail("the memory model has bursts or responses outstanding at the last expected event");
     end
@@ -550,12 +569,24 @@ module ccx_tb;
   longint progress_cycle;
   int progress_count;
   longint failed_cycle;
+  logic hold_judged;
 
   initial begin
     progress_cycle = 0;
     progress_count = 0;
     failed_cycle = -1;
+    hold_judged = 1'b0;
   end
+
+  task automatic stop_hung_run(input string message);
+    if (awaited_events > 0) begin
+      message = $sformatf("%s, while waiting for %0d events of which %0d have come", message, awaited_events,
+                          sync_count);
+    end
+    fail({"watchdog: ", message});
+    u_router.check_counts();
+    finish_run();
+  endtask
 
   always @(posedge core_clk) begin
     if (packets_accepted + events_received + bursts_done != progress_count) begin
@@ -563,12 +594,19 @@ module ccx_tb;
       progress_cycle = cycle;
     end
     if (cycle >= max_cycles) begin
-      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
-      finish_run();
+      stop_hung_run($sformatf("run longer than %0d cycles", max_cycles));
     end
     if (cycle - progress_cycle > quiet_limit) begin
-      fail($sformatf("watchdog: no packet, event or AXI burst since cycle %0d", progress_cycle));
-      finish_run();
+      stop_hung_run($sformatf("no packet, event or AXI burst since cycle %0d", progress_cycle));
+    end
+
+    // A hold that ends before the case's timed packets have acted tests nothing
+    if (out_hold_until > 0 && !hold_judged && cycle >= out_hold_until) begin
+      hold_judged = 1'b1;
+      if (awaited_events == 0 || cycle - last_accept_cycle < HOLD_MARGIN_CYCLES) begin
+        fail($sformatf("rtr_out_ready released before the case's timed packets had %0d cycles to act",
+                       HOLD_MARGIN_CYCLES));
+      end
     end
     if (failed_cycle < 0 && router_failures + memory_failures + bench_failures > 0) begin
       failed_cycle = cycle;

@@ -3,6 +3,7 @@ module ccx_tb_router (
   input  logic        clk,
   input  logic        rst_n,
   input  int          ready_percent,
+  input  longint      hold_until,
   input  logic        verbose,
 
   output logic        rtr_in_valid,
@@ -23,6 +24,7 @@ module ccx_tb_router (
 );
 
   localparam int MAX_EVENTS = 2048;
+  localparam logic [3:0] EVENT_HALT = 4'd1;
   localparam logic [3:0] EVENT_READ_ERROR = 4'd2;
 
   // The top holds rtr_in_ready low for 300 cycles after a core reset, to cover the sweeps
@@ -33,6 +35,7 @@ module ccx_tb_router (
   logic [135:0] expected [0:MAX_EVENTS-1];
   int match_count [0:MAX_EVENTS-1];
   int expected_count;
+  int halts_received;
 
   int reset_edges;
   int edges_since_release;
@@ -69,6 +72,14 @@ module ccx_tb_router (
     end
   endtask
 
+  function automatic string describe(input logic [63:0] packet);
+    if (packet[63:60] == EVENT_HALT) begin
+      return $sformatf("%h (HALT cluster %0d thread %0d cause %0d value %h)", packet, packet[59:57], packet[56:54],
+                       packet[53:50], packet[31:0]);
+    end
+    return $sformatf("%h", packet);
+  endfunction
+
   // Exact entries move the sync count, except READ_ERROR, which the waits of the cases leave out
   // because the number of failing reads of a line can depend on timing
   function automatic logic synchronizing(input logic [135:0] entry);
@@ -89,11 +100,32 @@ module ccx_tb_router (
   endtask
 
   task automatic check_counts();
+    int wrong;
+    int halts_low;
+    int halts_high;
+    wrong = 0;
+    halts_low = 0;
+    halts_high = 0;
     for (int i = 0; i < expected_count; i++) begin
-      if (match_count[i] < int'(expected[i][135:132]) || match_count[i] > int'(expected[i][131:128])) begin
-        fail($sformatf("event %h (mask %h) arrived %0d times, expected %0d to %0d", expected[i][63:0],
-                       expected[i][127:64], match_count[i], expected[i][135:132], expected[i][131:128]));
+      if (expected[i][63:60] == EVENT_HALT) begin
+        halts_low += int'(expected[i][135:132]);
+        halts_high += int'(expected[i][131:128]);
       end
+      if (match_count[i] < int'(expected[i][135:132]) || match_count[i] > int'(expected[i][131:128])) begin
+        wrong++;
+        if (wrong <= 20) begin
+          fail($sformatf("event %s (mask %h) arrived %0d times, expected %0d to %0d", describe(expected[i][63:0]),
+                         expected[i][127:64], match_count[i], expected[i][135:132], expected[i][131:128]));
+        end
+      end
+    end
+    if (wrong > 20) begin
+      fail($sformatf("%0d expected events arrived too few or too many times in all", wrong));
+    end
+    if (halts_low == halts_high) begin
+      $display("HALT packets: %0d arrived, %0d expected", halts_received, halts_low);
+    end else begin
+      $display("HALT packets: %0d arrived, %0d to %0d expected", halts_received, halts_low, halts_high);
     end
   endtask
 
@@ -106,6 +138,7 @@ module ccx_tb_router (
     sync_count = 0;
     sync_total = 0;
     expected_count = 0;
+    halts_received = 0;
     failures = 0;
     reset_edges = 0;
     edges_since_release = 0;
@@ -118,9 +151,12 @@ module ccx_tb_router (
     rtr_out_ready = 1'b0;
   end
 
-  // Ready is offered from late in a reset to the first cycles after it, else drawn at random
+  // Ready is held low up to hold_until, offered from late in a reset to the first cycles after it,
+  // else drawn at random
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (cycle < hold_until) begin
+      rtr_out_ready <= 1'b0;
+    end else if (!rst_n) begin
       rtr_out_ready <= reset_edges >= 3;
     end else begin
       rtr_out_ready <= (reset_seen && edges_since_release <= 4) || $urandom_range(99) < ready_percent;
@@ -184,6 +220,9 @@ module ccx_tb_router (
     if (rst_n && rtr_out_valid && rtr_out_ready) begin
       int slot;
       events_received++;
+      if (rtr_out_data[63:60] == EVENT_HALT) begin
+        halts_received++;
+      end
       slot = -1;
       for (int i = 0; i < expected_count; i++) begin
         if (((rtr_out_data ^ expected[i][63:0]) & expected[i][127:64]) == 64'h0) begin
@@ -192,12 +231,12 @@ module ccx_tb_router (
         end
       end
       if (slot < 0) begin
-        fail($sformatf("unexpected event %h", rtr_out_data));
+        fail($sformatf("unexpected event %s", describe(rtr_out_data)));
       end else begin
         match_count[slot]++;
         if (match_count[slot] > int'(expected[slot][131:128])) begin
-          fail($sformatf("event %h arrived %0d times, at most %0d expected", rtr_out_data, match_count[slot],
-                         expected[slot][131:128]));
+          fail($sformatf("event %s arrived %0d times, at most %0d expected", describe(rtr_out_data),
+                         match_count[slot], expected[slot][131:128]));
         end
         if (synchronizing(expected[slot])) begin
           sync_count++;

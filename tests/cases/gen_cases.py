@@ -1549,6 +1549,52 @@ patched:
 """
 
 
+# halts while the router takes no events
+
+HELD_CODE = 0x30000
+HELD_PAUSE = 1500
+ROUTER_OUTPUT_ENTRIES = 2
+EVENT_BUFFER_ENTRIES = 2
+
+
+def held_pc(wave, thread):
+    """A single ECALL for each wave and thread, each in an instruction-cache line of its own."""
+    return HELD_CODE + 0x1000 * wave + 0x40 * thread
+
+
+def held_event_waves(case, threads):
+    """Threads halt in three waves while the bench holds rtr_out_ready low, up to cycle 5,000 in the
+    config run, and the third wave starts them again while their HALT still waits in the tile. Returns
+    the number of HALTs.
+
+    The first wave fills the router's output queue and cluster 2's event buffer. Cluster 5 starts later
+    and only as many threads as its own buffer holds, so that neither tile has a credit left and no
+    event waits in a tile yet. In the second wave every thread of both clusters halts and keeps its
+    event in its tile. Each start of the third wave must wait until the thread's event has left the
+    tile, so those threads run only once the bench takes events again.
+    """
+    first, second = 2, 5
+    every = [(cluster, thread) for cluster in (first, second) for thread in range(threads)]
+    schedule = [
+        (0, [(first, thread) for thread in range(ROUTER_OUTPUT_ENTRIES + EVENT_BUFFER_ENTRIES)], 0),
+        (0, [(second, thread) for thread in range(EVENT_BUFFER_ENTRIES)], HELD_PAUSE // 2),
+        (1, every, HELD_PAUSE // 2),
+        (2, every, HELD_PAUSE),
+    ]
+    for wave in range(3):
+        for thread in range(threads):
+            case.code(held_pc(wave, thread), "ecall")
+
+    halts = 0
+    for wave, starts, pause in schedule:
+        for index, (cluster, thread) in enumerate(starts):
+            pc = held_pc(wave, thread)
+            case.send(ref.thread_start(cluster, thread, pc), pause if index == 0 else 0,
+                      "wave %d: start c%d t%d at 0x%08x" % (wave + 1, cluster, thread, pc))
+        halts += len(starts)
+    return halts
+
+
 def case_config(threads):
     case = Case("config", threads)
     count = CLUSTERS * threads
@@ -1580,8 +1626,11 @@ def case_config(threads):
     churn_stubs(case, 0x1200, "churn", churn_line, 3)
     churn_data(case, churn_line, count // 8)
 
+    # halts while the router takes no events, each with its HALT
+    halts = held_event_waves(case, threads)
+
     # stop and restart: a spinning thread, one waiting on a window load, and a running one restarted
-    case.start(0, 0, "spin")
+    case.send_after(halts, ref.thread_start(0, 0, case.symbol("spin")), "start c0 t0 at spin")
     case.start(1, 1, "wait_1_1")
     case.start(2, 2, "busy")
     case.send(ref.thread_stop(0, 0), 300, "stop c0 t0")

@@ -1,0 +1,44 @@
+Halts while the router takes no events
+======================================
+
+A thread that was restarted while its last HALT still waited in its tile could halt again and lose the
+second HALT. The cluster's event store captures a fault only while the thread has room for it
+(``!halted[t] && (!pending[t] || send_thread[t])``), but the thread halts in any case, and a start waited only
+for the thread's pipeline stages, instruction fill, writeback buffer and outstanding count. With
+``rtr_out_ready`` held low, the tile's two-entry output queue and the top's two-entry event buffer fill, the
+next halt of each thread waits in the tile, and a start after that lets the thread run and halt once more
+with nowhere to put the event. A stop followed by a start takes the same path.
+
+Fix
+---
+
+The store's pending bit of each thread (``event_pending``) now joins the cluster's ``thread_busy``, so a start
+waits until the thread's last event has been sent from the tile, as it already waits for the thread's
+returns. A running thread then never has a pending event, and the fault that halts it always finds room.
+The rule stands in "Churchill-CCX specification", section Threads, and in "Churchill-CCX interface", the
+thread run state row and section A thread start with requests in flight.
+
+Bench
+-----
+
+The config case now opens with three waves of starts on clusters 2 and 5 (``held_event_waves`` in the case
+generator), while the bench holds ``rtr_out_ready`` low up to cycle 5,000 of that case. The first wave fills
+the router's output queue and both tiles' event buffers, the second leaves one event waiting in the tile for
+every thread, and the third starts every thread again while that event waits. The config case then goes on
+as before once all 22 HALTs of the waves have come. The bench also fails a run whose hold ends less than
+1,000 cycles after its last timed packet, so the hold cannot quietly stop testing anything.
+
+The bench was run by ``signoff run signoff/ccx_top.toml --only bench`` (signoff 1.6d, 2 jobs), once on this
+RTL and once on the RTL of commit 1ed7ff6 with the new bench and case files copied in:
+
+============================  ================================================================================
+RTL                           ``+test=config``
+============================  ================================================================================
+commit 1ed7ff6 (no fix)       ``BENCH FAIL``: watchdog at cycle 13,020, waiting for 22 events of which 14 have
+                              come; the 8 HALTs of the third wave never arrive
+this commit                   ``BENCH PASS``, ``HALT packets: 114 arrived, 114 expected``
+============================  ================================================================================
+
+Every other run of the bench passes on this RTL (16 of 16 items). ``--only lock,design,bench,coverage,mutants``
+passes at both levels. The mutants check names the same five survivors as before (``signoff/pending``), and
+the bench issue rate of the workload run stays at 7,554 per 1,000 cycles.
