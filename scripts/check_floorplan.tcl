@@ -150,13 +150,10 @@ dict for {inst count} $scan_flops {
     incr repeated
   }
 }
+# The placed tile is stitched, so a tile without chains fails here like a broken one.
 set wanted [llength [setting $tile_config SCAN_CHAINS]]
-if {$chains == 0 && [llength $broken] == $wanted} {
-  verdict scan_chains 1 "unstitched: $wanted pairs of scan ports present"
-} else {
-  verdict scan_chains [expr {$chains == $wanted && ![llength $broken] && !$unchained && !$repeated}] \
-    "$chains of $wanted chains complete, [dict size $scan_flops] scan flops, $unchained left out, $repeated repeated[expr {[llength $broken] ? ", broken: [join $broken {, }]" : ""}]"
-}
+verdict scan_chains [expr {[dict size $scan_flops] && $chains == $wanted && ![llength $broken] && !$unchained && !$repeated}] \
+  "$chains of $wanted chains complete, [dict size $scan_flops] scan flops, $unchained left out, $repeated repeated[expr {[llength $broken] ? ", broken: [join $broken {, }]" : ""}]"
 
 # Routing layers: signals up to M6 in the tile and M7 at the top, M8 and M9 for power only
 set tile_layer [setting $tile_config MAX_ROUTING_LAYER]

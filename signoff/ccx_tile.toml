@@ -115,3 +115,11 @@ build = "sed -i 's/^export MAX_ROUTING_LAYER = M6$/export MAX_ROUTING_LAYER = M7
 command = "openroad -exit -no_splash scripts/check_floorplan.tcl"
 says = "FAIL  tile_routing_layer"
 needs = ["build/ccx_tile/results/asap7/ccx_tile/base/3_place.odb"]
+
+# The floorplan check, fed a placed tile whose chains were never stitched
+[[fault]]
+name = "tile_unstitched"
+build = "openroad -exit -no_splash tests/faults/unstitch_tile.tcl"
+command = "openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  scan_chains"
+needs = ["build/ccx_tile/results/asap7/ccx_tile/base/3_place.odb"]
