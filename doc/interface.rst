@@ -182,11 +182,13 @@ Router port
 ===========
 
 Both directions are plain valid/ready handshakes. A packet moves in each cycle in which valid and ready are both
-high, and one packet per cycle can move each way. Valid and ready outputs on both ports go low within four
+high, and one packet per cycle can move each way. Once ``rtr_out_valid`` is high, it and ``rtr_out_data`` hold
+until the packet is taken or a core reset is asserted. Valid and ready outputs on both ports go low within four
 rising edges of their clock after the reset of their domain is asserted.
 
 ``rtr_in_ready`` is low during a core reset and for 300 ``core_clk`` cycles after it. Counting the reset
-synchronizer and the ready flop, it rises 303 ``core_clk`` cycles after ``core_rst_n`` is released. Inbound
+synchronizer and the ready flop, it is high after the 302nd rising edge of ``core_clk`` that follows the release
+of ``core_rst_n``, so the first packet can move on the 303rd. Inbound
 packets are taken in order through a queue of two packets, and ready is also low while that queue is full. The
 queue fills while the packet at its head waits: a LINE_FLUSH for a free entry of the line-fill queue, a
 CACHE_FLUSH also for the walk of an earlier one to end, an UNKNOWN for its event to be taken, or an
@@ -234,7 +236,8 @@ gives which cause and value is listed in "Churchill-CCX specification", section 
 bits [4:0] zero. Each ICACHE_INVALIDATE, LINE_FLUSH and CACHE_FLUSH is answered by one INVALIDATE_DONE, except
 that an ICACHE_INVALIDATE that arrives while the tiles are still sweeping for an earlier one shares its answer.
 Such a packet is held in the inbound queue until all eight tiles have reported the earlier sweep and is then sent
-to them, and the one INVALIDATE_DONE follows the second sweep.
+to them for a sweep of its own. Every ICACHE_INVALIDATE that arrives before the shared answer has left joins it,
+and the one INVALIDATE_DONE follows the last sweep, so three back to back give three sweeps and one answer.
 
 =================================================  ======================
 packet                                             value
@@ -263,8 +266,8 @@ state back. The events report what happened.
      - changed by
    * - thread run state
      - halted
-     - THREAD_START runs the thread once its outstanding loads and stores have returned and its pipeline and
-       writeback buffer are empty. THREAD_STOP and every fault halt it.
+     - THREAD_START runs the thread once its outstanding loads and stores have returned, its pipeline and
+       writeback buffer are empty and its last HALT event has left the tile. THREAD_STOP and every fault halt it.
    * - thread PC
      - unknown
      - THREAD_START, bits [31:2] of its PC, written when the packet arrives
@@ -400,7 +403,8 @@ through at most one level of logic, and there is no path from an input to an out
    * - ``lf_done_dirty``
      - out
      - 1
-     - the old word was dirty and is handed over for writeback (another tag on install, or a flush)
+     - the old word was dirty and is handed over for writeback (another tag on install, or a flush that
+       invalidated the row; a flush line on a row of another line reports none)
    * - ``lf_done_tag``
      - out
      - 17
@@ -510,8 +514,9 @@ A load behind a store in the miss buffer
 
 Requests that wait in the miss buffer for one line replay in arrival order once the line is installed. A request
 for a line that has an entry waiting joins the buffer even if it would hit. A load that reached the bank after a
-store to the same word therefore returns the store's data. After an error response both fail, with STORE_ERR and
-LOAD_ERR.
+store to the same word therefore returns the store's data. The requests that wait in the miss buffer when the
+read fails get the error (STORE_ERR and LOAD_ERR). A request that joins later sends a miss of its own and may
+succeed.
 
 A request can also join behind entries that a fill has already released but that have not yet replayed. It was not
 part of that fill, so the bank sends a miss for it, and the line may be read from memory again. The second fill
@@ -552,8 +557,10 @@ A thread start with requests in flight
 --------------------------------------
 
 The start halts the thread and writes its new PC at once. It then waits until the thread's loads and stores have
-all returned and its pipeline and writeback buffer are empty. The returned data are written, and only then are the
-scoreboard bits set and fetching started at the new PC. Remote writes and window loads are not counted. A remote
+all returned, its pipeline and writeback buffer are empty and the event of its last halt has left the tile. The
+returned data are written, and only then are the scoreboard bits set and fetching started at the new PC. While
+``rtr_out_ready`` stays low, a thread whose event cannot leave therefore stays halted, and no halt loses its
+HALT packet. Remote writes and window loads are not counted. A remote
 write that the thread sent before the start may arrive after the restarted program has begun, and one that arrives
 for the thread lands in its register whatever the thread is doing. An instruction fill in flight is completed, and
 an error in it does not halt the restarted thread.

@@ -199,8 +199,9 @@ A miss stops only its thread. The cluster runs one fill at a time. It sends sixt
 of the line, with the word index 0 to 15 in the rd field and the thread that missed in the thread field. It
 gathers the returns in a 64-byte fill register. When all sixteen are in, it writes the four rows in cycles that
 thread select leaves free and then writes the tag valid. If any of the sixteen returns is IFETCH_ERR, the fill is
-released without writing the tag, and the thread whose miss started it halts with MEM_ERROR and the failing
-word's byte address. Another thread waiting for the same line fetches again and starts a fill of its own. A fill
+released without writing the tag, and the thread whose miss started it halts with MEM_ERROR and the byte
+address of the first IFETCH_ERR that arrives. A failed read fails every word of its line, so a failed fill can
+have several failing words. Another thread waiting for the same line fetches again and starts a fill of its own. A fill
 keeps going if its thread is stopped or restarted, but it halts only a thread that is still waiting for it.
 
 The tags are cleared by a 64-cycle sweep after reset and whenever an ICACHE_INVALIDATE packet arrives. When a
@@ -247,10 +248,11 @@ register before reading it.
 
 A THREAD_START packet for a thread halts it and writes the packet's PC, with bits [1:0] cleared, at once. The
 thread then waits until its count of outstanding loads and stores is zero, none of its instructions is left in
-the pipeline and its writeback buffer entries have been written. Only then are all 32 scoreboard bits set, the
-instruction register cleared and fetching started. A start for a running thread restarts it in the same way.
-Waiting for the count means that a load still in flight from before cannot write a register of the restarted
-program. A THREAD_STOP packet halts the thread and sends no event. The tile acts on the packets for one thread in
+the pipeline, its writeback buffer entries have been written and its pending event, if it has one, has been
+sent from the tile. Only then are all 32 scoreboard bits set, the instruction register cleared and fetching
+started. A start for a running thread restarts it in the same way. Waiting for the count means that a load still
+in flight from before cannot write a register of the restarted program, and waiting for the event means that the
+next halt finds room for its own, even while the router takes no events. A THREAD_STOP packet halts the thread and sends no event. The tile acts on the packets for one thread in
 the order they arrive. A start that is still waiting is replaced by a later start (the later PC is used) and
 cancelled by a later stop. Packets for a thread number of THREADS or more are ignored by the tiles and reported
 by the top as unknown.
@@ -270,7 +272,10 @@ cause  name              when                                                   
 5      MEM_ERROR         return LOAD_ERR or STORE_ERR, or a failed instruction fill              byte address
 =====  ================  ======================================================================  ===============
 
-An instruction that faults writes nothing and sets its rd bit again. The faults of the first four causes are
+An instruction that faults writes nothing and sets its rd bit again. A fetch from the reserved window is a
+fault of the instruction whose next PC lies in the window (a jump, or the last instruction below the window), so
+that instruction writes nothing (a JAL into the window does not write its link register), and the value is the
+fetched address. The faults of the first four causes are
 found in EX, before the thread's next instruction can issue, and the thread stops at the faulting
 instruction. The last two are imprecise. They are reported by a return, and the thread stops when the return
 arrives, by which time instructions issued after the access may have completed. A program that must stop at a
@@ -383,8 +388,9 @@ dones.
   and of another tag.
 * Error writes nothing. The old row stays, even if it is dirty with another tag, and the done reports no dirty
   word.
-* Flush line writes the row invalid if it holds that line in a valid state. Flush index does the same for
-  whatever line the row holds. The done reports the old word and tag if the row was dirty.
+* Flush line writes the row invalid if it holds that line in a valid state. A row that holds another line is
+  left unchanged, and its done reports no dirty word. Flush index does the same for whatever line the row holds.
+  The done reports the old word and tag if the flushed row was dirty.
 
 After an install or an error, the entries waiting for that line are released at the end of the fill's B1 and
 replay in order, before any later fill command to the same index is taken. After an error each of them returns
@@ -447,14 +453,16 @@ tile acts on those for its cluster. SET_READ_ONLY, LINE_FLUSH and CACHE_FLUSH go
 opcode, and a start or stop for a thread number of THREADS or more, is dropped and reported as UNKNOWN.
 
 ``rtr_in_ready`` is low during a core reset and for 300 cycles after it, which covers the banks' 256-cycle sweep
-and the tiles' 64-cycle sweep. Counting the reset synchronizer and the ready flop, it rises 303 ``core_clk``
-cycles after ``core_rst_n`` is released. It is also low while the inbound queue is full, which happens while the
+and the tiles' 64-cycle sweep. Counting the reset synchronizer and the ready flop, it is high after the 302nd
+rising edge of ``core_clk`` that follows the release of ``core_rst_n``, so the first packet can move on the 303rd.
+It is also low while the inbound queue is full, which happens while the
 packet at its head waits. A LINE_FLUSH waits for a free entry of the line-fill queue, a CACHE_FLUSH also for the
 walk of an earlier one to end, and an UNKNOWN for its event to be taken.
 
 An ICACHE_INVALIDATE that arrives while the tiles are still sweeping for an earlier one is held at the head of
-the inbound queue until all eight tiles have reported, and then sent. One INVALIDATE_DONE answers both, once the
-tiles have reported the second sweep. Sending the second packet at once would leave no way to tell which sweep a
+the inbound queue until all eight tiles have reported, and then sent for a sweep of its own. Every
+ICACHE_INVALIDATE that arrives before the shared answer has left joins it, and one INVALIDATE_DONE follows the
+last sweep, so three back to back give three sweeps and one answer. Sending the second packet at once would leave no way to tell which sweep a
 tile's report belongs to.
 
 Events leave as packets on ``rtr_out``. A tile event with a halt cause becomes a HALT packet with the tile's
@@ -827,15 +835,17 @@ set to fail only its first read, which shows whether a thread fetched it again a
 run          what it covers
 ===========  ==============================================================================================
 compute      all threads always ready. The warm phase gives FIGURE ``issue_per_kcycle``, at least 7,800.
-workload     the power virus: every thread stores, all banks in read-modify-write, store data alternating
-             0x55555555 and 0xAAAAAAAA. FIGURE ``issue_per_kcycle``, at least 6,000, and the activity for power.
+workload     the power virus: each thread stores 0x55555555 and 0xAAAAAAAA alternately to its own two lines
+             in each bank macro, 64 SW in a loop of 143 instructions, so all banks run read-modify-write.
+             FIGURE ``issue_per_kcycle``, at least 6,000, and the activity for power.
 misses       misses, dirty evictions, merges across banks, two lines on one index
 remote       remote writes, window loads, FENCE, sustained remote writes into one cluster, load latency
              beside a thread that keeps issuing, load chains timed against a remote-write flood that keeps
              their return output busy, load returns timed against ALU results that keep the write port busy
 reset_core   a core reset alone in mid-traffic, then an access in the first cycle it is allowed
 reset_mem    a mem reset alone in mid-traffic, then an access in the first cycle after it
-config       thread start and stop, instruction cache invalidate, line and cache flush in mid-traffic
+config       halts and restarts of two clusters' threads while the router takes no events, each HALT counted,
+             then thread start and stop, instruction cache invalidate, line and cache flush in mid-traffic
 faults       each halt cause, unknown packets, AXI read and write errors, restart after a fault, code and
              loads at high addresses, a failed instruction fill while the other threads of its cluster are
              stopped
