@@ -89,7 +89,7 @@ $(TILE_WORK)/final.key: $(TILE_WORK)/eco2.key FORCE
 	$(call key,$(TILE_WORK)/eco2.key,)
 
 $(TILE_WORK)/views.key: $(TILE_WORK)/$(TILE_VIEW_STAGE).key FORCE
-	$(call key,$(TILE_WORK)/$(TILE_VIEW_STAGE).key flow/scripts/tile_views.tcl constraints/ccx_tile.func.sdc,$(TILE_VIEW_STAGE))
+	$(call key,$(TILE_WORK)/$(TILE_VIEW_STAGE).key flow/scripts/views.tcl constraints/ccx_tile.func.sdc,$(TILE_VIEW_STAGE))
 
 $(TILE_WORK)/synth.done: $(TILE_WORK)/synth.key
 	$(TILE_FLOW) clean_synth
@@ -149,9 +149,9 @@ $(TILE_WORK)/final.done: $(TILE_WORK)/final.key $(TILE_WORK)/eco2.done
 tile_libs = $(shell $(TILE_FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
 define tile_view
-VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call tile_libs,$(2))" VIEW_ODB=$(TILE_RESULTS)/$(TILE_VIEW_ODB) \
-  VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_RESULTS=$(TILE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
-  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/tile_views.tcl > $(TILE_LOGS)/views_$(1).log
+VIEW_DESIGN=ccx_tile VIEW_SDC=constraints/ccx_tile.func.sdc VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call tile_libs,$(2))" \
+  VIEW_ODB=$(TILE_RESULTS)/$(TILE_VIEW_ODB) VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_RESULTS=$(TILE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl > $(TILE_LOGS)/views_$(1).log
 endef
 
 $(TILE_WORK)/views.done: $(TILE_WORK)/views.key $(TILE_WORK)/$(TILE_VIEW_STAGE).done
@@ -283,6 +283,23 @@ $(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco6.done $(TILE_WORK)
 	$(TOP_ROUTE_FLOW) do-gds
 	touch $@
 
+# Hand-off views of the complex, written like the tile's from the routed and extracted top
+$(TOP_WORK)/views.key: $(TOP_WORK)/final.key FORCE
+	$(call key,$(TOP_WORK)/final.key flow/scripts/views.tcl constraints/ccx_top.func.sdc,)
+
+define top_view
+VIEW_DESIGN=ccx_top VIEW_SDC=constraints/ccx_top.func.sdc VIEW_CORNER=$(1) \
+  VIEW_LIB_FILES="$(call tile_libs,$(2)) $(TILE_RESULTS)/ccx_tile_$(1).lib" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_RESULTS=$(TOP_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl < /dev/null > $(TOP_LOGS)/views_$(1).log
+endef
+
+$(TOP_WORK)/views.done: $(TOP_WORK)/views.key $(TOP_WORK)/final.done
+	$(call top_view,slow,SLOW)
+	$(call top_view,fast,FAST)
+	$(call top_view,typical,TYPICAL)
+	touch $@
+
 # Stages by level
 .PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-eco ccx_tile-eco2 \
   ccx_tile-final ccx_tile-views
@@ -296,7 +313,8 @@ ccx_tile-eco2: $(TILE_WORK)/eco2.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
 
-.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-eco4 ccx_top-eco5 ccx_top-eco6 ccx_top-final
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-eco4 ccx_top-eco5 ccx_top-eco6 ccx_top-final \
+  ccx_top-views
 ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
 ccx_top-place: $(TOP_WORK)/place.done
@@ -309,6 +327,10 @@ ccx_top-eco4: $(TOP_WORK)/eco4.done
 ccx_top-eco5: $(TOP_WORK)/eco5.done
 ccx_top-eco6: $(TOP_WORK)/eco6.done
 ccx_top-final: $(TOP_WORK)/final.done
+ccx_top-views: $(TOP_WORK)/views.done
+
+# Hand-off SDC, its check and the collected views
+include flow/handoff.mk
 
 # Pictures of the placed and routed levels
 flow_setting = $(shell $(1) print-$(2) | sed -n 's/^$(2): //p')
