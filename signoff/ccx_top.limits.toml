@@ -11,8 +11,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-corner = "SS"
-macro_mw = { fakeram_256x64 = 2.4, fakeram_256x128 = 4.0, fakeregfile_128x64 = 3.0, fakeram7_64x21 = 0.6 }
+corner = "SS"                  # the SRAMs are macros of the tile: each tile copy counts with its own run's power
 
 [timing]
 max_delay_ns = 1.1765          # bound on a core_clk and mem_clk crossing
