@@ -42,3 +42,33 @@ this commit                   ``BENCH PASS``, ``HALT packets: 114 arrived, 114 e
 Every other run of the bench passes on this RTL (16 of 16 items). ``--only lock,design,bench,coverage,mutants``
 passes at both levels. The mutants check names the same five survivors as before (``signoff/pending``), and
 the bench issue rate of the workload run stays at 7,554 per 1,000 cycles.
+
+Rebuild with the fix
+--------------------
+
+The change reaches the tile's netlist, so both levels were built again from an empty build folder
+(``make ccx_tile-views NUM_CORES=8``, then ``make ccx_top-views NUM_CORES=11``). The tile, run
+``tile_held_events``, took 2 h 35 min to its GDS, with 0 violations after each of its two ECO rounds, and
+passes its whole sign-off run (``signoff run signoff/ccx_tile.toml -j 3 --record``, 28 checks,
+``runs/ccx_tile_signoff.txt``):
+
+=====================================  ======================  ======================
+figure                                 ``tile_eco_hold10``     ``tile_held_events``
+=====================================  ======================  ======================
+synthesized cells                      20,814                  21,023
+placed cells after the ECO rounds      25,890                  25,502
+utilization                            56.0%                   55.8%
+setup at SS                            +5.2 ps                 +3.3 ps
+hold at FF                             +8.2 ps                 +6.1 ps
+mean clock arrival at SS               205.8 ps                209.3 ps
+clock skew, clock slew                 52.2 ps, 42.7 ps        44.1 ps, 43.5 ps
+power, IR drop                         47.7 mW, 0.289%         47.7 mW, 0.289%
+=====================================  ======================  ======================
+
+The worst setup path is now the request output ``rq_out_data[75]`` against its 630 ps budget. The tile's
+slow timing view gives a mean latency of 181.3 ps, to which the top's tree balances its registers.
+
+The top, run ``top_held_events``, was placed and clocked (``FLW-0954``: registers 524.1 ps, tile pins 317.9 ps,
+tile latency 181.3 ps) and routed globally with no overflow; the flow's repair after the global route read
+-41.6 ps on its estimates (``u_request_xbar``), as earlier runs did before their detailed route. Its detailed
+route and ECO rounds had not finished when this record was written.

@@ -1,17 +1,17 @@
 name,figure,value
 ccx_tile,bench_issue_per_kcycle,7554
-ccx_tile,cell_area_um2,3703.28
+ccx_tile,cell_area_um2,3679.41
 ccx_tile,core_area_um2,15399.1
 ccx_tile,die_area_um2,15940.7
 ccx_tile,excepted_endpoints,0
 ccx_tile,exceptions,2
-ccx_tile,hold_slack_ns,0.008173
+ccx_tile,hold_slack_ns,0.006144
 ccx_tile,period_ns,1.1765
-ccx_tile,power_mw,47.7098
-ccx_tile,setup_slack_ns,0.005234
-ccx_tile,synth_cells,20814
+ccx_tile,power_mw,47.7209
+ccx_tile,setup_slack_ns,0.003327
+ccx_tile,synth_cells,21023
 ccx_tile,timed_endpoints,19960
-ccx_tile,wire_length_um,164444
+ccx_tile,wire_length_um,164185
 ccx_top,bench_issue_per_kcycle,7554
 ccx_top,cell_area_um2,9866.2
 ccx_top,core_area_um2,192082

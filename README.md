@@ -11,18 +11,18 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 
 ![routed tile](runs/ccx_tile_route.png)
 
-The routed tile after both rounds of its ECO, run `tile_eco_hold10` (commit 30f9d01's flow), which passes sign-off. The top
-routed without violations after its six ECO rounds, run `top_eco_round6` (this commit's flow), is
-`runs/ccx_top_route.png` (`make images`), and the placed top of run `top_pad_v7` (padded cells, commit b1b2d90's flow) is
-`runs/ccx_top_place.png`.
+The routed tile after both rounds of its ECO, run `tile_held_events` (this commit's RTL and flow), which passes sign-off.
+The placed top of this RTL, run `top_held_events`, is `runs/ccx_top_place.png`. The top routed without violations after
+its six ECO rounds, run `top_eco_round6` (commit 1ed7ff6's RTL and flow), is `runs/ccx_top_route.png` (`make images`).
 
 ## Targets
 
 Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from the runs named in the last
 column, whose records are in `runs/`. The tile's come from `signoff run signoff/ccx_tile.toml --record` on
-`tile_eco_hold10` (commit 30f9d01's flow, built from an empty build folder on 14 threads, `runs/tile_eco_rounds.rst`),
-which a rebuild from an empty folder with the flow of commit 506d0f6 repeated figure for figure. The top's come from
-run `top_m5_cut` (commit 506d0f6's flow on that tile, 12 threads), routed with no violation, and from its ECO
+`tile_held_events` (this commit's RTL and flow, built from an empty build folder on 8 threads, `runs/held_events.rst`).
+The top has not yet been rebuilt with this RTL, in which a thread start also waits for the thread's last event
+(run `top_held_events` is at its ECO rounds). Its figures come from the RTL of commit 1ed7ff6, whose tile was run
+`tile_eco_hold10` (setup +5.2 ps, hold +8.2 ps at FF), and from run `top_m5_cut` (commit 506d0f6's flow on that tile, 12 threads), routed with no violation, and from its ECO
 rounds: `top_m5_cut_eco` (the first round, commit 6934a99's flow), `top_eco_slew` (the second round for slew,
 commit d567754's flow before two fixes to its script that do not touch that round, `make ccx_top-final
 NUM_CORES=12`), `top_eco_round3` (the third round, commit d567754's flow), `top_eco_port_chains` (the fourth round,
@@ -35,31 +35,31 @@ signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk, tile | 1.1765 ns, no negative slack | met: +5.2 ps at SS (crossbar output `rt_out_data[19]` against its 960 ps budget), hold +8.2 ps at FF and +31.6 ps at SS, in both modes (signoff `slack` passes) | `tile_eco_hold10` |
+| core_clk, tile | 1.1765 ns, no negative slack | met: +3.3 ps at SS (request output `rq_out_data[75]` against its 630 ps budget), hold +6.1 ps at FF and +35.3 ps at SS, in both modes (signoff `slack` passes) | `tile_held_events` |
 | core_clk, top | 1.1765 ns, no negative slack | met in signoff: setup +2.1 ps at SS (`u_tile3` into the return crossbar's input 1), hold +7.6 ps at FF, every corner and mode; not met flat: -6.2 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew (hold +27.6 ps at SS, +8.2 ps at FF flat). After five rounds +1.9 ps (flat -6.4 ps), after four +3.0 ps (flat -4.8 ps on one endpoint), after three -55.9 ps on the memory port's inputs | `top_eco_round6`, `top_eco_round5`, `top_eco_port_chains`, `top_eco_round3` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
 | mem_clk | 1.8762 ns, no negative slack | met: the worst path, from the input `axi_wready` to `u_axi_master.aw_line[15]`, reads +23.5 ps flat (+3.0 ps after four rounds, -55.9 ps after three, before its chain was built again); mem_clk's tree reaches its 901 sinks at 250.9 to 363.5 ps | `top_eco_round6` |
-| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.38 ns, hold +8.2 ps at FF, `tile_eco_hold10`); top: met in signoff's and the flat shift mode (hold +8.2 ps at FF flat); the scan flush passes on every chain | `tile_eco_hold10`, `top_eco_round6` |
+| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.39 ns, hold +6.1 ps at FF, `tile_held_events`); top: met in signoff's and the flat shift mode (hold +8.2 ps at FF flat); the scan flush passes on every chain | `tile_held_events`, `top_eco_round6` |
 | router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
 | memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
-| utilization of the tile | 54% | 56.0% routed after both ECO rounds (signoff's figure; inside the project's 54% +/- 2 at its edge; 56.9% in `tile_eco_leaf`, whose first round repaired hold to 20 ps) | `tile_eco_hold10` |
+| utilization of the tile | 54% | 55.8% routed after both ECO rounds (signoff's figure; inside the project's 54% +/- 2) | `tile_held_events` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
 | top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_round6` |
 | clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 535.7 to 674.4 ps, mean 591.4 ps (not met); the latest are the return crossbar's output registers, and the top's own registers alone span 535.7 to 674.4 ps, the tiles' 562.6 to 640.9 ps. A tree built again at the clock-tree stage was studied to the global route and is not in the flow (`runs/top_cts_rework.rst`) | `top_eco_round6`, `top_cts_rework` |
-| clock skew | at most 100 ps | routed flat: 138.7 ps (not met; 138.8 ps after five rounds, 134.6 ps before the ECO rounds); tile alone: 52.2 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round6`, `tile_eco_hold10` |
+| clock skew | at most 100 ps | routed flat: 138.7 ps (not met; 138.8 ps after five rounds, 134.6 ps before the ECO rounds); tile alone: 44.1 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round6`, `tile_held_events` |
 | SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (163 cells), 1.8% overall (scripts/floorplan_targets.tcl) | `top_eco_round6` |
 | static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round6` |
 | static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst; the early check on the grid at SRAM power alone now passes too (0.790% and 1.940%, `runs/ir_early_top.rst`) | `top_eco_round6`, `ir_early_top_m5_cut` |
-| static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_eco_hold10` |
-| synthesized cells, tile | at most 1.5 x 44,000 | 20,814 (THREADS = 4) | `tile_route` |
-| placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 25,890 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_eco_hold10` |
+| static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_held_events` |
+| synthesized cells, tile | at most 1.5 x 44,000 | 21,023 (THREADS = 4) | `tile_held_events` |
+| placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 25,502 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_held_events` |
 | synthesized cells, top's own logic | at most 1.5 x 36,000 | 42,455 (planned 18,000) | `top_step_103` |
-| issue rate, power-virus workload | at least 6,000 per 1,000 cycles | 7,554 | bench `+test=workload` |
+| issue rate, power-virus workload (each thread stores 0x55555555 and 0xAAAAAAAA alternately to its own two lines in each bank macro, 64 SW in a loop of 143 instructions) | at least 6,000 per 1,000 cycles | 7,554 | bench `+test=workload` |
 | issue rate, best run | at least 7,800 per 1,000 cycles | 7,895 | bench `+test=compute` |
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); four of the five are proved equivalent by `make mutant-proofs`, one is open (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_eco_hold10`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: after its six ECO rounds 23 checks pass and drc passes in a run of its own (`top_drc_round6`); electrical is open (1 pin at 0.324 ns against 0.32), and power and IR stop on the locked limits (`runs/ccx_top_signoff.txt`) | `tile_eco_hold10`, `top_eco_round6`, `top_drc_round6` |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_held_events`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top of this RTL: not yet run, its layout is being rebuilt (`top_held_events`); top of commit 1ed7ff6's RTL: after its six ECO rounds 23 checks pass and drc passes in a run of its own (`top_drc_round6`), electrical is open (1 pin at 0.324 ns against 0.32), and power and IR stopped on the earlier locked limits (`runs/ccx_top_signoff.txt`) | `tile_held_events`, `top_eco_round6`, `top_drc_round6` |
 
 ## Build and test
 
@@ -68,6 +68,7 @@ make ci        # the test command: bench, coverage and mutants on both levels, t
 make model     # Murphi model check of the line-fill protocol and the bank pipeline (outside CI)
 make mutant-proofs  # equivalence proofs of the surviving mutants with SymbiYosys (outside CI)
 make signoff   # rebuild every level from a clean checkout to GDS and run sign-off (hours)
+make handoff   # the complex's hand-off views and SDC, checked against sign-off's port slacks (doc/integration.rst)
 ```
 
 `make signoff` runs `signoff` on the tile and the top, then the project's own checks of what `signoff` does not
@@ -77,7 +78,8 @@ which stands in for signoff's top IR check while the locked limits stop it, flat
 top's drop maps (`scripts/flat_ir.py`), the floorplan targets (`scripts/floorplan_targets.tcl`), a scan flush
 through every chain (`scripts/scan_shift_sim.py`) and the four-state reset run in Icarus
 (`scripts/four_state_sim.sh`). Each level's stages are also targets of their own (`ccx_tile-synth` to
-`ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final`). `ccx_tile-eco` and `ccx_top-eco` run
+`ccx_tile-final` and `ccx_tile-views`, `ccx_top-synth` to `ccx_top-final` and `ccx_top-views`, which writes the
+complex's LEF and Liberty views like the tile's). `ccx_tile-eco` and `ccx_top-eco` run
 each level's ECO on its routed database, `ccx_tile-eco2` the tile's second round on the first one's result, and
 `ccx_top-eco2` and `ccx_top-eco3` the top's rounds for slew and then timing (`flow/scripts/top_eco2.tcl`), and
 `ccx_top-eco4` its fourth round, which builds the memory port's chains again from the rows nearest each pin
@@ -103,24 +105,43 @@ Results go to `build/`. The required tools are:
 ## Status
 
 Not signed off. RTL freeze is declared at commit 7779d78 (`doc/plan.rst`, RTL freeze): from here on an RTL change
-needs a reason from a report, a review or a failing test. Closed: the specification, the interface and review
-table, the Murphi model check of the line-fill protocol and the bank pipeline, the full RTL, the reference model
-and the self-checking bench (mutants and coverage above their bars, coverage in CI, four of the five surviving
-mutants proved equivalent), THREADS set to 4 from the cell count, the tile of the present flow routed to GDS with
-its two ECO rounds from an empty build folder and signed off (run `tile_eco_hold10`: SIGNOFF PASS, output setup
-+5.2 ps, hold +8.2 ps at FF, DRC, LVS, IR 0.289%, clock slew 42.7 ps, repeated figure for figure on a rebuild),
-and the top routed with no violation on that tile (run `top_m5_cut`), taken through its ECO rounds by the flow
-itself to GDS (`make ccx_top-final`). After its six rounds (`top_eco_round6`) the top's setup and hold pass in
-sign-off at every corner and mode, and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure,
-crossings, placement, macros, grid, corners, parasitics, clocks and constraint checks (23 checks), our own top IR
-(1.90%), flat IR, floorplan targets, scan flush and four-state reset run, and the early top-grid IR check on the
-present floorplan. The top's drc check passes on the sixth round's GDS (run `top_drc_round6`, 43 minutes on
-10 jobs, the deck on the 396 of the die's 1,980 windows that signoff draws; no other seed was run): the round
-drew the core_clk trunk's wires at the layers' own width, where its rule of double width had broken
-rule/M6.W.3 and rule/M7.W.3 at its jogs (`runs/top_eco_round6.rst`).
+needs a reason from a report, a review or a failing test. One such change came from a failing case: a thread that
+was started again while its last HALT still waited in its tile could halt once more and lose that HALT. A start
+now also waits until the thread's last event has left the tile, and the bench's config run holds the router's
+events back while threads halt and restart (`runs/held_events.rst`). This RTL needs a new layout at both levels.
+
+Closed: the specification, the interface, the integration notes and review table, the Murphi model check of the
+line-fill protocol and the bank pipeline, the full RTL, the reference model and the self-checking bench (mutants
+and coverage above their bars, coverage in CI, four of the five surviving mutants proved equivalent), THREADS set
+to 4 from the cell count, and the tile of this RTL, rebuilt from an empty build folder, routed with its two ECO
+rounds and signed off (run `tile_held_events`: SIGNOFF PASS, output setup +3.3 ps, hold +6.1 ps at FF, DRC, LVS,
+IR 0.289%, clock slew 43.5 ps, and the faults check catches a placed tile without scan chains,
+`runs/scan_check.rst`). The floorplan check in CI fails a placed tile on which no chain was stitched.
+
+The top of this RTL is being rebuilt on that tile (run `top_held_events`, `make ccx_top-views NUM_CORES=11`): its
+placement and clock tree are done, and it is at its route and ECO rounds. The top's figures in this README come
+from the same flow on commit 1ed7ff6's RTL, routed with no violation (run `top_m5_cut`) and taken through its six
+ECO rounds to GDS (`top_eco_round6`): there the top's setup and hold pass in sign-off at every corner and mode,
+and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
+corners, parasitics, clocks and constraint checks (23 checks), our own top IR (1.90%), flat IR, floorplan targets,
+scan flush and four-state reset run, and the early top-grid IR check. Its drc check passes on the sixth round's
+GDS (run `top_drc_round6`, the deck on the 396 of the die's 1,980 windows that signoff draws; no other seed was
+run).
 
 Open:
 
+- The top of this RTL (`top_held_events`) is not finished, so the top's sign-off, flat timing, flat clock, top and
+  flat IR and `make handoff` have not run on it. The items below that give top figures are those of
+  `top_eco_round6`.
+- The top's power and IR checks have not run on the present locked limits, which no longer give the SRAMs'
+  powers under the top's `[power]`. On the earlier limits they stopped on that entry (`ccx_top:power`,
+  `ccx_top:ir`). Our own top IR analysis stands in (1.90% on `top_eco_round6`).
+- Hand-off: `make handoff` collects the complex's GDS, LEF, Liberty views, netlists, SPEF and a hand-off SDC per
+  mode, and checks views and SDC against sign-off's port slacks. Tried on the tile and on the top's clock-tree
+  stage, the check fails: `write_timing_model` leaves out the 5% derates, so the views are optimistic by up to
+  29.8 ps on the tile's inputs and 43.4 ps on the top's (`runs/handoff_trials.rst`). The same holds for the tile's
+  views that the top's own sign-off reads (`tile_view_derate`); flat timing reads the tile's netlist and sees past
+  it.
 - Slew: 1 data pin over the limit at SS, the BUFx2 output buffer of `axi_wdata[100]` at 0.324 ns against 0.32,
   driving 149 um of wire over a bottom tile to its pin. The fourth and fifth ECO rounds build the memory port's
   chains again from the row above each pin (`flow/scripts/top_eco4.tcl`), but only the chains that read slow
@@ -152,15 +173,13 @@ Open:
   clock-tree stage still gives the trunk its rule of double width, which the rebuilt tree drops
   (`runs/top_cts_rework.diff`). Routing the trunk's 15 nets alone again stopped in the detailed router with
   DRT-1231 on an untouched flop's pin (`runs/top_eco_round6.rst`).
-- `make signoff` has not yet run in one go from a clean checkout: the tile was rebuilt from an empty build
-  folder, and the top's stages have run one by one on a kept build folder, each from committed files. A whole
-  run, about 1.5 hours for the tile, 2.5 hours for the top to its route, 6 hours for the top's ECO rounds and
-  1.5 hours of sign-off, is longer than a session.
-- The top's power and IR checks stop on the locked limits: they give the four SRAMs' powers under the top's
-  `[power]`, and the SRAMs are macros of the tile, not of the top's layout (`signoff/pending`, `ccx_top:power`
-  and `ccx_top:ir`; signoff 1.6d gives the same message). Our own top IR analysis stands in and passes.
-- The tile's clock insertion of 205.8 ps at SS against the plan's 200 ps inside the tile (`tile_clock_budget`),
-  and its utilization of 56.0%, at the edge of the project's 54% +/- 2 (`runs/tile_eco_rounds.rst`).
+- `make signoff` has not yet run in one go from a clean checkout. The tile of this RTL was built from an empty
+  build folder in one make run (2 h 35 min on 8 threads), and the top's stages follow in another
+  (`make ccx_top-views`), each from committed files. A whole run, with about 1.5 hours for the top to its
+  global route, 1 hour for its detailed route, 6 hours for its ECO rounds and 1.5 hours of sign-off, is longer
+  than a session.
+- The tile's clock insertion of 209.3 ps at SS against the plan's 200 ps inside the tile (`tile_clock_budget`,
+  run `tile_held_events`).
 - One surviving mutant (`ccx_return_buffer.sv:63`) is open: it differs at the return buffer's ports, and whether
   the cluster can reach that state is not shown. The other four are proved by `make mutant-proofs`, one of them
   only while `rq_out_valid` is high (`runs/mutant_proofs.rst`).
