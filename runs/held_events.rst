@@ -70,5 +70,11 @@ slow timing view gives a mean latency of 181.3 ps, to which the top's tree balan
 
 The top, run ``top_held_events``, was placed and clocked (``FLW-0954``: registers 524.1 ps, tile pins 317.9 ps,
 tile latency 181.3 ps) and routed globally with no overflow; the flow's repair after the global route read
--41.6 ps on its estimates (``u_request_xbar``), as earlier runs did before their detailed route. Its detailed
-route and ECO rounds had not finished when this record was written.
+-41.6 ps on its estimates (``u_request_xbar``). The detailed route left 0 violations after 1 h 10 min on 11
+threads. The first ECO round's extraction of it read, before its repair::
+
+    [INFO FLW-0990] before, fast: setup 571.60 ps at u_axi_master.w_next_data[112]$_DFF_P_/D; hold -34.56 ps at u_linefill.fill_word[16]$_DFF_P_/D
+    [INFO RSZ-0094] Found 228 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -94.646 |    -4595.8 |    -3674.0 |    228 | u_linefill.lookup_line\[4\]$_SDFFE_PN0P_/D
+
+The rounds had not finished when this record was written, and no sign-off of this top has run.
