@@ -118,9 +118,9 @@ rounds and signed off (run `tile_held_events`: SIGNOFF PASS, output setup +3.3 p
 IR 0.289%, clock slew 43.5 ps, and the faults check catches a placed tile without scan chains,
 `runs/scan_check.rst`). The floorplan check in CI fails a placed tile on which no chain was stitched.
 
-The top of this RTL is being rebuilt on that tile (run `top_held_events`, `make ccx_top-views NUM_CORES=11`): its
-placement and clock tree are done, and it is at its route and ECO rounds. The top's figures in this README come
-from the same flow on commit 1ed7ff6's RTL, routed with no violation (run `top_m5_cut`) and taken through its six
+The top of this RTL is being rebuilt on that tile (run `top_held_events`, `make ccx_top-views NUM_CORES=11`): it is
+routed with 0 violations and at its first ECO round, whose extraction reads -94.6 ps at SS before its repair.
+The top's figures in this README come from the same flow on commit 1ed7ff6's RTL, routed with no violation (run `top_m5_cut`) and taken through its six
 ECO rounds to GDS (`top_eco_round6`): there the top's setup and hold pass in sign-off at every corner and mode,
 and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
 corners, parasitics, clocks and constraint checks (23 checks), our own top IR (1.90%), flat IR, floorplan targets,
