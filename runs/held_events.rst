@@ -77,4 +77,6 @@ threads. The first ECO round's extraction of it read, before its repair::
     [INFO RSZ-0094] Found 228 endpoints with setup violations.
            0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -94.646 |    -4595.8 |    -3674.0 |    228 | u_linefill.lookup_line\[4\]$_SDFFE_PN0P_/D
 
-The rounds had not finished when this record was written, and no sign-off of this top has run.
+On its own estimate the first round's repair resized 76 cells for setup (+5.2 ps) and added 22 hold buffers
+(+5.1 ps at FF), and it was routing every signal net again when this record was written. No later round and no
+sign-off of this top has run.
