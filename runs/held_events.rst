@@ -78,5 +78,28 @@ threads. The first ECO round's extraction of it read, before its repair::
            0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -94.646 |    -4595.8 |    -3674.0 |    228 | u_linefill.lookup_line\[4\]$_SDFFE_PN0P_/D
 
 On its own estimate the first round's repair resized 76 cells for setup (+5.2 ps) and added 22 hold buffers
-(+5.1 ps at FF), and it was routing every signal net again when this record was written. No later round and no
-sign-off of this top has run.
+(+5.1 ps at FF). Its reroute was stopped once with the session and then run again from the route stage
+(``make ccx_top-views NUM_CORES=14``, the thread count raised from 11 for this and every later stage). It
+changed 122 cells, routed all 58,423 signal nets again and left 0 violations (the detailed router took 56 min
+35 s, the whole round 1 h 18 min).
+
+The second round's extraction of that result reads setup misses on 6 endpoints at -37.4 ps (``core_clk``),
+where the first round's estimate had given +5.2 ps, and a worst hold slack of +3.8 ps at FF. The round then
+moved 229 registers of 21 clock leaves onto 47 new leaf buffers (8 buffers removed), sized up 381 data drivers,
+put 233 repeaters on 137 nets, swapped 42 cells' threshold voltage (+5.3 ps on its own estimate) and added 6
+hold buffers, 709 cells in all. The detailed route of all 57,540 nets left 0 violations after 1 h 02 min, but
+the stage stopped in its last placement check, before it wrote its database::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_return_xbar.g_output\[5\].word\[29\]$_DFF_P_ (SDFHx2_ASAP7_75t_R) overlaps _66344__19 (TIELOx1_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The same round, run again up to its legalization with a copy of the script that skips the detailed route and
+runs the check, gave the same overlap, so the cause lies in the legalization and not in the router. The flop
+is one that the round changed (sized up, since ``eco_repair`` allows the SDFH sizes), and the tie cell is
+one that it did not change, so the tie cell was locked while the flop was legalized, and the overlap box is
+0.054 by 0.27 um at (244.350, 125.010) um, one site of the tie cell's row. The first round, with 122 changed
+cells and no sizing up of flops, passed the same check. Why the legalizer left a changed cell on a locked one
+has not been found. The fix and the rounds after the second have not been run, so the top of this RTL has no
+finished database and no sign-off yet.
+

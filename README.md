@@ -21,7 +21,7 @@ Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come fr
 column, whose records are in `runs/`. The tile's come from `signoff run signoff/ccx_tile.toml --record` on
 `tile_held_events` (this commit's RTL and flow, built from an empty build folder on 8 threads, `runs/held_events.rst`).
 The top has not yet been rebuilt with this RTL, in which a thread start also waits for the thread's last event
-(run `top_held_events` is at its ECO rounds). Its figures come from the RTL of commit 1ed7ff6, whose tile was run
+(run `top_held_events` stopped in its second ECO round). Its figures come from the RTL of commit 1ed7ff6, whose tile was run
 `tile_eco_hold10` (setup +5.2 ps, hold +8.2 ps at FF), and from run `top_m5_cut` (commit 506d0f6's flow on that tile, 12 threads), routed with no violation, and from its ECO
 rounds: `top_m5_cut_eco` (the first round, commit 6934a99's flow), `top_eco_slew` (the second round for slew,
 commit d567754's flow before two fixes to its script that do not touch that round, `make ccx_top-final
@@ -118,8 +118,12 @@ rounds and signed off (run `tile_held_events`: SIGNOFF PASS, output setup +3.3 p
 IR 0.289%, clock slew 43.5 ps, and the faults check catches a placed tile without scan chains,
 `runs/scan_check.rst`). The floorplan check in CI fails a placed tile on which no chain was stitched.
 
-The top of this RTL is being rebuilt on that tile (run `top_held_events`, `make ccx_top-views NUM_CORES=11`): it is
-routed with 0 violations and at its first ECO round, whose extraction reads -94.6 ps at SS before its repair.
+The top of this RTL is being rebuilt on that tile (run `top_held_events`, `make ccx_top-views`, 11 threads to the
+route and 14 from the first ECO round on). It is routed with 0 violations after its first ECO round, whose result
+reads -37.4 ps of setup at SS on 6 endpoints and +3.8 ps of hold at FF. The second round routed to 0 violations
+and then stopped in its last placement check, where a flop that it had sized up overlaps a tie cell that it had
+not touched (DPL-0033, `runs/held_events.rst`). The cause in the legalization has not been found, so `make
+ccx_top-views` stops there.
 The top's figures in this README come from the same flow on commit 1ed7ff6's RTL, routed with no violation (run `top_m5_cut`) and taken through its six
 ECO rounds to GDS (`top_eco_round6`): there the top's setup and hold pass in sign-off at every corner and mode,
 and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
@@ -131,8 +135,11 @@ run).
 Open:
 
 - The top of this RTL (`top_held_events`) is not finished, so the top's sign-off, flat timing, flat clock, top and
-  flat IR and `make handoff` have not run on it. The items below that give top figures are those of
-  `top_eco_round6`.
+  flat IR and `make handoff` have not run on it. Its second ECO round stops with DPL-0033 after routing (above).
+  The items below that give top figures are those of `top_eco_round6`.
+- The ECO rounds' own summary lines (`FLW-0990 before`, `after repair`) give the worst path of the first path
+  group that `find_timing_paths` returns (`mem_clk` on the top), not of the whole level, so their setup figure
+  on the top is not the level's worst. The repair's own lines (`RSZ-0094` and its table) give the level's.
 - The top's power and IR checks have not run on the present locked limits, which no longer give the SRAMs'
   powers under the top's `[power]`. On the earlier limits they stopped on that entry (`ccx_top:power`,
   `ccx_top:ir`). Our own top IR analysis stands in (1.90% on `top_eco_round6`).
