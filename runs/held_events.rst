@@ -99,7 +99,27 @@ runs the check, gave the same overlap, so the cause lies in the legalization and
 is one that the round changed (sized up, since ``eco_repair`` allows the SDFH sizes), and the tie cell is
 one that it did not change, so the tie cell was locked while the flop was legalized, and the overlap box is
 0.054 by 0.27 um at (244.350, 125.010) um, one site of the tie cell's row. The first round, with 122 changed
-cells and no sizing up of flops, passed the same check. Why the legalizer left a changed cell on a locked one
-has not been found. The fix and the rounds after the second have not been run, so the top of this RTL has no
-finished database and no sign-off yet.
+cells and no sizing up of flops, passed the same check.
+
+The flop is one of the top's port and crossbar registers that ``top_registers.tcl`` places as FIRM, and the
+legalizer leaves FIRM cells where they are. The round's slew step swapped it from SDFHx1 (1.350 um) to SDFHx2
+(1.404 um) in place, so it grew by one site over the tie cell that abuts it:
+
+=======================  ==============================  ==============================
+                         first round's result            second round, legalized
+=======================  ==============================  ==============================
+flop (FIRM)              SDFHx1, x 243.000 to 244.350    SDFHx2, x 243.000 to 244.404
+tie cell ``_66344__19``  TIELOx1, x 244.350 to 244.512   unchanged
+=======================  ==============================  ==============================
+
+The slew step of ``flow/scripts/top_eco2.tcl`` now makes a FIRM cell that it sizes up PLACED, so that it is
+legalized with the other changed cells. A copy of the mended script that stops after its legalization and runs
+the fill and the placement check (9 min) passed the check, with 6 of the 381 sized drivers firm registers::
+
+    [INFO FLW-0990] data: 381 drivers sized up (6 of them firm registers, now placed), 137 nets left for repeaters
+    [INFO FLW-0990] 709 cells new, resized or moved
+
+The mended round itself, with its detailed route, and the rounds after it have not been run, so the top of
+this RTL has no finished database and no sign-off yet. The fourth and fifth rounds resize cells only through
+the repair's threshold-voltage swaps, which keep each footprint, so the hazard is not theirs.
 

@@ -184,6 +184,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set sized 0
+set unfirmed 0
 set repeat {}
 dict for {name worst} $slew_nets {
   set net [$block findNet $name]
@@ -208,12 +209,20 @@ dict for {name worst} $slew_nets {
     set now [eco2_net_slew $net]
     if {$now <= $target} break
   }
-  if {[[$driver getMaster] getName] ne $before} { incr sized }
+  # A firm register that grows must be legalized with the changed cells, since the legalizer leaves FIRM cells
+  # where they are. Left firm, one SDFHx2 grew over the tie cell beside it (DPL-0033 after the route).
+  if {[[$driver getMaster] getName] ne $before} {
+    incr sized
+    if {[$driver getPlacementStatus] eq "FIRM"} {
+      $driver setPlacementStatus PLACED
+      incr unfirmed
+    }
+  }
   eco_note [format "%s: %s %s to %s, %.0f to %.0f ps" $name [$driver getName] $before \
     [[$driver getMaster] getName] $worst $now]
   if {$now > $target} { dict set repeat $name $now }
 }
-eco_note "data: $sized drivers sized up, [dict size $repeat] nets left for repeaters"
+eco_note "data: $sized drivers sized up ($unfirmed of them firm registers, now placed), [dict size $repeat] nets left for repeaters"
 
 # 3. Repeaters
 # A repeater's place must hold rows: inside the core and off the tiles with their row halo. One that falls

@@ -122,8 +122,9 @@ The top of this RTL is being rebuilt on that tile (run `top_held_events`, `make 
 route and 14 from the first ECO round on). It is routed with 0 violations after its first ECO round, whose result
 reads -37.4 ps of setup at SS on 6 endpoints and +3.8 ps of hold at FF. The second round routed to 0 violations
 and then stopped in its last placement check, where a flop that it had sized up overlaps a tie cell that it had
-not touched (DPL-0033, `runs/held_events.rst`). The cause in the legalization has not been found, so `make
-ccx_top-views` stops there.
+not touched (DPL-0033, `runs/held_events.rst`). The flop is a FIRM register, which the legalizer does not
+move. The round now makes each firm register that it sizes up PLACED, and a run of the mended round up to its
+placement check passed it; the mended round with its route has not run.
 The top's figures in this README come from the same flow on commit 1ed7ff6's RTL, routed with no violation (run `top_m5_cut`) and taken through its six
 ECO rounds to GDS (`top_eco_round6`): there the top's setup and hold pass in sign-off at every corner and mode,
 and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
@@ -135,7 +136,7 @@ run).
 Open:
 
 - The top of this RTL (`top_held_events`) is not finished, so the top's sign-off, flat timing, flat clock, top and
-  flat IR and `make handoff` have not run on it. Its second ECO round stops with DPL-0033 after routing (above).
+  flat IR and `make handoff` have not run on it. Its second ECO round stopped with DPL-0033 after routing and is mended (above), but has not run again.
   The items below that give top figures are those of `top_eco_round6`.
 - The ECO rounds' own summary lines (`FLW-0990 before`, `after repair`) give the worst path of the first path
   group that `find_timing_paths` returns (`mem_clk` on the top), not of the whole level, so their setup figure
