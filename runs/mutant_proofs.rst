@@ -56,21 +56,27 @@ Results
 +-----------------------------------+-------------------------------------+---------------------------------+
 | ccx_bank_miss_buffer.sv:169 (top) | judged equivalent by reasoning      | proved at every output          |
 +-----------------------------------+-------------------------------------+---------------------------------+
-| ccx_return_buffer.sv:63 (top)     | judged equivalent by reasoning      | open: not equivalent at the     |
-|                                   |                                     | buffer's ports                  |
+| ccx_return_buffer.sv:63 (top)     | open: not equivalent at the         | proved in the complex, behind   |
+|                                   | buffer's ports                      | the whole return crossbar       |
 +-----------------------------------+-------------------------------------+---------------------------------+
 
-The run of ``make mutant-proofs`` on commit 90431a7 (6 min 10 s on one core)::
+The run of ``make mutant-proofs`` on commit ee9316b with the two new cases (514 s on one core, 80 MB at most)::
 
-    PASS  request_queue_117: proved by k-induction (depth 8, 4 s)
+    PASS  request_queue_117: proved by k-induction (depth 8, 3 s)
     PASS  request_queue_117_closed: counterexample as expected, request_queue_proof.sv:78.9-78.57 at step 3 (1 s)
     PASS  miss_buffer_169: proved by k-induction (depth 8, 11 s)
     PASS  miss_buffer_169_closed: counterexample as expected, miss_buffer_proof._witness_.check_2300 at step 9 (11 s)
-    PASS  bank_391: proved by k-induction (depth 6, 112 s)
-    PASS  thread_state_260: proved by k-induction (depth 8, 123 s)
-    PASS  thread_state_261_wb_writer: counterexample as expected, thread_state_proof.sv:223.7-223.47 at step 7 (105 s)
+    PASS  bank_391: proved by k-induction (depth 6, 156 s)
+    PASS  thread_state_260: proved by k-induction (depth 8, 185 s)
+    PASS  thread_state_261_wb_writer: counterexample as expected, thread_state_proof.sv:223.7-223.47 at step 7 (113 s)
     PASS  return_buffer_63: counterexample as expected, return_buffer_proof.sv:68.9-68.41 at step 19 (3 s)
-    mutant proofs: 8 of 8 cases as expected
+    PASS  return_buffer_63_complex: proved by k-induction (depth 8, 8 s)
+    PASS  return_buffer_63_complex_entry0: counterexample as expected, return_path_proof.sv:281.7-281.77 at step 13 (22 s)
+    mutant proofs: 10 of 10 cases as expected
+
+After that run the harness's opening comment was shortened, so the two new cases were run again on their own
+(proved in 7 s, counterexample at step 13 in 19 s, now at line 280). The earlier run on commit 90431a7 took
+6 min 10 s for the first eight cases.
 
 Request queue output gate (``request_queue_117``). With the gate held open the output register takes the
 word being formed in every cycle, so ``rq_out_data`` changes while ``rq_out_valid`` is low. The module is
@@ -112,13 +118,56 @@ states. The negative case, an entry 3 that inserts never write, fails at step 9.
 
 Return buffer entry 2 (``return_buffer_63``). Out of reset the mutant's entry 2 takes ``rt_in_data`` in every
 cycle. At the buffer's ports this is not equivalent: with two words queued and the head held, a valid head word
-differs at step 19. Whether the cluster can reach that state is open. The write port stalls the head only on
-the livelock turn, once in nine cycles at most, and the five credits of the return path cover one round trip,
-so after a stall the sender should run out of credit and let the queue drain before the next one. A copy of
-the bench with a probe in the buffer (built once and not kept) found at most one queued word in runs
-``remote``, ``stress``, ``workload`` and ``misses``, and never a queued word across an arrival. A proof
-needs the writeback's livelock counter and the return crossbar's credits together with the buffer, and a test
-cannot kill the mutant if that state is unreachable. Neither was done.
+differs at step 19. In the complex that state cannot be reached, which ``return_buffer_63_complex`` proves.
+
+The crossbar's output register loads only when it raises ``rt_in_valid``, so the mutant's entry 2 always
+holds the last word that arrived. It differs from the original only if a word waits in entry 2 while another
+arrives, which needs two queued words. A word is queued only when one arrives while the head is held, and
+the writeback holds the head only on its livelock turn, at a count of eight, after which the count starts
+again from zero. The five credits of output 7 (the buffer's five entries) are always somewhere in one loop:
+the crossbar's counter, the returned-credit flop, the grant stage, the output register, the buffer's head
+and queue, and the buffer's credit flop. When a word is queued behind the head, three credits are outside
+the buffer, and that is too few to keep a word arriving in every cycle. At most three more words arrive in a
+row, so the queue empties long before the count reaches eight again.
+
+The harness (``formal/mutants/return_path_proof.sv``) holds ``ccx_reset_ctrl``, the whole return crossbar
+as the top instantiates it, and two copies of cluster 7's return buffer and writeback, one with the
+mutation. Output 7's credit comes from the original copy. Everything else that drives these modules is a
+free input: all eight crossbar inputs, the credits of the other seven outputs, and the ALU side of the
+writeback. The first reset is held at the pin for two reset edges of the tile, and every later reset lasts at
+least four cycles, as the interface requires. Every output of both buffers and both writebacks is compared
+in every cycle after the first reset. The invariants that the induction proves with it are listed below.
+
++--------------------------------------------+----------------------------------------------------------+
+| invariant                                  | holds                                                    |
++============================================+==========================================================+
+| credits of output 7 in the loop = 5        | from any edge at which the crossbar and the tile are     |
+|                                            | both in reset, and in every cycle that the tile runs     |
++--------------------------------------------+----------------------------------------------------------+
+| queued words at most 1                     | while the tile runs                                      |
++--------------------------------------------+----------------------------------------------------------+
+| with a word queued, livelock count plus    | while the tile runs                                      |
+| words still to arrive in a row <= 8        |                                                          |
++--------------------------------------------+----------------------------------------------------------+
+| a queued word in entry 2 equals the        | while the tile runs and no word arrives                  |
+| crossbar's output register                 |                                                          |
++--------------------------------------------+----------------------------------------------------------+
+| both copies hold the same state, entry 2   | after the first reset                                    |
+| only while it holds a queued word          |                                                          |
++--------------------------------------------+----------------------------------------------------------+
+
+The words still to arrive in a row are 0 without a word on the wire, 1 with a word on the wire and none
+granted, 3 with both and a credit left in the counter or returned, and 2 otherwise. We found that bound by
+enumerating the loop by hand in a small script over its counts (credits, flags, queue and livelock count): of
+the 576 states with five credits, the 411 from which a second queued word cannot be reached are exactly the
+states that the third line describes, and they are closed under every step. The invariants are inductive over
+one clock edge, which matters because the harness's clock may pause for any number of solver steps.
+
+The negative case, ``return_buffer_63_complex_entry0``, gives the same harness a buffer whose entry 0 is
+written only in reset. It fails at step 13, on the invariant that entry 0 agrees in both copies, in the
+cycle after the first word arrives (a bypassed word is still written into the entry). A separate run of the harness with the
+added assertion that nothing is ever queued (not kept) failed at step 33: the free inputs reach the livelock
+turn and queue a word, so the proof does cover stalls.
 
 Reproducing
 -----------
@@ -134,6 +183,9 @@ Not done
 --------
 
 No bench test was added, and the RTL is unchanged. The sign-off mutants check does not read these proofs, so
-its reports still list the five survivors. The request queue's consumer and the return buffer are covered by
-reasoning only, as described above. The thread-state harness carries a copy of two pieces of ``ccx_cluster``
+its reports still list the five survivors. The request queue's consumer is covered by reasoning only, as
+described above. The return path harness leaves the crossbar's inputs free and does not hold the banks to
+their own input credits, which only widens what it covers. It assumes that resets after the first last at least
+four cycles, and a reset of one cycle would indeed break the credit count. The loop enumeration that found the
+queue bound was a check of our own and is not kept; the proof does not depend on it. The thread-state harness carries a copy of two pieces of ``ccx_cluster``
 glue, which must be kept in step with it by hand.

@@ -57,7 +57,7 @@ signed off.
 | issue rate, power-virus workload (each thread stores 0x55555555 and 0xAAAAAAAA alternately to its own two lines in each bank macro, 64 SW in a loop of 143 instructions) | at least 6,000 per 1,000 cycles | 7,554 | bench `+test=workload` |
 | issue rate, best run | at least 7,800 per 1,000 cycles | 7,895 | bench `+test=compute` |
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
-| mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); four of the five are proved equivalent by `make mutant-proofs`, one is open (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
+| mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); all five are proved equivalent by `make mutant-proofs`, the return buffer's in the complex behind the return crossbar (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_held_events`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top of this RTL: not yet run, its layout is being rebuilt (`top_held_events`); top of commit 1ed7ff6's RTL: after its six ECO rounds 23 checks pass and drc passes in a run of its own (`top_drc_round6`), electrical is open (1 pin at 0.324 ns against 0.32), and power and IR stopped on the earlier locked limits (`runs/ccx_top_signoff.txt`) | `tile_held_events`, `top_eco_round6`, `top_drc_round6` |
 
@@ -112,7 +112,7 @@ events back while threads halt and restart (`runs/held_events.rst`). This RTL ne
 
 Closed: the specification, the interface, the integration notes and review table, the Murphi model check of the
 line-fill protocol and the bank pipeline, the full RTL, the reference model and the self-checking bench (mutants
-and coverage above their bars, coverage in CI, four of the five surviving mutants proved equivalent), THREADS set
+and coverage above their bars, coverage in CI, the five surviving mutants proved equivalent), THREADS set
 to 4 from the cell count, and the tile of this RTL, rebuilt from an empty build folder, routed with its two ECO
 rounds and signed off (run `tile_held_events`: SIGNOFF PASS, output setup +3.3 ps, hold +6.1 ps at FF, DRC, LVS,
 IR 0.289%, clock slew 43.5 ps, and the faults check catches a placed tile without scan chains,
@@ -188,7 +188,8 @@ Open:
   than a session.
 - The tile's clock insertion of 209.3 ps at SS against the plan's 200 ps inside the tile (`tile_clock_budget`,
   run `tile_held_events`).
-- One surviving mutant (`ccx_return_buffer.sv:63`) is open: it differs at the return buffer's ports, and whether
-  the cluster can reach that state is not shown. The other four are proved by `make mutant-proofs`, one of them
-  only while `rq_out_valid` is high (`runs/mutant_proofs.rst`).
+- Signoff's mutants check still names the five surviving mutants, since it does not read our proofs. All five
+  are proved by `make mutant-proofs`: `ccx_request_queue.sv:117` only while `rq_out_valid` is high, and
+  `ccx_return_buffer.sv:63` in a harness of the reset control, the whole return crossbar and cluster 7's buffer
+  and writeback, with resets of at least four cycles and `scan_en` low (`runs/mutant_proofs.rst`).
 - `signoff/pending` lists every open item with its figure.
