@@ -15,9 +15,9 @@ Hand-off
 ========
 
 ``make handoff`` builds the routed complex and its views if they are not up to date, writes the hand-off SDC of
-each mode, collects everything into ``build/handoff/ccx_top/`` and then checks the collected views and SDC
-against sign-off (section Check below). The target fails if the check fails, and the folder then holds the
-failing reports.
+each mode, moves the views onto sign-off's figures (section Timing at chip level), collects everything into
+``build/handoff/ccx_top/`` and then checks the collected views and SDC against sign-off (section Check below).
+The target fails if the check fails, and the folder then holds the failing reports.
 
 =============================  ========================================================================
 file                           content
@@ -41,7 +41,7 @@ file                           content
 
 The netlists and parasitics are what the project's own flat timing reads. The timing models are written with
 OpenSTA's ``write_timing_model`` from the routed complex and its extracted parasitics, one corner in a session,
-with the tile seen through its own model.
+with the tile seen through its own model, and then moved onto sign-off's figures (section Timing at chip level).
 
 Clocks
 ======
@@ -155,19 +155,28 @@ the -min delay, and must take each output under its output delays. To time the c
 netlist puts each of its pins on a port of the same name, and the model and the hand-off SDC of the mode are
 read with it, as the check below does.
 
-The models depart from sign-off in three ways, which the check measures:
+``write_timing_model`` leaves the derates out of every arc, counts each arc from an ideal edge at the
+pin and gives each output a single arc, from its slowest path. The hand-off therefore moves every arc of
+the written models onto sign-off's figures of the routed complex, pin by pin, with
+``flow/scripts/view_derate.tcl`` in a session for each model:
 
-* ``write_timing_model`` leaves out ``set_timing_derate``, so the models are nominal. The hand-off SDC sets the
-  5% derates, which the level above applies to the clock-to-output arcs as to any cell arc, but the setup and
-  hold arcs of the inputs hold the complex's own path and insertion without a derate. They are optimistic by
-  about 5% of the two together.
-* The models are written with an ideal edge at the clock pin, since the driving cell would be counted into
-  every arc. The clock then reaches the registers a few ps earlier in the model than behind a driven pin.
-* Each output has one arc, from its slowest path, so a hold check at the receiver sees the complex's latest
-  clock-to-output instead of its earliest.
+* A setup or hold arc of an input takes the worst figure over the complex's endpoints as sign-off times
+  them (5% derates, the constraints' driving cell on every input, recovery and clock-gating checks), less
+  the delay of that driving cell into the model's pin, which the level above counts itself. A timer does
+  not derate a check arc of a cell, so these arcs carry the derates.
+* A clock-to-output arc is left nominal, because the level above derates it as it derates any cell's
+  delay. Its table is moved so that, at the constraints' load of 10 fF plus the model's own pin
+  capacitance, it gives the complex's clock-to-output behind the driving cell of the clock.
+* The timer keeps one arc from the clock to each output, so a single figure serves both setup and hold
+  at a corner. The slow and typical models take the latest path and the fast model the earliest. Setup
+  is timed with the slow model and hold with the fast one. The slow model is optimistic for a hold check
+  at SS, and the fast model for a setup check at FF, by the spread between an output's paths (up to
+  23.7 ps at SS and 13.9 ps at FF on the tile).
 
-Until the models carry the derates, the router's and the memory controller's paths are to be judged against the
-hand-off SDC's input delays, not against the models' setup and hold arcs alone.
+On the tile the input arcs moved by +14.9 to +32.6 ps for setup and +7.8 to +23.9 ps for hold at SS, and
+the output arcs by +4.6 to +17.7 ps. The step stops if the model in hand does not give
+``write_timing_model``'s figures of the same layout from an ideal edge (within 0.05 ps), so a model of
+another corner, mode or layout, or one already moved, is refused.
 
 Check
 =====
@@ -186,4 +195,7 @@ clock-tree stage (run ``handoff_top_cts``), both recorded in ``runs/handoff_tria
 the tile's every bus, each time with the model optimistic: the inputs by 15.3 to 29.8 ps at SS and 5.9 to 8.7 ps
 at FF, and the outputs by 4.9 to 11.3 ps at SS and 1.5 to 12.0 ps at FF. On the top's clock tree, with its
 insertion near 580 ps, the inputs came out 17.0 to 43.4 ps optimistic at SS and the two reset bounds 43.1 and
-62.8 ps. A budget moved by 60 ps in a hand-off SDC of the tile moved its bus by 60 ps in the report.
+62.8 ps. A budget moved by 60 ps in a hand-off SDC of the tile moved its bus by 60 ps in the report. Those
+failures came from the models as written. With the tile's models moved by ``view_derate.tcl``, the check
+passed in both modes, every bus within 0.1 ps of sign-off (run ``handoff_derate``, recorded in
+``runs/handoff_derate.rst``).

@@ -4,7 +4,8 @@ HANDOFF_DESIGN := ccx_top
 HANDOFF_WORK := $(TOP_WORK)/handoff
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_DESIGN)
 # Port slacks through the timing models and the hand-off SDC may differ from sign-off's by this much (ps).
-# The models are written without the derates, so the check fails until they carry them (runs/handoff_trials.rst).
+# The views are checked as view_derate.tcl leaves them, which on the tile read within 0.1 ps of sign-off
+# (runs/handoff_derate.rst).
 HANDOFF_TOLERANCE_PS := 5
 
 # Libraries of a corner for the routed complex: $(1) the flow's corner, $(2) the view's
@@ -60,6 +61,33 @@ $(HANDOFF_WORK)/shift_views.done: $(HANDOFF_WORK)/shift_views.key $(HANDOFF_WORK
 	$(call shift_view,fast,FAST)
 	touch $@
 
+# Derated views
+# write_timing_model leaves the derates out of every arc and counts each arc from an ideal edge at
+# the pin, so each view is moved onto sign-off's figures of the routed complex in a session of its own.
+# $(1) is the mode, $(2) and $(3) the corner, $(4) the view as written, and $(5) the path that each
+# output's single arc follows: the latest in a setup corner's view, the earliest in the hold corner's.
+define view_derate
+DERATE_DESIGN=$(HANDOFF_DESIGN) DERATE_SDC=constraints/$(HANDOFF_DESIGN).$(1).sdc \
+  DERATE_LIB_FILES="$(call mended_libs,$(3),$(2))" DERATE_ODB=$(TOP_RESULTS)/6_final.odb \
+  DERATE_SPEF=$(TOP_RESULTS)/6_final.spef DERATE_VIEW=$(4) DERATE_OUTPUT_ARC=$(5) \
+  DERATE_OUTPUT=$(HANDOFF_WORK)/derated/$(notdir $(4)) DERATE_REPORT=$(HANDOFF_WORK)/derated/offsets_$(1)_$(2).txt \
+  DERATE_WORK=$(HANDOFF_WORK)/derate_$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/view_derate.tcl < /dev/null > $(HANDOFF_WORK)/derate_$(1)_$(2).log
+endef
+
+$(HANDOFF_WORK)/derate.key: $(HANDOFF_WORK)/shift_views.key $(TOP_WORK)/views.key FORCE
+	$(call key,$(HANDOFF_WORK)/shift_views.key $(TOP_WORK)/views.key flow/scripts/view_derate.tcl,)
+
+$(HANDOFF_WORK)/derate.done: $(HANDOFF_WORK)/derate.key $(TOP_WORK)/views.done $(HANDOFF_WORK)/shift_views.done
+	rm -rf $(HANDOFF_WORK)/derated
+	mkdir -p $(HANDOFF_WORK)/derated
+	$(call view_derate,func,slow,SLOW,$(TOP_RESULTS)/$(HANDOFF_DESIGN)_slow.lib,late)
+	$(call view_derate,func,fast,FAST,$(TOP_RESULTS)/$(HANDOFF_DESIGN)_fast.lib,early)
+	$(call view_derate,func,typical,TYPICAL,$(TOP_RESULTS)/$(HANDOFF_DESIGN)_typical.lib,late)
+	$(call view_derate,shift,slow,SLOW,$(HANDOFF_WORK)/shift/$(HANDOFF_DESIGN)_shift_slow.lib,late)
+	$(call view_derate,shift,fast,FAST,$(HANDOFF_WORK)/shift/$(HANDOFF_DESIGN)_shift_fast.lib,early)
+	touch $@
+
 # Check of the collected folder: setup at the slow corner and hold at the fast one, in each mode. $(1) is
 # the mode, $(2) the check, $(3) and $(4) the corner, and $(5) the view.
 define handoff_check
@@ -79,21 +107,21 @@ $(call handoff_check,shift,hold,fast,FAST,$(HANDOFF_DESIGN)_shift_fast.lib) || f
 exit $$failed
 endef
 
-.PHONY: handoff-sdc handoff-check handoff
+.PHONY: handoff-sdc handoff-derate handoff-check handoff
 handoff-sdc: $(HANDOFF_WORK)/sdc.done
+handoff-derate: $(HANDOFF_WORK)/derate.done
 
 handoff-check:
 	@$(handoff_checks)
 
 # The hand-off folder, then its check. The tile's netlist and parasitics go with the complex's, since the
 # complex's stop at the tile pins.
-handoff: $(TOP_WORK)/final.done $(TOP_WORK)/views.done $(HANDOFF_WORK)/sdc.done $(HANDOFF_WORK)/shift_views.done
+handoff: $(TOP_WORK)/final.done $(HANDOFF_WORK)/sdc.done $(HANDOFF_WORK)/derate.done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
 	cp $(TOP_RESULTS)/$(HANDOFF_DESIGN).lef $(HANDOFF_DIR)/
-	cp $(foreach corner,slow fast typical,$(TOP_RESULTS)/$(HANDOFF_DESIGN)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(foreach corner,slow fast,$(HANDOFF_WORK)/shift/$(HANDOFF_DESIGN)_shift_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(foreach view,slow fast typical shift_slow shift_fast,$(HANDOFF_WORK)/derated/$(HANDOFF_DESIGN)_$(view).lib) $(HANDOFF_DIR)/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF_DIR)/ccx_tile.v

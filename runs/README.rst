@@ -233,7 +233,7 @@ the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spr
 by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route),
 ``top_route.rst`` (the global route without overflow, the repair after it, the diverged placement and
 the top's detailed routes), ``tile_eco.rst`` (the ECO on the routed tile and its fourth whole sign-off
-run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if; the runs ``tile_wide_cts`` and ``top_column_roots`` of the flow's SLVT clock cells, column roots and wider outline). ``top_spine.rst`` (the wider die, the spine's height and the trunk's rule: ``top_wide_place``, ``top_m2_derate``, ``top_tall_spine``), ``top_ir.rst`` (the top's own IR analysis and the grid study on the taller spine: ``top_ir_step_103``, ``top_grid_study``), ``tile_slvt_route.rst`` (the tile of the present flow routed, its ECO and its fifth whole sign-off run). ``tile_eco_rounds.rst`` (the tile's ECO with its gate move, far sinks and second round: ``tile_eco_leaf``, ``tile_eco_round2``, ``tile_eco_hold10``). ``top_spine.rst`` also holds ``top_pad_v7`` (padded cells, a sparser router port and the new grid), and ``top_ir.rst`` the IR analyses after the tree (``top_grid_cts``, ``top_pad_v7_ir``, ``top_m5_half``). ``top_eco_slew.rst`` holds the top's ECO rounds on that route (``top_m5_cut_eco``, ``top_eco_slew``, ``top_eco_round3``). ``top_m5_cut.rst`` holds the top routed without violations, its ECO stage and the sign-off of its route without the ECO (``top_m5_cut``, ``top_m5_cut_noeco``), and ``mutant_proofs.rst`` the proofs of the surviving mutants. ``top_eco_port_chains.rst`` holds the top's fourth and fifth ECO rounds (``top_eco_port_chains``, ``top_eco_round5``), ``top_clock_eco.rst`` the top's drc check and the clock round that was not kept (``top_drc_round5``, ``top_clock_eco``), ``top_eco_round6.rst`` the top's sixth ECO round and the two tried before it (``top_eco_round6_chains``, ``top_trunk_reroute``, ``top_eco_round6``, ``top_drc_round6``), ``top_cts_rework.rst`` the study of the top's clock tree built again (``top_cts_rework``, with its changes in ``top_cts_rework.diff``), ``ir_early_top.rst`` the early top-grid IR run on the present floorplan (``ir_early_top_m5_cut``), ``held_events.rst`` the start rule and the rebuild with it (``tile_held_events``, ``top_held_events``), ``scan_check.rst`` the floorplan check on a tile without chains, and ``handoff_trials.rst`` the hand-off SDC and its check tried on the tile and the top's clock tree. The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
+run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if; the runs ``tile_wide_cts`` and ``top_column_roots`` of the flow's SLVT clock cells, column roots and wider outline). ``top_spine.rst`` (the wider die, the spine's height and the trunk's rule: ``top_wide_place``, ``top_m2_derate``, ``top_tall_spine``), ``top_ir.rst`` (the top's own IR analysis and the grid study on the taller spine: ``top_ir_step_103``, ``top_grid_study``), ``tile_slvt_route.rst`` (the tile of the present flow routed, its ECO and its fifth whole sign-off run). ``tile_eco_rounds.rst`` (the tile's ECO with its gate move, far sinks and second round: ``tile_eco_leaf``, ``tile_eco_round2``, ``tile_eco_hold10``). ``top_spine.rst`` also holds ``top_pad_v7`` (padded cells, a sparser router port and the new grid), and ``top_ir.rst`` the IR analyses after the tree (``top_grid_cts``, ``top_pad_v7_ir``, ``top_m5_half``). ``top_eco_slew.rst`` holds the top's ECO rounds on that route (``top_m5_cut_eco``, ``top_eco_slew``, ``top_eco_round3``). ``top_m5_cut.rst`` holds the top routed without violations, its ECO stage and the sign-off of its route without the ECO (``top_m5_cut``, ``top_m5_cut_noeco``), and ``mutant_proofs.rst`` the proofs of the surviving mutants. ``top_eco_port_chains.rst`` holds the top's fourth and fifth ECO rounds (``top_eco_port_chains``, ``top_eco_round5``), ``top_clock_eco.rst`` the top's drc check and the clock round that was not kept (``top_drc_round5``, ``top_clock_eco``), ``top_eco_round6.rst`` the top's sixth ECO round and the two tried before it (``top_eco_round6_chains``, ``top_trunk_reroute``, ``top_eco_round6``, ``top_drc_round6``), ``top_cts_rework.rst`` the study of the top's clock tree built again (``top_cts_rework``, with its changes in ``top_cts_rework.diff``), ``ir_early_top.rst`` the early top-grid IR run on the present floorplan (``ir_early_top_m5_cut``), ``held_events.rst`` the start rule and the rebuild with it (``tile_held_events``, ``top_held_events``), ``scan_check.rst`` the floorplan check on a tile without chains, ``handoff_trials.rst`` the hand-off SDC and its check tried on the tile and the top's clock tree, and ``handoff_derate.rst`` the views moved onto sign-off's figures and checked on the finished tile (``handoff_derate``). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
 marked (GRT) are the flow's own, on the global route's parasitics; ``top_route`` skips that repair and
 carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
 detailed router's first pass, when it was stopped. (c) After the placement repair, whose global placement had

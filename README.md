@@ -145,11 +145,20 @@ Open:
   powers under the top's `[power]`. On the earlier limits they stopped on that entry (`ccx_top:power`,
   `ccx_top:ir`). Our own top IR analysis stands in (1.90% on `top_eco_round6`).
 - Hand-off: `make handoff` collects the complex's GDS, LEF, Liberty views, netlists, SPEF and a hand-off SDC per
-  mode, and checks views and SDC against sign-off's port slacks. Tried on the tile and on the top's clock-tree
-  stage, the check fails: `write_timing_model` leaves out the 5% derates, so the views are optimistic by up to
-  29.8 ps on the tile's inputs and 43.4 ps on the top's (`runs/handoff_trials.rst`). The same holds for the tile's
-  views that the top's own sign-off reads (`tile_view_derate`); flat timing reads the tile's netlist and sees past
-  it.
+  mode, and checks views and SDC against sign-off's port slacks. `write_timing_model` leaves out the 5% derates
+  and counts each arc from an ideal clock edge, so `flow/scripts/view_derate.tcl` moves every arc of each view
+  onto sign-off's figures of the routed layout before the views are collected (`doc/integration.rst`, section
+  Timing at chip level). Tried on the finished tile (run `handoff_derate`, `runs/handoff_derate.rst`), the check
+  passed in both modes, every bus within 0.1 ps of sign-off, where the views as written failed it by up to
+  29.8 ps (`runs/handoff_trials.rst`). `make handoff` itself has not run on a routed complex of this RTL, so the
+  top's views, its reset bounds and the typical view are not yet checked. Each output keeps one arc, so the slow
+  view is optimistic for a hold check at SS (16.8 to 23.7 ps on the tile) and the fast view for a setup check at
+  FF (8.8 to 13.9 ps), neither a corner at which the complex is signed off; an output's table is exact at the
+  constraints' 10 fF only.
+- The tile's views that the top's own sign-off reads are still written as `write_timing_model` leaves them,
+  without the derates (`tile_view_derate`), so the top's sign-off sees the tile's part of each tile-to-top and
+  top-to-tile path up to about 30 ps optimistic; flat timing reads the tile's netlist and sees past it. Moving
+  them changes the top's inputs from its floorplan on, so it waits for the next layout of the top.
 - Slew: 1 data pin over the limit at SS, the BUFx2 output buffer of `axi_wdata[100]` at 0.324 ns against 0.32,
   driving 149 um of wire over a bottom tile to its pin. The fourth and fifth ECO rounds build the memory port's
   chains again from the row above each pin (`flow/scripts/top_eco4.tcl`), but only the chains that read slow
