@@ -119,7 +119,42 @@ the fill and the placement check (9 min) passed the check, with 6 of the 381 siz
     [INFO FLW-0990] data: 381 drivers sized up (6 of them firm registers, now placed), 137 nets left for repeaters
     [INFO FLW-0990] 709 cells new, resized or moved
 
-The mended round itself, with its detailed route, and the rounds after it have not been run, so the top of
-this RTL has no finished database and no sign-off yet. The fourth and fifth rounds resize cells only through
-the repair's threshold-voltage swaps, which keep each footprint, so the hazard is not theirs.
+The fourth and fifth rounds resize cells only through the repair's threshold-voltage swaps, which keep each
+footprint, so the hazard is not theirs.
+
+The mended second round then ran with its route (``make ccx_top-views NUM_CORES=14``, from the second round
+on, since only its key had changed). Its analysis was the same as in the stopped run (709 cells changed, 6 firm
+registers made PLACED), its detailed route of all 57,540 nets left 0 violations, and it passed its placement
+check and wrote ``5_5_eco.odb`` after 1 h 13 min.
+
+The third round (``top_eco2.tcl`` again, margins of 10 ps) read on its extraction of that result 175 nets over
+the 280 ps slew target at SS, where the second round had read 461, and 6 clock pins over the leaf target. It
+moved 11 registers of 6 leaves onto 6 new leaf buffers (1 removed), sized up 154 drivers, put 80 repeaters on
+62 nets, swapped 68 cells' threshold voltage (the repair read -9.1 ps on 21 endpoints after the slew edits, on
+estimates for the new wires, and +6.3 ps after it) and added 91 hold buffers, 399 cells in all. Its detailed
+route of all 58,453 nets left 0 violations, and the round took 1 h 06 min.
+
+The fourth round's extraction of that result reads, over every path group::
+
+    before, slow, worst max: -11.56 ps at u_request_xbar.g_input[3].u_stage_gate.u_icg/ENA
+    before, slow, worst min: 25.07 ps at u_read_beat_fifo.g_entry[3].entry[73]$_DFF_P_/D
+    before, fast, worst max: 327.94 ps at u_router_port.u_cfg_gate.u_icg/ENA
+    before, fast, worst min: 3.04 ps at u_linefill.fill_word[105]$_DFF_P_/D
+
+and chooses the memory port's chains that the earlier top runs had to rebuild as well: the tie-driven address,
+length, size and burst outputs through two or four buffers, with detours of up to 250 um and slews of up to
+780 ps at SS, and the weak BUFx2 output buffers of ``axi_wdata[112]`` to ``[127]``.
+
+The fourth round rebuilt 102 chains (156 buffers removed, 166 repeaters added), swapped 4 cells' threshold
+voltage for setup and added 21 hold buffers, 210 cells in all; on its own estimate for the new wires it read
++10.9 ps of setup at SS and +10.0 ps of hold at FF. Its detailed route of all 58,953 nets left 0 violations
+(1 h 01 min for the round). The fifth round's extraction of that result reads::
+
+    before, slow, worst max: 7.79 ps at u_router_port.rtr_out_data[7]$_SDFF_PN0_/D
+    before, slow, worst min: 28.65 ps at u_request_xbar.g_output[5].word[58]$_DFF_P_/SI
+    before, fast, worst max: 328.33 ps at u_router_port.u_cfg_gate.u_icg/ENA
+    before, fast, worst min: 8.35 ps at u_request_xbar.g_input[7].stage[55]$_DFF_P_/D
+
+so setup and hold pass, and 88 port chains read over the fifth round's 250 ps target, two of them over the
+320 ps limit (``axi_awvalid`` 356 ps, ``axi_araddr[25]`` 338 ps), which the fifth round rebuilds.
 
