@@ -214,8 +214,8 @@ latency as the flow does.
 | tile_held_events         | tile  | GDS, signed    | +3.3   | 0       | +35.3,   |          | 0   | 8,516.4     | 55.8%  | 25,502    |
 |                          |       | (q)            |        |         | FF +6.1  |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
-| top_held_events          | top   | ECO round 1;   | -37.4  |         | FF +3.8  | 0        | 0   | 9,184.2     | 71.2%  | 62,358    |
-|                          |       | round 2 stops  | (ECO2) |         | (ECO2)   |          |     |             |        |           |
+| top_held_events          | top   | GDS, sign-off  | +3.0   | 0       | FF +9.2  |          | 0   | 9,885.9     |        |           |
+|                          |       | (sixth ECO)    |        |         |          |          |     |             |        |           |
 |                          |       | (q)            |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_cts_rework           | top   | global route,  | -29.5  | -2,877  |          | 0        |     |             |        |           |
@@ -245,4 +245,4 @@ marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``
 sign-off run's DRC check passed. Its area is standard cells and macros. (g) Tracks over after five extra
 iterations of the global route with M2 and M3 derated to 0.6 and 0.45, in 9,750 gcells, leaving out the
 trunk's nets (``top_spine.rst``). (h) 32,944 violations after the detailed router's first pass (1 h 16 min on
-7 threads) and 6,643 after its second, with the tile's clock-tree views (``top_spine.rst``). (i) 30,204 violations after the detailed router's first pass (1 h 22 min on 7 threads) and 5,772 after its second, with the routed tile's views of ``tile_slvt_route`` (``top_spine.rst``). The figures of ``tile_eco_round2`` (est.) are its ECO's own estimate after its repair, on the extraction of ``tile_eco_leaf``'s route; its detailed route was stopped in its eighth pass at 122 violations (``tile_eco_rounds.rst``). ``tile_eco_hold10`` is the first tile run with SIGNOFF PASS (``tile_eco_rounds.rst``). (j) See ``top_spine.rst``, section ``top_m5_half_route``. (k) See ``top_m5_cut.rst``: the spine's M5 VSS straps cut back from the upper tiles, 0 violations after 8 passes; the ECO's whole reroute was killed for want of memory, and ``top_m5_cut_noeco`` is the finishing stage run by hand on the route without it, signed off without drc. (l) See ``top_eco_slew.rst``: the first ECO round to its end (``top_m5_cut_eco``, signed off from a work tree of commit 6934a99) and the second round for slew (``top_eco_slew``, commit d567754's flow; 11 data-slew and 3 clock-slew misses left) and the third round (``top_eco_round3``, hold and clock slew closed, setup lost on the memory port's inputs), each signed off without drc; area is signoff's cell area of the top. (m) See ``top_eco_port_chains.rst``: the fourth round builds the memory port's chains again from the row nearest each pin (``top_eco_port_chains``: setup passes, 4 data-slew misses left) and the fifth runs it again with a lower threshold (``top_eco_round5``: 1 data-slew miss left, 0.324 ns), each signed off without drc; flat timing misses by 4.8 and 6.4 ps on tile-to-crossbar paths. (n) See ``top_clock_eco.rst``: signoff's drc check on ``top_eco_round5``'s GDS (4 markers of rule/M6.W.3 and rule/M7.W.3 at the trunk's jogs; the DRC column counts markers there and router violations elsewhere), and a sixth ECO round on the clock tree, routed to 0 violations and not kept (its sign-off stopped after the slack figures; flat skew 144.9 ps and flat setup -8.1 ps). (o) See ``top_eco_round6.rst``: ``top_eco_round6_chains`` rebuilt 201 memory-port chains with the trunk's rule off and routed every net again (TNS is signoff's total over the 15 missing endpoints; not kept); ``top_trunk_reroute`` routed the trunk's 15 nets alone and stopped with DRT-1231; ``top_eco_round6`` draws the trunk's wires at the layers' own width without routing, signed off without drc, and ``top_drc_round6`` is signoff's drc check on its GDS. (p) See ``top_cts_rework.rst``: trial 8 of the study, WNS and TNS after the global route's repair on its estimates, in a work tree of its own; not in the flow. (q) See ``held_events.rst``: the tile and the top rebuilt from an empty build folder with the RTL in which a start waits for the thread's last event (``make ccx_tile-views NUM_CORES=8``, then ``make ccx_top-views NUM_CORES=11``); the top's detailed route left 0 violations (1 h 10 min on 11 threads; global route without overflow, -41.6 ps on the flow's estimates), and its first ECO round, run at 14 threads, left 0 violations too; the top's row gives the second round's reading of that result on its own extraction (6 setup misses at SS, hold at FF), and its area and instances those of the placement. The second round stopped in its last placement check after its detailed route (a FIRM register sized up over a tie cell; mended in its script, and the mended round passed the check up to its route but has not run with it), so no later round, finishing stage or sign-off of this top has run.
+7 threads) and 6,643 after its second, with the tile's clock-tree views (``top_spine.rst``). (i) 30,204 violations after the detailed router's first pass (1 h 22 min on 7 threads) and 5,772 after its second, with the routed tile's views of ``tile_slvt_route`` (``top_spine.rst``). The figures of ``tile_eco_round2`` (est.) are its ECO's own estimate after its repair, on the extraction of ``tile_eco_leaf``'s route; its detailed route was stopped in its eighth pass at 122 violations (``tile_eco_rounds.rst``). ``tile_eco_hold10`` is the first tile run with SIGNOFF PASS (``tile_eco_rounds.rst``). (j) See ``top_spine.rst``, section ``top_m5_half_route``. (k) See ``top_m5_cut.rst``: the spine's M5 VSS straps cut back from the upper tiles, 0 violations after 8 passes; the ECO's whole reroute was killed for want of memory, and ``top_m5_cut_noeco`` is the finishing stage run by hand on the route without it, signed off without drc. (l) See ``top_eco_slew.rst``: the first ECO round to its end (``top_m5_cut_eco``, signed off from a work tree of commit 6934a99) and the second round for slew (``top_eco_slew``, commit d567754's flow; 11 data-slew and 3 clock-slew misses left) and the third round (``top_eco_round3``, hold and clock slew closed, setup lost on the memory port's inputs), each signed off without drc; area is signoff's cell area of the top. (m) See ``top_eco_port_chains.rst``: the fourth round builds the memory port's chains again from the row nearest each pin (``top_eco_port_chains``: setup passes, 4 data-slew misses left) and the fifth runs it again with a lower threshold (``top_eco_round5``: 1 data-slew miss left, 0.324 ns), each signed off without drc; flat timing misses by 4.8 and 6.4 ps on tile-to-crossbar paths. (n) See ``top_clock_eco.rst``: signoff's drc check on ``top_eco_round5``'s GDS (4 markers of rule/M6.W.3 and rule/M7.W.3 at the trunk's jogs; the DRC column counts markers there and router violations elsewhere), and a sixth ECO round on the clock tree, routed to 0 violations and not kept (its sign-off stopped after the slack figures; flat skew 144.9 ps and flat setup -8.1 ps). (o) See ``top_eco_round6.rst``: ``top_eco_round6_chains`` rebuilt 201 memory-port chains with the trunk's rule off and routed every net again (TNS is signoff's total over the 15 missing endpoints; not kept); ``top_trunk_reroute`` routed the trunk's 15 nets alone and stopped with DRT-1231; ``top_eco_round6`` draws the trunk's wires at the layers' own width without routing, signed off without drc, and ``top_drc_round6`` is signoff's drc check on its GDS. (p) See ``top_cts_rework.rst``: trial 8 of the study, WNS and TNS after the global route's repair on its estimates, in a work tree of its own; not in the flow. (q) See ``held_events.rst``: the tile and the top rebuilt from an empty build folder with the RTL in which a start waits for the thread's last event (``make ccx_tile-views NUM_CORES=8``, then ``make ccx_top-views NUM_CORES=11``); the top's detailed route left 0 violations (1 h 10 min on 11 threads; global route without overflow, -41.6 ps on the flow's estimates), and its first ECO round, run at 14 threads, left 0 violations too; its second round, mended after a placement-check stop (a FIRM register sized up over a tie cell), and rounds 3 to 6 left 0 violations each (14 threads); the top's row gives signoff's figures of the finished top, signed off without drc (SIGNOFF FAIL: clocks, 2 clock pins at TT; IR 2.06% and electrical, 4 pins at 0.3308 ns, open; flat timing -47.0 ps and flat skew 150.8 ps).

@@ -158,3 +158,39 @@ voltage for setup and added 21 hold buffers, 210 cells in all; on its own estima
 so setup and hold pass, and 88 port chains read over the fifth round's 250 ps target, two of them over the
 320 ps limit (``axi_awvalid`` 356 ps, ``axi_araddr[25]`` 338 ps), which the fifth round rebuilds.
 
+The fifth round rebuilt those 88 chains (141 buffers removed, 172 repeaters added), swapped 3 cells' threshold
+voltage and added 5 hold buffers, 181 cells in all (+12.4 ps of setup at SS and +10.1 ps of hold at FF on its
+own estimate). Its detailed route of all 59,026 nets left 0 violations (1 h 04 min for the round). The sixth
+round drew the 15 nets of the core_clk trunk at the layers' own width, with no cell or route changed.
+
+
+The finishing stage wrote the GDS, netlist and extraction (9 min) and the views followed. The sign-off of the
+result (``signoff run signoff/ccx_top.toml -j 8 --record --only`` every check but coverage, mutants, drc and
+rebuilt, 27 min, ``runs/ccx_top_signoff.txt``) reads ``SIGNOFF FAIL``, 22 checks passed:
+
+=====================================  ============================================================================
+check                                  ``top_held_events``
+=====================================  ============================================================================
+slack                                  passes: setup +3.0 ps at SS (``u_tile4/rq_out_valid`` into the request
+                                       crossbar's input 4), hold +9.2 ps at FF and +28.6 ps at SS, both modes
+power                                  391 mW at SS on the workload; failed only because the pending row
+                                       ``ccx_top:power`` had nothing left to excuse, and the row is now removed
+ir                                     2.0586% on VDD (13 mV at ``u_tile7``), 2.0232% on VSS, against 2%
+electrical                             4 pins over 320 ps at SS, worst ``place27826/A`` and ``eco_repeater_287/A``
+                                       at 0.3308 ns; TT 0.3174 ns and FF pass
+clocks                                 2 clock pins over 60 ps at TT, ``u_linefill.beat_words[119]`` at 84.8 ps;
+                                       port skew passes for both clocks
+lvs, routing, equiv, gatesim, and the  pass
+rest run
+drc                                    not run
+=====================================  ============================================================================
+
+Our own checks on the same layout (``make flat-clock flat-timing top-ir floorplan-targets scan-shift-sim
+four-state-sim NUM_CORES=4 -k``): top IR 1.905% on VDD and 1.904% on VSS (passes; signoff's own figure is
+0.15 points higher, not traced), floorplan targets pass (channels 9.72 um, SLVT 2.2% tile, 0.3% top, 1.7%
+overall), the scan flush and the four-state reset run pass. Flat clock fails: 48,044 sinks at 526.1 to 676.9 ps,
+mean 584.3 ps, skew 150.8 ps. Flat timing fails in functional mode at SS: -47.0 ps on 60 endpoints (TNS
+-1,092.8 ps), all in the request crossbar's input FIFOs behind the tiles' ``rq_out_valid``, the worst
+``u_request_xbar.g_input[4].u_buffer.u_fifo.count[2]``, which the top's sign-off reads at +3.0 ps through the
+tile's Liberty view; mem_clk (+93.6 ps), hold (+28.6 ps at SS) and shift mode (hold +4.3 ps at FF) pass. The
+flat IR check, the drc check and ``make handoff`` were not run in this session.

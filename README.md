@@ -12,44 +12,39 @@ port for configuration and events. The design is described in "Churchill-CCX spe
 ![routed tile](runs/ccx_tile_route.png)
 
 The routed tile after both rounds of its ECO, run `tile_held_events` (this commit's RTL and flow), which passes sign-off.
-The placed top of this RTL, run `top_held_events`, is `runs/ccx_top_place.png`. The top routed without violations after
-its six ECO rounds, run `top_eco_round6` (commit 1ed7ff6's RTL and flow), is `runs/ccx_top_route.png` (`make images`).
+The top of this RTL, run `top_held_events` (this commit's RTL and flow), is `runs/ccx_top_place.png` placed and
+`runs/ccx_top_route.png` routed without violations after its six ECO rounds (`make images`).
 
 ## Targets
 
 Timing is at the SS corner (0.63 V, 100 C), and hold also at FF. Figures come from the runs named in the last
 column, whose records are in `runs/`. The tile's come from `signoff run signoff/ccx_tile.toml --record` on
 `tile_held_events` (this commit's RTL and flow, built from an empty build folder on 8 threads, `runs/held_events.rst`).
-The top has not yet been rebuilt with this RTL, in which a thread start also waits for the thread's last event
-(run `top_held_events` stopped in its second ECO round). Its figures come from the RTL of commit 1ed7ff6, whose tile was run
-`tile_eco_hold10` (setup +5.2 ps, hold +8.2 ps at FF), and from run `top_m5_cut` (commit 506d0f6's flow on that tile, 12 threads), routed with no violation, and from its ECO
-rounds: `top_m5_cut_eco` (the first round, commit 6934a99's flow), `top_eco_slew` (the second round for slew,
-commit d567754's flow before two fixes to its script that do not touch that round, `make ccx_top-final
-NUM_CORES=12`), `top_eco_round3` (the third round, commit d567754's flow), `top_eco_port_chains` (the fourth round,
-which builds the memory port's chains again), `top_eco_round5` (the fifth, the same script again; both with this
-commit's flow, the fourth before two fixes to its script that do not touch it) and `top_eco_round6` (the sixth, which
-draws the core_clk trunk's wires at the layers' own width; this commit's flow, `make ccx_top-final NUM_CORES=6`). Each had `signoff run
-signoff/ccx_top.toml --only` every check but coverage, mutants, drc and rebuilt, and the last four the project's own
-scripts; `runs/signoff.csv` holds `top_eco_round6`'s figures (`runs/top_eco_round6.rst`). The design is not
+The top's come from run `top_held_events` (this commit's RTL and flow on the tile of `tile_held_events`,
+`make ccx_top-views`, 11 threads to the route and 14 from its first ECO round on), routed with 0 violations after
+each of its six ECO rounds, with `signoff run signoff/ccx_top.toml --only` every check but coverage, mutants, drc
+and rebuilt, and the project's own flat clock, flat timing, top IR, floorplan, scan flush and four-state checks
+(`runs/held_events.rst`); `runs/signoff.csv` holds its figures. Where a row names `top_eco_round6` (commit
+1ed7ff6's RTL, in which a thread could lose a HALT), the check has not run on `top_held_events`. The design is not
 signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, tile | 1.1765 ns, no negative slack | met: +3.3 ps at SS (request output `rq_out_data[75]` against its 630 ps budget), hold +6.1 ps at FF and +35.3 ps at SS, in both modes (signoff `slack` passes) | `tile_held_events` |
-| core_clk, top | 1.1765 ns, no negative slack | met in signoff: setup +2.1 ps at SS (`u_tile3` into the return crossbar's input 1), hold +7.6 ps at FF, every corner and mode; not met flat: -6.2 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew (hold +27.6 ps at SS, +8.2 ps at FF flat). After five rounds +1.9 ps (flat -6.4 ps), after four +3.0 ps (flat -4.8 ps on one endpoint), after three -55.9 ps on the memory port's inputs | `top_eco_round6`, `top_eco_round5`, `top_eco_port_chains`, `top_eco_round3` |
+| core_clk, top | 1.1765 ns, no negative slack | met in signoff: setup +3.0 ps at SS (`u_tile4/rq_out_valid` into the request crossbar's input 4), hold +9.2 ps at FF and +28.6 ps at SS, every corner and mode; not met flat: -47.0 ps at SS on 60 endpoints, all in the request crossbar's input FIFOs behind the tiles' `rq_out_valid` (hold +28.6 ps at SS, +4.3 ps at FF flat), where the top's sign-off reads the tile through its underated Liberty view and the flat clock skew adds | `top_held_events` |
 | placed timing within 5% of the period | WNS no worse than -59 ps at both levels | tile +63.4 ps, top no violation after the placement repair | `tile_place_4threads`, `top_place_scan_bound` |
-| mem_clk | 1.8762 ns, no negative slack | met: the worst path, from the input `axi_wready` to `u_axi_master.aw_line[15]`, reads +23.5 ps flat (+3.0 ps after four rounds, -55.9 ps after three, before its chain was built again); mem_clk's tree reaches its 901 sinks at 250.9 to 363.5 ps | `top_eco_round6` |
-| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.39 ns, hold +6.1 ps at FF, `tile_held_events`); top: met in signoff's and the flat shift mode (hold +8.2 ps at FF flat); the scan flush passes on every chain | `tile_held_events`, `top_eco_round6` |
+| mem_clk | 1.8762 ns, no negative slack | met: +93.6 ps flat at SS (`u_axi_master.w_next_data[112]`) | `top_held_events` |
+| scan shift | 100 MHz (10 ns) on both clocks | tile: met in shift mode (setup +5.39 ns, hold +6.1 ps at FF, `tile_held_events`); top: met in signoff's and the flat shift mode (hold +9.2 ps at FF in signoff, +4.3 ps flat); the scan flush passes on every chain | `tile_held_events`, `top_held_events` |
 | router port | 470 ps input and output delay | set in the SDC; early check passes | `make ci` (`--early`) |
 | memory port | 940 ps against mem_clk | set in the SDC; early check passes | `make ci` (`--early`) |
 | utilization of the tile | 54% | 55.8% routed after both ECO rounds (signoff's figure; inside the project's 54% +/- 2) | `tile_held_events` |
 | channels between tiles | at most 10 um | 9.72 um (180 sites, whole M5 tracks) | top floorplan setting |
-| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_eco_round6` |
-| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 535.7 to 674.4 ps, mean 591.4 ps (not met); the latest are the return crossbar's output registers, and the top's own registers alone span 535.7 to 674.4 ps, the tiles' 562.6 to 640.9 ps. A tree built again at the clock-tree stage was studied to the global route and is not in the flow (`runs/top_cts_rework.rst`) | `top_eco_round6`, `top_cts_rework` |
-| clock skew | at most 100 ps | routed flat: 138.7 ps (not met; 138.8 ps after five rounds, 134.6 ps before the ECO rounds); tile alone: 44.1 ps (signoff's figure); the clock slew passes at both levels (the top's after its second and third ECO rounds, 159 pins over before) | `top_eco_round6`, `tile_held_events` |
-| SLVT cells | at most 28% | 2.2% in the tile, 0.2% in the top (163 cells), 1.8% overall (scripts/floorplan_targets.tcl) | `top_eco_round6` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round6` |
-| static IR drop, top | 2.0% at the workload's power | signoff's check stops on the locked limits (`ccx_top:ir`); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.903% on VDD and 1.896% on VSS on the routed, extracted top (met), a tile the worst; the early check on the grid at SRAM power alone now passes too (0.790% and 1.940%, `runs/ir_early_top.rst`) | `top_eco_round6`, `ir_early_top_m5_cut` |
+| top outline | about 2 to 1 | 594.216 x 329.94 um, 1.80 to 1, with an 86.4 um spine (routed without violations; `scripts/floorplan_targets.tcl` passes) | `top_held_events` |
+| clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 526.1 to 676.9 ps, mean 584.3 ps (not met; 535.7 to 674.4 ps on `top_eco_round6`). A tree built again at the clock-tree stage was studied to the global route and is not in the flow (`runs/top_cts_rework.rst`) | `top_held_events`, `top_cts_rework` |
+| clock skew | at most 100 ps | routed flat: 150.8 ps (not met; 138.7 ps on `top_eco_round6`); tile alone: 44.1 ps (signoff's figure); the clock slew passes in the tile and fails at the top on 2 pins at TT (84.8 ps against 60, `ccx_top:clocks`) | `top_held_events`, `tile_held_events` |
+| SLVT cells | at most 28% | 2.2% in the tile, 0.3% in the top (212 cells), 1.7% overall (scripts/floorplan_targets.tcl) | `top_held_events` |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), not yet run on `top_held_events`, from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round6` |
+| static IR drop, top | 2.0% at the workload's power | not met in signoff: 2.0586% on VDD (at `u_tile7`) and 2.0232% on VSS (`ccx_top:ir`), with the power check passing (391 mW at SS); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.905% and 1.904% on the same layout; the early check on the grid at SRAM power alone passes (0.790% and 1.940%, `runs/ir_early_top.rst`) | `top_held_events`, `ir_early_top_m5_cut` |
 | static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_held_events` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 21,023 (THREADS = 4) | `tile_held_events` |
 | placed instances per tile | planned 22,000 | 23,204 placed (`tile_place_4threads`); 25,502 placed cells in the routed tile after its ECO by signoff's count (THREADS = 4, the smallest setting) | `tile_held_events` |
@@ -59,7 +54,7 @@ signed off.
 | load latency | at most 11 cycles, issue to register write | 11 cycles | bench `+test=remote` |
 | mutants | 85% of 30 and 70% of 20 in control | pass (top run: 3 survivors; tile run: 2); all five are proved equivalent by `make mutant-proofs`, the return buffer's in the complex behind the return crossbar (`runs/mutant_proofs.rst`) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 100% of lines and branches (tile run); the top's coverage check passes and runs in CI | `tile_budget` |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_held_events`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top of this RTL: not yet run, its layout is being rebuilt (`top_held_events`); top of commit 1ed7ff6's RTL: after its six ECO rounds 23 checks pass and drc passes in a run of its own (`top_drc_round6`), electrical is open (1 pin at 0.324 ns against 0.32), and power and IR stopped on the earlier locked limits (`runs/ccx_top_signoff.txt`) | `tile_held_events`, `top_eco_round6`, `top_drc_round6` |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (`tile_held_events`, recorded in `runs/signoff.csv`, `runs/ccx_tile_signoff.txt`); top: SIGNOFF FAIL on `top_held_events`, 22 checks pass (slack, LVS, routing, equiv, gatesim, power and the rest), clocks fails (2 clock pins at TT), IR (2.06%) and electrical (4 pins at 0.3308 ns against 0.32 at SS) are open, drc not yet run on it (it passed on `top_eco_round6`'s GDS, `top_drc_round6`) | `top_held_events` |
 
 ## Build and test
 
@@ -118,32 +113,29 @@ rounds and signed off (run `tile_held_events`: SIGNOFF PASS, output setup +3.3 p
 IR 0.289%, clock slew 43.5 ps, and the faults check catches a placed tile without scan chains,
 `runs/scan_check.rst`). The floorplan check in CI fails a placed tile on which no chain was stitched.
 
-The top of this RTL is being rebuilt on that tile (run `top_held_events`, `make ccx_top-views`, 11 threads to the
-route and 14 from the first ECO round on). It is routed with 0 violations after its first ECO round, whose result
-reads -37.4 ps of setup at SS on 6 endpoints and +3.8 ps of hold at FF. The second round routed to 0 violations
-and then stopped in its last placement check, where a flop that it had sized up overlaps a tie cell that it had
-not touched (DPL-0033, `runs/held_events.rst`). The flop is a FIRM register, which the legalizer does not
-move. The round now makes each firm register that it sizes up PLACED, and a run of the mended round up to its
-placement check passed it; the mended round with its route has not run.
-The top's figures in this README come from the same flow on commit 1ed7ff6's RTL, routed with no violation (run `top_m5_cut`) and taken through its six
-ECO rounds to GDS (`top_eco_round6`): there the top's setup and hold pass in sign-off at every corner and mode,
-and so do sign-off's routing, LVS, levels, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
-corners, parasitics, clocks and constraint checks (23 checks), our own top IR (1.90%), flat IR, floorplan targets,
-scan flush and four-state reset run, and the early top-grid IR check. Its drc check passes on the sixth round's
-GDS (run `top_drc_round6`, the deck on the 396 of the die's 1,980 windows that signoff draws; no other seed was
-run).
+The top of this RTL was rebuilt on that tile (run `top_held_events`, `make ccx_top-views`, 11 threads to the
+route and 14 from the first ECO round on) and routed with 0 violations after each of its six ECO rounds
+(`runs/held_events.rst`). Its sign-off passes 22 checks, among them slack at every corner and mode (setup +3.0 ps
+at SS, hold +9.2 ps at FF), LVS, routing, equiv, gatesim, power, structure, crossings, placement, macros, grid,
+corners, parasitics and the constraint checks; our own top IR (1.905%), floorplan targets, scan flush and
+four-state reset run pass on it. Its clocks check fails and its IR and electrical checks are open (below). Its
+drc check, our flat IR check and `make handoff` have not run on it. On the top of commit 1ed7ff6's RTL
+(`top_eco_round6`) the drc check passed on the sixth round's GDS (run `top_drc_round6`, the deck on the 396 of the
+die's 1,980 windows that signoff draws; no other seed was run).
 
 Open:
 
-- The top of this RTL (`top_held_events`) is not finished, so the top's sign-off, flat timing, flat clock, top and
-  flat IR and `make handoff` have not run on it. Its second ECO round stopped with DPL-0033 after routing and is mended (above), but has not run again.
-  The items below that give top figures are those of `top_eco_round6`.
+- The top of this RTL (`top_held_events`) is not signed off. Its clocks check fails on 2 clock pins at TT
+  (`u_linefill.beat_words[119]` at 84.8 ps against 60; why the ECO rounds' leaf step left this leaf over has not
+  been read), its IR check reads 2.0586% on VDD and 2.0232% on VSS against 2% (`ccx_top:ir`), and 4 data pins
+  read 0.3308 ns against the 320 ps slew limit at SS (`ccx_top:electrical`). Its drc check, our flat IR check and
+  `make handoff` have not run on it. Items below that name `top_eco_round6` have not run on `top_held_events`.
 - The ECO rounds' own summary lines (`FLW-0990 before`, `after repair`) give the worst path of the first path
   group that `find_timing_paths` returns (`mem_clk` on the top), not of the whole level, so their setup figure
   on the top is not the level's worst. The repair's own lines (`RSZ-0094` and its table) give the level's.
-- The top's power and IR checks have not run on the present locked limits, which no longer give the SRAMs'
-  powers under the top's `[power]`. On the earlier limits they stopped on that entry (`ccx_top:power`,
-  `ccx_top:ir`). Our own top IR analysis stands in (1.90% on `top_eco_round6`).
+- The top's power check passes on the present locked limits (391 mW at SS on the workload, each tile at its own
+  run's 47.72 mW); its IR check reads 2.0586% on VDD and 2.0232% on VSS against 2%, where our own analysis on the
+  same layout reads 1.905% and 1.904% (`ccx_top:ir`); the difference between the two has not been traced.
 - Hand-off: `make handoff` collects the complex's GDS, LEF, Liberty views, netlists, SPEF and a hand-off SDC per
   mode, and checks views and SDC against sign-off's port slacks. `write_timing_model` leaves out the 5% derates
   and counts each arc from an ideal clock edge, so `flow/scripts/view_derate.tcl` moves every arc of each view
@@ -159,17 +151,21 @@ Open:
   without the derates (`tile_view_derate`), so the top's sign-off sees the tile's part of each tile-to-top and
   top-to-tile path up to about 30 ps optimistic; flat timing reads the tile's netlist and sees past it. Moving
   them changes the top's inputs from its floorplan on, so it waits for the next layout of the top.
-- Slew: 1 data pin over the limit at SS, the BUFx2 output buffer of `axi_wdata[100]` at 0.324 ns against 0.32,
-  driving 149 um of wire over a bottom tile to its pin. The fourth and fifth ECO rounds build the memory port's
+- Slew: 4 data pins over the limit at SS on `top_held_events`, the worst `place27826/A` and `eco_repeater_287/A`
+  at 0.3308 ns against 0.32, repeaters of the memory port's rebuilt chains (1 pin at 0.324 ns on `top_eco_round6`,
+  the BUFx2 output buffer of `axi_wdata[100]`). The fourth and fifth ECO rounds build the memory port's
   chains again from the row above each pin (`flow/scripts/top_eco4.tcl`), but only the chains that read slow
   on the round's extraction, and each round's whole reroute moves the wires of the others
   (`runs/top_eco_port_chains.rst`). A round at a threshold of 150 ps rebuilt 201 chains and moved the miss to
   another pin (0.377 ns) while setup and hold went negative, and was not kept (`top_eco_round6_chains`,
-  `runs/top_eco_round6.rst`). The clock slew passes.
-- Flat timing: -6.2 ps at SS on 18 tile-to-return-crossbar paths, from the flat clock skew; the top's own timing,
-  which sees each tile through its Liberty view, passes.
-- Flat clock insertion of 535.7 to 674.4 ps against the 595 ps cap, and skew of 138.7 ps against 100 ps. The
-  top's own registers alone span 535.7 to 674.4 ps, and the tiles' registers 562.6 to 640.9 ps. A clock ECO on
+  `runs/top_eco_round6.rst`).
+- Flat timing on `top_held_events`: -47.0 ps at SS on 60 endpoints, all in the request crossbar's input FIFOs
+  behind the tiles' `rq_out_valid`, which the top's own sign-off reads at +3.0 ps through the tile's Liberty view
+  (underated, `tile_view_derate`); the flat clock skew adds (-6.2 ps on 18 tile-to-return-crossbar paths on
+  `top_eco_round6`). How much each cause contributes has not been separated.
+- Flat clock insertion of 526.1 to 676.9 ps against the 595 ps cap, and skew of 150.8 ps against 100 ps, on
+  `top_held_events` (535.7 to 674.4 ps and 138.7 ps on `top_eco_round6`, where the top's own registers alone
+  spanned 535.7 to 674.4 ps and the tiles' registers 562.6 to 640.9 ps). A clock ECO on
   the routed top came out worse (`runs/top_clock_eco.rst`, run `top_clock_eco`), and a tree built again at the
   clock-tree stage was studied to the global route in a work tree of its own (`runs/top_cts_rework.rst`, its
   changes in `runs/top_cts_rework.diff`, not in the flow): longer trunk stages, SLVT tree cells, clock gates of
