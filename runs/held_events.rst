@@ -192,5 +192,5 @@ overall), the scan flush and the four-state reset run pass. Flat clock fails: 48
 mean 584.3 ps, skew 150.8 ps. Flat timing fails in functional mode at SS: -47.0 ps on 60 endpoints (TNS
 -1,092.8 ps), all in the request crossbar's input FIFOs behind the tiles' ``rq_out_valid``, the worst
 ``u_request_xbar.g_input[4].u_buffer.u_fifo.count[2]``, which the top's sign-off reads at +3.0 ps through the
-tile's Liberty view; mem_clk (+93.6 ps), hold (+28.6 ps at SS) and shift mode (hold +4.3 ps at FF) pass. The
-flat IR check, the drc check and ``make handoff`` were not run in this session.
+tile's Liberty view; mem_clk (+93.6 ps), hold (+28.6 ps at SS) and shift mode (hold +4.3 ps at FF) pass.  ``make flat-ir`` then read 2.742% on VDD
+and 2.730% on VSS at 1.25 times the power (passes). The drc check and ``make handoff`` have not run on this top.

@@ -43,7 +43,7 @@ signed off.
 | clock insertion delay | at most 595 ps, corner pin to any flop | routed flat: 526.1 to 676.9 ps, mean 584.3 ps (not met; 535.7 to 674.4 ps on `top_eco_round6`). A tree built again at the clock-tree stage was studied to the global route and is not in the flow (`runs/top_cts_rework.rst`) | `top_held_events`, `top_cts_rework` |
 | clock skew | at most 100 ps | routed flat: 150.8 ps (not met; 138.7 ps on `top_eco_round6`); tile alone: 44.1 ps (signoff's figure); the clock slew passes in the tile and fails at the top on 2 pins at TT (84.8 ps against 60, `ccx_top:clocks`) | `top_held_events`, `tile_held_events` |
 | SLVT cells | at most 28% | 2.2% in the tile, 0.3% in the top (212 cells), 1.7% overall (scripts/floorplan_targets.tcl) | `top_held_events` |
-| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.739% on VDD and 2.721% on VSS (met), not yet run on `top_held_events`, from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_eco_round6` |
+| static IR drop, flat | at most 3% per rail at 1.25 times the power-virus power | 2.742% on VDD and 2.730% on VSS (met), from our own top map and the tile's sign-off map of the same tile build (`scripts/flat_ir.py`) | `top_held_events` |
 | static IR drop, top | 2.0% at the workload's power | not met in signoff: 2.0586% on VDD (at `u_tile7`) and 2.0232% on VSS (`ccx_top:ir`), with the power check passing (391 mW at SS); our own analysis fed at the bumps (`scripts/top_ir.tcl`) reads 1.905% and 1.904% on the same layout; the early check on the grid at SRAM power alone passes (0.790% and 1.940%, `runs/ir_early_top.rst`) | `top_held_events`, `ir_early_top_m5_cut` |
 | static IR drop, tile | 0.4% at the workload's power | 0.289% (1.82 mV) at 47.7 mW (met) | `tile_held_events` |
 | synthesized cells, tile | at most 1.5 x 44,000 | 21,023 (THREADS = 4) | `tile_held_events` |
@@ -118,8 +118,8 @@ route and 14 from the first ECO round on) and routed with 0 violations after eac
 (`runs/held_events.rst`). Its sign-off passes 22 checks, among them slack at every corner and mode (setup +3.0 ps
 at SS, hold +9.2 ps at FF), LVS, routing, equiv, gatesim, power, structure, crossings, placement, macros, grid,
 corners, parasitics and the constraint checks; our own top IR (1.905%), floorplan targets, scan flush and
-four-state reset run pass on it. Its clocks check fails and its IR and electrical checks are open (below). Its
-drc check, our flat IR check and `make handoff` have not run on it. On the top of commit 1ed7ff6's RTL
+four-state reset run pass on it, and so does our flat IR check (2.742%). Its clocks check fails and its IR and
+electrical checks are open (below). Its drc check and `make handoff` have not run on it. On the top of commit 1ed7ff6's RTL
 (`top_eco_round6`) the drc check passed on the sixth round's GDS (run `top_drc_round6`, the deck on the 396 of the
 die's 1,980 windows that signoff draws; no other seed was run).
 
@@ -128,8 +128,8 @@ Open:
 - The top of this RTL (`top_held_events`) is not signed off. Its clocks check fails on 2 clock pins at TT
   (`u_linefill.beat_words[119]` at 84.8 ps against 60; why the ECO rounds' leaf step left this leaf over has not
   been read), its IR check reads 2.0586% on VDD and 2.0232% on VSS against 2% (`ccx_top:ir`), and 4 data pins
-  read 0.3308 ns against the 320 ps slew limit at SS (`ccx_top:electrical`). Its drc check, our flat IR check and
-  `make handoff` have not run on it. Items below that name `top_eco_round6` have not run on `top_held_events`.
+  read 0.3308 ns against the 320 ps slew limit at SS (`ccx_top:electrical`). Its drc check and `make handoff` have
+  not run on it. Items below that name `top_eco_round6` have not run on `top_held_events`.
 - The ECO rounds' own summary lines (`FLW-0990 before`, `after repair`) give the worst path of the first path
   group that `find_timing_paths` returns (`mem_clk` on the top), not of the whole level, so their setup figure
   on the top is not the level's worst. The repair's own lines (`RSZ-0094` and its table) give the level's.
