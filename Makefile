@@ -160,6 +160,39 @@ $(TILE_WORK)/views.done: $(TILE_WORK)/views.key $(TILE_WORK)/$(TILE_VIEW_STAGE).
 	$(call tile_view,typical,TYPICAL)
 	touch $@
 
+# The tile's views moved onto sign-off's figures of the tile (flow/scripts/view_derate.tcl), one session a
+# view: setup and hold arcs with the derates, and each output's tables timed through the tile's own wire at
+# every load of their index. The top's timing reads these from its seventh ECO round on, and so do its
+# sign-off, its views and the hand-off; flat timing reads the tile's netlist instead.
+TILE_DERATED := $(TILE_WORK)/derated
+
+$(TILE_WORK)/derate.key: $(TILE_WORK)/views.key FORCE
+	$(call key,$(TILE_WORK)/views.key flow/scripts/view_derate.tcl constraints/ccx_tile.func.sdc /opt/signoff/sdc.tcl,)
+
+define tile_derate
+DERATE_DESIGN=ccx_tile DERATE_SDC=constraints/ccx_tile.func.sdc DERATE_LIB_FILES="$(call tile_libs,$(2))" \
+  DERATE_ODB=$(TILE_RESULTS)/$(TILE_VIEW_ODB) DERATE_SPEF=$(TILE_VIEW_SPEF) DERATE_VIEW=$(TILE_RESULTS)/ccx_tile_$(1).lib \
+  DERATE_OUTPUT_ARC=$(3) DERATE_OUTPUT=$(TILE_DERATED)/ccx_tile_$(1).lib DERATE_REPORT=$(TILE_DERATED)/offsets_$(1).txt \
+  DERATE_WORK=$(TILE_DERATED)/work_$(1) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/view_derate.tcl < /dev/null > $(TILE_LOGS)/derate_$(1).log
+endef
+
+# The stages that read the derated views depend on their content (derated.sum, rewritten only when it
+# changes), not on the script that wrote them.
+$(TILE_WORK)/derate.done: $(TILE_WORK)/derate.key $(TILE_WORK)/views.done
+	rm -rf $(TILE_DERATED)
+	mkdir -p $(TILE_DERATED)
+	$(call tile_derate,slow,SLOW,late)
+	$(call tile_derate,fast,FAST,early)
+	$(call tile_derate,typical,TYPICAL,late)
+	cd $(TILE_DERATED) && sha1sum ccx_tile_slow.lib ccx_tile_fast.lib ccx_tile_typical.lib > $(abspath $(TILE_WORK))/derated.sum.new
+	cmp -s $(TILE_WORK)/derated.sum.new $(TILE_WORK)/derated.sum || mv $(TILE_WORK)/derated.sum.new $(TILE_WORK)/derated.sum
+	rm -f $(TILE_WORK)/derated.sum.new
+	touch $@
+
+$(TILE_WORK)/derated.sum: $(TILE_WORK)/derate.done
+	@test -f $@
+
 # Top
 TOP_JSON := design.json
 TOP_RTL := $(call files_of,$(TOP_JSON))
@@ -212,8 +245,14 @@ $(TOP_WORK)/eco5.key: $(TOP_WORK)/eco4.key FORCE
 $(TOP_WORK)/eco6.key: $(TOP_WORK)/eco5.key FORCE
 	$(call key,$(TOP_WORK)/eco5.key flow/ccx_top/eco6.mk flow/scripts/top_trunk_plain.tcl,)
 
-$(TOP_WORK)/final.key: $(TOP_WORK)/eco6.key $(TILE_WORK)/final.key FORCE
-	$(call key,$(TOP_WORK)/eco6.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
+$(TOP_WORK)/eco7.key: $(TOP_WORK)/eco6.key FORCE
+	$(call key,$(TOP_WORK)/eco6.key flow/ccx_top/eco7.mk flow/scripts/eco_util.tcl flow/scripts/top_eco7.tcl,)
+
+$(TOP_WORK)/eco8.key: $(TOP_WORK)/eco7.key FORCE
+	$(call key,$(TOP_WORK)/eco7.key flow/ccx_top/eco8.mk flow/scripts/top_eco8.tcl flow/scripts/top_grid_eco.tcl,)
+
+$(TOP_WORK)/final.key: $(TOP_WORK)/eco8.key $(TILE_WORK)/final.key FORCE
+	$(call key,$(TOP_WORK)/eco8.key $(TILE_WORK)/final.key flow/scripts/top_layer_rc.tcl,)
 
 # The top's netlist is synthesized with the tile as a black box, so it needs no view of the tile.
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
@@ -278,7 +317,25 @@ $(TOP_WORK)/eco6.done: $(TOP_WORK)/eco6.key $(TOP_WORK)/eco5.done
 	cp $(TOP_RESULTS)/5_9_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco6.done $(TILE_WORK)/final.done
+# The seventh round times the tile through its derated views (flow/ccx_top/eco7.mk, flow/scripts/top_eco7.tcl).
+$(TOP_WORK)/eco7.done: $(TOP_WORK)/eco7.key $(TOP_WORK)/eco6.done $(TILE_WORK)/derated.sum
+	$(call eco_stage,$(TOP_WORK),$(TOP_ROUTE_FLOW) TILE_DERATED=$(TILE_DERATED),flow/ccx_top/eco7.mk,flow/scripts/top_eco7.tcl,5_10_eco)
+	touch $@
+
+# The eighth round buffers slow tile outputs, swaps thresholds, routes the changed nets and reworks the
+# grid's M8 and M9 (flow/scripts/top_eco8.tcl, flow/ccx_top/eco8.mk).
+$(TOP_WORK)/eco8.done: $(TOP_WORK)/eco8.key $(TOP_WORK)/eco7.done $(TILE_WORK)/derated.sum
+	rm -f $(TOP_REPORTS)/5_11_eco.txt
+	$(TOP_ROUTE_FLOW) TILE_DERATED=$(TILE_DERATED) DESIGN_CONFIG=flow/ccx_top/eco8.mk run \
+	  RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_eco_extract
+	$(TOP_ROUTE_FLOW) TILE_DERATED=$(TILE_DERATED) DESIGN_CONFIG=flow/ccx_top/eco8.mk run \
+	  RUN_SCRIPT=flow/scripts/top_eco8.tcl RUN_LOG_NAME_STEM=5_11_eco
+	grep -q -e '^detailed routing left 0 violations$$' -e '^no signal routed$$' $(TOP_REPORTS)/5_11_eco.txt
+	tail -1 $(TOP_REPORTS)/5_11_eco.txt | grep -q '^grid: M8 and M9 reworked$$'
+	cp $(TOP_RESULTS)/5_11_eco.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco8.done $(TILE_WORK)/final.done
 	$(TOP_ROUTE_FLOW) do-finish
 	$(TOP_ROUTE_FLOW) do-gds
 	touch $@
@@ -289,12 +346,12 @@ $(TOP_WORK)/views.key: $(TOP_WORK)/final.key FORCE
 
 define top_view
 VIEW_DESIGN=ccx_top VIEW_SDC=constraints/ccx_top.func.sdc VIEW_CORNER=$(1) \
-  VIEW_LIB_FILES="$(call tile_libs,$(2)) $(TILE_RESULTS)/ccx_tile_$(1).lib" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+  VIEW_LIB_FILES="$(call tile_libs,$(2)) $(TILE_DERATED)/ccx_tile_$(1).lib" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
   VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_RESULTS=$(TOP_RESULTS) FLOW_HOME=$(FLOW_HOME) \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl < /dev/null > $(TOP_LOGS)/views_$(1).log
 endef
 
-$(TOP_WORK)/views.done: $(TOP_WORK)/views.key $(TOP_WORK)/final.done
+$(TOP_WORK)/views.done: $(TOP_WORK)/views.key $(TOP_WORK)/final.done $(TILE_WORK)/derated.sum
 	$(call top_view,slow,SLOW)
 	$(call top_view,fast,FAST)
 	$(call top_view,typical,TYPICAL)
@@ -302,7 +359,7 @@ $(TOP_WORK)/views.done: $(TOP_WORK)/views.key $(TOP_WORK)/final.done
 
 # Stages by level
 .PHONY: ccx_tile-synth ccx_tile-floorplan ccx_tile-place ccx_tile-cts ccx_tile-route ccx_tile-eco ccx_tile-eco2 \
-  ccx_tile-final ccx_tile-views
+  ccx_tile-final ccx_tile-views ccx_tile-derate
 ccx_tile-synth: $(TILE_WORK)/synth.done
 ccx_tile-floorplan: $(TILE_WORK)/floorplan.done
 ccx_tile-place: $(TILE_WORK)/place.done
@@ -312,8 +369,9 @@ ccx_tile-eco: $(TILE_WORK)/eco.done
 ccx_tile-eco2: $(TILE_WORK)/eco2.done
 ccx_tile-final: $(TILE_WORK)/final.done
 ccx_tile-views: $(TILE_WORK)/views.done
+ccx_tile-derate: $(TILE_WORK)/derate.done
 
-.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-eco4 ccx_top-eco5 ccx_top-eco6 ccx_top-final \
+.PHONY: ccx_top-synth ccx_top-floorplan ccx_top-place ccx_top-cts ccx_top-route ccx_top-eco ccx_top-eco2 ccx_top-eco3 ccx_top-eco4 ccx_top-eco5 ccx_top-eco6 ccx_top-eco7 ccx_top-eco8 ccx_top-final \
   ccx_top-views
 ccx_top-synth: $(TOP_WORK)/synth.done
 ccx_top-floorplan: $(TOP_WORK)/floorplan.done
@@ -326,6 +384,8 @@ ccx_top-eco3: $(TOP_WORK)/eco3.done
 ccx_top-eco4: $(TOP_WORK)/eco4.done
 ccx_top-eco5: $(TOP_WORK)/eco5.done
 ccx_top-eco6: $(TOP_WORK)/eco6.done
+ccx_top-eco7: $(TOP_WORK)/eco7.done
+ccx_top-eco8: $(TOP_WORK)/eco8.done
 ccx_top-final: $(TOP_WORK)/final.done
 ccx_top-views: $(TOP_WORK)/views.done
 
@@ -380,7 +440,7 @@ early-ccx_top: $(TOP_WORK)/synth.done
 
 # Sign-off of both routed levels, then the project's own checks of what the command does not measure.
 # Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := signoff-ccx_tile signoff-ccx_top flat-timing flat-clock top-ir flat-ir floorplan-targets \
+SIGNOFF_STEPS := signoff-ccx_tile signoff-ccx_top flat-timing flat-clock flat-ir floorplan-targets \
   scan-shift-sim four-state-sim
 
 .PHONY: signoff signoff-ccx_tile signoff-ccx_top flat-timing flat-clock top-ir flat-ir floorplan-targets \
@@ -393,7 +453,7 @@ signoff:
 signoff-ccx_tile: $(TILE_WORK)/final.done
 	signoff run signoff/ccx_tile.toml --out $(BUILD)/signoff/ccx_tile
 
-signoff-ccx_top: $(TOP_WORK)/final.done
+signoff-ccx_top: $(TOP_WORK)/final.done $(TILE_WORK)/derated.sum
 	signoff run signoff/ccx_top.toml --out $(BUILD)/signoff/ccx_top
 
 # Flat timing and clock read the standard cells and SRAMs of the tile's corner lists, never the
@@ -416,9 +476,11 @@ flat-clock: $(TILE_WORK)/final.done $(TOP_WORK)/final.done
 	$(FLAT_INPUTS) FLAT_LIBS="$(call tile_libs,SLOW)" FLAT_REPORT=$(BUILD)/flat/clock.txt \
 	  sta -no_splash -exit -threads $(NUM_CORES) scripts/flat_clock.tcl
 
-# The top's own IR drop, fed at the bumps, since signoff stops the top's IR check on the SRAM powers
-# that the locked limits give the top. Each tile draws the power of the tile's sign-off run. It runs at
-# the workload's power, as flat-ir scales the sum of both levels itself.
+# An IR analysis of the top of our own, fed at the bumps, with each tile at the power of the tile's sign-off
+# run and every signal pin of the top's cells switching once a core_clk cycle. It is no part of make signoff:
+# signoff's IR check of the top runs, and psm here takes the layers' resistance from the flow's per-micron
+# figures (M8 and M9 from the extraction rules), which put it 0.15 points under signoff's check on run
+# top_held_events (runs/top_eco_round7.rst).
 TOP_IR_DIR := $(BUILD)/top_ir
 
 top-ir: $(TOP_WORK)/final.done
@@ -430,9 +492,9 @@ top-ir: $(TOP_WORK)/final.done
 	  TOP_IR_RESULTS=$(TOP_IR_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/top_ir.tcl
 
-# Flat IR from the tile's sign-off drop map and the top's own
+# Flat IR from the drop maps of the tile's and the top's sign-off runs
 flat-ir:
-	FLAT_IR_TILE_DIR=$(BUILD)/signoff/ccx_tile/ir FLAT_IR_TOP_DIR=$(TOP_IR_DIR) \
+	FLAT_IR_TILE_DIR=$(BUILD)/signoff/ccx_tile/ir FLAT_IR_TOP_DIR=$(BUILD)/signoff/ccx_top/ir \
 	  $(PYTHON) scripts/flat_ir.py
 
 # The top's IR feed points, from its grid; signoff/ccx_top.bumps.toml is committed, so this runs by hand

@@ -9,10 +9,10 @@ HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_DESIGN)
 HANDOFF_TOLERANCE_PS := 5
 
 # Libraries of a corner for the routed complex: $(1) the flow's corner, $(2) the view's
-handoff_libs = $(call tile_libs,$(1)) $(TILE_RESULTS)/ccx_tile_$(2).lib
+handoff_libs = $(call tile_libs,$(1)) $(TILE_DERATED)/ccx_tile_$(2).lib
 
 $(HANDOFF_WORK)/sdc.key: $(TOP_WORK)/final.key FORCE
-	$(call key,$(TOP_WORK)/final.key $(TILE_RESULTS)/ccx_tile_slow.lib $(TILE_RESULTS)/ccx_tile_fast.lib \
+	$(call key,$(TOP_WORK)/final.key \
 	  flow/scripts/handoff_sdc.tcl constraints/$(HANDOFF_DESIGN).func.sdc constraints/$(HANDOFF_DESIGN).shift.sdc \
 	  /opt/signoff/sdc.tcl,)
 
@@ -30,7 +30,7 @@ handoff_output = HANDOFF_OUTPUT=$(HANDOFF_WORK)/$(HANDOFF_DESIGN)_$(1).sdc \
   HANDOFF_MAX_FIGURES=$(HANDOFF_WORK)/$(HANDOFF_DESIGN)_$(1)_slow.figures \
   HANDOFF_MIN_FIGURES=$(HANDOFF_WORK)/$(HANDOFF_DESIGN)_$(1)_fast.figures
 
-$(HANDOFF_WORK)/sdc.done: $(HANDOFF_WORK)/sdc.key $(TOP_WORK)/final.done
+$(HANDOFF_WORK)/sdc.done: $(HANDOFF_WORK)/sdc.key $(TOP_WORK)/final.done $(TILE_WORK)/derated.sum
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_sdc,func,fast,FAST,)
 	$(call handoff_sdc,func,slow,SLOW,$(call handoff_output,func))
@@ -78,14 +78,36 @@ endef
 $(HANDOFF_WORK)/derate.key: $(HANDOFF_WORK)/shift_views.key $(TOP_WORK)/views.key FORCE
 	$(call key,$(HANDOFF_WORK)/shift_views.key $(TOP_WORK)/views.key flow/scripts/view_derate.tcl,)
 
-$(HANDOFF_WORK)/derate.done: $(HANDOFF_WORK)/derate.key $(TOP_WORK)/views.done $(HANDOFF_WORK)/shift_views.done
-	rm -rf $(HANDOFF_WORK)/derated
+# Each view is a target of its own, so that make -j moves them side by side (about 15 minutes each on the
+# routed complex at three threads).
+HANDOFF_DERATE_PREREQUISITES := $(HANDOFF_WORK)/derate.key $(TOP_WORK)/views.done $(HANDOFF_WORK)/shift_views.done
+
+$(HANDOFF_WORK)/derate_func_slow.done: $(HANDOFF_DERATE_PREREQUISITES)
 	mkdir -p $(HANDOFF_WORK)/derated
 	$(call view_derate,func,slow,SLOW,$(TOP_RESULTS)/$(HANDOFF_DESIGN)_slow.lib,late)
+	touch $@
+
+$(HANDOFF_WORK)/derate_func_fast.done: $(HANDOFF_DERATE_PREREQUISITES)
+	mkdir -p $(HANDOFF_WORK)/derated
 	$(call view_derate,func,fast,FAST,$(TOP_RESULTS)/$(HANDOFF_DESIGN)_fast.lib,early)
+	touch $@
+
+$(HANDOFF_WORK)/derate_func_typical.done: $(HANDOFF_DERATE_PREREQUISITES)
+	mkdir -p $(HANDOFF_WORK)/derated
 	$(call view_derate,func,typical,TYPICAL,$(TOP_RESULTS)/$(HANDOFF_DESIGN)_typical.lib,late)
+	touch $@
+
+$(HANDOFF_WORK)/derate_shift_slow.done: $(HANDOFF_DERATE_PREREQUISITES)
+	mkdir -p $(HANDOFF_WORK)/derated
 	$(call view_derate,shift,slow,SLOW,$(HANDOFF_WORK)/shift/$(HANDOFF_DESIGN)_shift_slow.lib,late)
+	touch $@
+
+$(HANDOFF_WORK)/derate_shift_fast.done: $(HANDOFF_DERATE_PREREQUISITES)
+	mkdir -p $(HANDOFF_WORK)/derated
 	$(call view_derate,shift,fast,FAST,$(HANDOFF_WORK)/shift/$(HANDOFF_DESIGN)_shift_fast.lib,early)
+	touch $@
+
+$(HANDOFF_WORK)/derate.done: $(foreach view,func_slow func_fast func_typical shift_slow shift_fast,$(HANDOFF_WORK)/derate_$(view).done)
 	touch $@
 
 # Check of the collected folder: setup at the slow corner and hold at the fast one, in each mode. $(1) is

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat static IR drop of the complex from the tile's and the top's own IR runs."""
+"""Flat static IR drop of the complex from the drop maps of the tile's and the top's sign-off IR runs."""
 
 import csv
 import math

@@ -34,12 +34,14 @@ model = ["models/fakeram7_64x21.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# The hardened tile
+# The hardened tile. Its timing views are those that flow/scripts/view_derate.tcl moves onto the tile's own
+# sign-off figures (make ccx_tile-derate): write_timing_model leaves out the derates and the resistance of
+# the tile's wire between an output's driving cell and its pin.
 [[macro]]
 name = "ccx_tile"
 lef = "build/ccx_tile/results/asap7/ccx_tile/base/ccx_tile.lef"
 gds = "build/ccx_tile/results/asap7/ccx_tile/base/6_final.gds"
-lib = { slow = "build/ccx_tile/results/asap7/ccx_tile/base/ccx_tile_slow.lib", typical = "build/ccx_tile/results/asap7/ccx_tile/base/ccx_tile_typical.lib", fast = "build/ccx_tile/results/asap7/ccx_tile/base/ccx_tile_fast.lib" }
+lib = { slow = "build/ccx_tile/derated/ccx_tile_slow.lib", typical = "build/ccx_tile/derated/ccx_tile_typical.lib", fast = "build/ccx_tile/derated/ccx_tile_fast.lib" }
 
 # Clock-domain crossings
 [[crossing]]

@@ -235,11 +235,13 @@ proc driver_delay {config pin rf side} {
 }
 
 # Worst figure of a check arc over the level's endpoints, as write_timing_model forms it: data delay from
-# the pin less the clock latency plus the library margin for setup, and the reverse for hold.
+# the pin less the clock latency plus the library margin for setup, and the reverse for hold. An endpoint
+# may be reached from the pin's budget in each clock (the complex's resets have one in core_clk and one in
+# mem_clk), so each endpoint gives a path for every launch.
 proc check_figure {pin clock side edge rf} {
   set figure ""
   foreach path_end [find_timing_paths -path_delay $side -${rf}_from [get_ports $pin] -group_path_count 1000000 \
-                      -endpoint_path_count 1] {
+                      -endpoint_path_count [expr {4 * [llength [all_clocks]]}]] {
     if {[$path_end is_unconstrained]} continue
     set target [$path_end target_clk_edge]
     if {$target eq "NULL" || [get_name [$target clock]] ne $clock || [$target transition] ne [dict get {rise ^ fall v} $edge]} continue
@@ -327,22 +329,117 @@ unset_timing_derate
 sta::worst_slack_cmd max
 measure nominal
 
-# New figure of each arc
-# A check arc takes sign-off's figure less the drivers into the view's pins. A delay table moves by
-# what puts it on that figure at the constraints' load plus the pin's own capacitance, which the timer
-# adds to it. The timer reads only the first of two arcs alike, so each output keeps one, from the path
-# that DERATE_OUTPUT_ARC names: the latest for a setup corner, the earliest for the hold corner.
+# Output tables at each load of their index
+# write_timing_model gives an output the table of its driving cell, with the level's wire behind that cell
+# counted as the pin's capacitance, so the wire's resistance is left out: an output whose driving cell stands
+# far from its pin reached the level above tens of ps later, and with a slower edge, than its view gave.
+# Each point of an output's delay and transition tables is therefore timed on the level itself: the port's
+# load is set to what, with the pin's own capacitance, makes up the table's load at that point, and the point
+# takes the clock-to-output and the slew at the port. Loads below the pin's own capacitance, which the level
+# above never presents, are timed at no load and then continue the table's first slope down to them: a
+# table flat there gave the resizer a driver of no resistance, and its repair_timing stopped on a
+# segmentation fault at the level above.
+# An output arc that no path of this mode follows (the complex's scan outputs in the functional mode, where
+# scan_en holds their gating low) is kept as written and named in the report.
 set output_side [dict get {late max early min} $::env(DERATE_OUTPUT_ARC)]
+set output_keys {}
+set unpathed {}
+dict for {key tables} $arcs {
+  if {[lindex [dict get $kinds [lindex $key 2]] 0] ne "delay"} continue
+  set found [lmap rf {rise fall} {expr {$figure(nominal,$key,$rf,$output_side) ne ""}}]
+  if {$found eq "0 0"} {
+    lappend unpathed $key
+    continue
+  }
+  if {$found ne "1 1"} {
+    error "[lindex $key 0]: a path from [lindex $key 1] for one edge of the output only"
+  }
+  lappend output_keys $key
+  set index ""
+  dict for {table content} $tables {
+    if {![regexp {^cell_(rise|fall)$|^(rise|fall)_transition$} $table]} continue
+    if {$index eq ""} {
+      set index [lindex $content 0]
+    } elseif {[lindex $content 0] ne $index} {
+      error "$::env(DERATE_VIEW): the tables of [lindex $key 0] have different load indices"
+    }
+  }
+  if {$index eq ""} {
+    error "$::env(DERATE_VIEW): [lindex $key 0] has a [lindex $key 2] arc without a table"
+  }
+  dict set output_index $key $index
+}
+foreach key $output_keys {
+  lassign $key pin
+  set constraint_load($pin) [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]
+}
+set points [tcl::mathfunc::max 0 {*}[lmap key $output_keys {llength [dict get $output_index $key]}]]
+for {set point 0} {$point < $points} {incr point} {
+  foreach key $output_keys {
+    lassign $key pin
+    set index [dict get $output_index $key]
+    set load [lindex $index [expr {min($point, [llength $index] - 1)}]]
+    set_load [expr {max(0.0, $load - [dict get $capacitance $pin])}] [get_ports $pin]
+  }
+  # A port load set after the parasitics leaves the port's wire out until they are read again.
+  read_parasitics
+  sta::worst_slack_cmd max
+  foreach key $output_keys {
+    lassign $key pin related type
+    lassign [dict get $kinds $type] kind side edge
+    set clock [dict get $clock_of $related]
+    set port_pin [sta::get_port_pin [get_ports $pin]]
+    foreach rf {rise fall} {
+      set value [output_figure $pin $clock $output_side $edge $rf]
+      if {$value eq ""} {
+        error "$pin: no path from $related for a $rf edge on this layout"
+      }
+      lappend loaded($key,cell_$rf) [expr {$value - [driver_delay nominal $related $edge $output_side]}]
+      lappend loaded($key,${rf}_transition) [get_property $port_pin slew_${output_side}_$rf]
+    }
+  }
+}
+
+# A table's points below the pin's own capacitance on the line through its figure at the pin's capacitance
+# and the first point above it
+proc extend_below {index values capacitance pin} {
+  set first ""
+  for {set i 0} {$i < [llength $index]} {incr i} {
+    if {[lindex $index $i] >= $capacitance + 0.5} { set first $i; break }
+  }
+  if {$first eq ""} {
+    error "$pin: its capacitance of $capacitance is above every load of its table"
+  }
+  if {$first == 0} {
+    return $values
+  }
+  set at_pin [lindex $values 0]
+  set slope [expr {([lindex $values $first] - $at_pin) / ([lindex $index $first] - $capacitance)}]
+  if {$slope <= 0} {
+    error "$pin: its table does not rise with the load above its own capacitance"
+  }
+  for {set i 0} {$i < $first} {incr i} {
+    lset values $i [expr {max(0.1 * $at_pin, $at_pin + $slope * ([lindex $index $i] - $capacitance))}]
+  }
+  return $values
+}
+
+# New figure of each arc
+# A check arc takes sign-off's figure less the drivers into the view's pins. A delay or transition table
+# takes the figures timed at its loads above, with the clock's driver taken off the delay. The timer reads
+# only the first of two arcs alike, so each output keeps one, from the path that DERATE_OUTPUT_ARC names:
+# the latest for a setup corner, the earliest for the hold corner. The report gives each table at the
+# constraints' load plus the pin's own capacitance, which the timer adds to it.
 set new_tables {}
 set rows {}
 dict for {key tables} $arcs {
   lassign $key pin related type
   lassign [dict get $kinds $type] kind side edge
-  if {$kind eq "latency"} continue
+  if {$kind eq "latency" || $key in $unpathed} continue
   set clock_pin $related
   dict for {table content} $tables {
-    if {![regexp {^(rise|fall)_constraint$|^cell_(rise|fall)$} $table -> check_rf delay_rf]} continue
-    set rf "$check_rf$delay_rf"
+    if {![regexp {^(rise|fall)_constraint$|^cell_(rise|fall)$|^(rise|fall)_transition$} $table -> check_rf delay_rf slew_rf]} continue
+    set rf "$check_rf$delay_rf$slew_rf"
     lassign $content index values
     if {$kind eq "check"} {
       set signoff $figure(signoff,$key,$rf)
@@ -354,18 +451,16 @@ dict for {key tables} $arcs {
       set sign [expr {$side eq "max" ? 1 : -1}]
       set target [expr {$signoff - $sign * [driver_delay signoff $pin $rf $side] + $sign * [driver_delay signoff $clock_pin $edge $opposite]}]
       set offset [expr {$target - $written}]
+      set new_values [lmap value $values {expr {$value + $offset}}]
     } else {
-      set nominal $figure(nominal,$key,$rf,$output_side)
-      if {$nominal eq ""} {
-        error "$pin: no path from $clock_pin for a $rf edge on this layout"
-      }
-      set target [expr {$nominal - [driver_delay nominal $clock_pin $edge $output_side]}]
-      set port [get_ports $pin]
-      set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]] + [dict get $capacitance $pin]}]
+      set new_values [extend_below $index [lrange $loaded($key,$table) 0 [expr {[llength $values] - 1}]] \
+        [dict get $capacitance $pin] $pin]
+      set load [expr {$constraint_load($pin) + [dict get $capacitance $pin]}]
       set written [table_at $content $load]
+      set target [table_at [list $index $new_values] $load]
       set offset [expr {$target - $written}]
     }
-    dict set new_tables $key $table [lmap value $values {format %.5f [expr {$value + $offset}]}]
+    dict set new_tables $key $table [lmap value $new_values {format %.5f $value}]
     lappend rows [list $pin $type $table $written $target $offset]
   }
 }
@@ -438,8 +533,15 @@ foreach row $rows {
   puts $stream [format "%-20s %-14s %-16s %10.2f %10.2f %+8.2f" $pin $type $table $written $target $offset]
   dict lappend buses [list [regsub {\[[0-9]+\]$} $pin {}] $type] $offset
 }
+foreach key $unpathed {
+  puts $stream [format "%-20s %-14s no path in this mode, kept as written" [lindex $key 0] [lindex $key 2]]
+}
 close $stream
 dict for {key offsets} $buses {
   puts [format "view_derate: %-16s %-14s %+7.1f to %+7.1f ps" {*}$key [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+if {[llength $unpathed]} {
+  puts "view_derate: [llength $unpathed] output arcs without a path in this mode kept as written:\
+    [lmap key $unpathed {lindex $key 0}]"
 }
 puts "view_derate: $design, [llength $rows] tables of $::env(DERATE_VIEW) moved, derated view in $::env(DERATE_OUTPUT)"
