@@ -103,6 +103,10 @@ four-state runs, and the top's sign-off run) have not been run yet.
        and 2.739% and 2.721% (met, ``runs/top_eco_port_chains.rst``); after six (``top_eco_round6``) the same
        (met, ``runs/top_eco_round6.rst``). The early top-grid run repeated on the present floorplan reads
        VDD 0.790% and VSS 1.940% at SRAM power alone (``ir_early_top_m5_cut``, ``runs/ir_early_top.rst``, met).
+       Signoff ``ir`` at the top runs on the present locked limits: 2.0586% and 2.0232% on ``top_held_events``
+       (our own analysis 0.15 points lower, since psm there took M8 and M9 at the extraction rules' resistance),
+       and 1.4416% and 1.5138% on ``top_eco_round7`` after the eighth ECO round's M8 and M9 rework, with the
+       flat IR script 2.163% and 2.243% from signoff's maps of both levels (met, ``runs/top_eco_round7.rst``).
    * - R9
      - serious
      - A reset of one clock domain alone left the other half of each Gray FIFO at its old pointer. That gave

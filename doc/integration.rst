@@ -60,25 +60,18 @@ are clocked at the tiles' mean internal latency. The ``mem_clk`` tree is small a
 AXI4 logic.
 
 The chip's clock tree delivers the edge to the pins, and the complex adds its own insertion behind them. In the
-routed run ``top_eco_round6`` at SS, ``core_clk`` reached the complex's flops (the tiles' included) 535.7 to
-674.4 ps after the pin, 591.4 ps on average, with the spine's registers spread over the whole range and the
-tiles' over 562.6 to 640.9 ps. ``mem_clk`` reached its 901 sinks 250.9 to 363.5 ps after its pin. The
-insertion at FF, and the arrivals that the hand-off SDC takes in (below), have not been measured on a routed
-complex yet. The first run of ``make handoff`` gives them, and each hand-off SDC lists them in its header with
-the database that they come from. Until then there are estimates from the clock-tree stage of the present
-rebuild, with placement parasitics (run ``handoff_top_cts``):
+routed run ``top_eco_round7`` at SS, ``core_clk`` reached the complex's flops (the tiles' included) 557.8 to
+693.6 ps after the pin, 595.1 ps on average, and ``mem_clk`` reached its 901 sinks 245.0 to 359.9 ps after its
+pin (``scripts/flat_clock.tcl``). The hand-off SDC of each mode takes in the arrival at the register that the
+signed-off constraints count the port budgets from, and lists it in its header with the database that it comes
+from; on ``top_eco_round7``:
 
-========  ======  ================  ====================  =====================================
-clock     corner  spine registers   mean                  reference register, early and late
-========  ======  ================  ====================  =====================================
-core_clk  SS      543.1 to 640.3    578.6 ps              534.5 and 622.7 ps
-core_clk  FF      376.4 to 442.4    392.8 ps              364.3 and 421.3 ps
-mem_clk   SS      239.4 to 339.5    316.7 ps              292.5 and 340.8 ps
-mem_clk   FF      147.4 to 204.8    190.6 ps              176.9 and 204.3 ps
-========  ======  ================  ====================  =====================================
-
-Each register's figure is midway between its early and late arrival, and the reference register is the one
-that the signed-off constraints count the port budgets from.
+========  ========================  =========================
+clock     -max, late at SS          -min, early at FF
+========  ========================  =========================
+core_clk  602.5 ps                  349.7 ps
+mem_clk   332.0 ps                  168.6 ps
+========  ========================  =========================
 
 Port budgets
 ============
@@ -165,8 +158,13 @@ the written models onto sign-off's figures of the routed complex, pin by pin, wi
   the delay of that driving cell into the model's pin, which the level above counts itself. A timer does
   not derate a check arc of a cell, so these arcs carry the derates.
 * A clock-to-output arc is left nominal, because the level above derates it as it derates any cell's
-  delay. Its table is moved so that, at the constraints' load of 10 fF plus the model's own pin
-  capacitance, it gives the complex's clock-to-output behind the driving cell of the clock.
+  delay. ``write_timing_model`` gives an output the table of its driving cell and counts the wire behind
+  that cell as the pin's capacitance, which leaves out the wire's resistance. So every point of the delay
+  and transition tables is timed on the routed level itself, the port loaded so that with the model's own
+  pin capacitance it makes up the point's load, and takes the clock-to-output behind the driving cell of
+  the clock and the slew at the port. Points below the pin's own capacitance continue the table's first
+  slope. An output arc that no path of the mode follows (the complex's scan outputs in the functional mode)
+  is kept as written and named in the step's report.
 * The timer keeps one arc from the clock to each output, so a single figure serves both setup and hold
   at a corner. The slow and typical models take the latest path and the fast model the earliest. Setup
   is timed with the slow model and hold with the fast one. The slow model is optimistic for a hold check
@@ -189,13 +187,14 @@ and the worst hold slack at FF of each port bus with the reference. It fails if 
 if a port is timed on one side only, or if a file cannot be read. The report lists both slacks and the
 difference for every bus, a positive difference being optimistic.
 
-The complex has not been through ``make handoff`` yet. The method was tried first on the finished tile, whose
-constraints are built the same way, with the same recipes (run ``handoff_tile_final``), and then on the top's
-clock-tree stage (run ``handoff_top_cts``), both recorded in ``runs/handoff_trials.rst``. The check failed on
-the tile's every bus, each time with the model optimistic: the inputs by 15.3 to 29.8 ps at SS and 5.9 to 8.7 ps
-at FF, and the outputs by 4.9 to 11.3 ps at SS and 1.5 to 12.0 ps at FF. On the top's clock tree, with its
-insertion near 580 ps, the inputs came out 17.0 to 43.4 ps optimistic at SS and the two reset bounds 43.1 and
-62.8 ps. A budget moved by 60 ps in a hand-off SDC of the tile moved its bus by 60 ps in the report. Those
-failures came from the models as written. With the tile's models moved by ``view_derate.tcl``, the check
-passed in both modes, every bus within 0.1 ps of sign-off (run ``handoff_derate``, recorded in
-``runs/handoff_derate.rst``).
+``make handoff`` ran on the routed complex of run ``top_eco_round7`` (``runs/top_eco_round7.rst``). Every bus
+agrees with sign-off within 0.2 ps in both modes, setup at SS and hold at FF, except ``core_rst_n``'s setup bound,
+which the slow models read 8.1 ps optimistic (1002.4 against 994.3 ps of slack), so the check fails on that port;
+the cause has not been traced, and an integrator should take that bound 8.1 ps tighter than the model gives. The
+method was tried first on the finished tile, whose constraints are built the same way, with the same recipes
+(run ``handoff_tile_final``), and then on the top's clock-tree stage (run ``handoff_top_cts``), both recorded in
+``runs/handoff_trials.rst``. The check failed on the tile's every bus, each time with the model optimistic: the
+inputs by 15.3 to 29.8 ps at SS and 5.9 to 8.7 ps at FF, and the outputs by 4.9 to 11.3 ps at SS and 1.5 to
+12.0 ps at FF. Those failures came from the models as written. With the tile's models moved by
+``view_derate.tcl``, the check passed in both modes, every bus within 0.1 ps of sign-off (run ``handoff_derate``,
+recorded in ``runs/handoff_derate.rst``).

@@ -218,6 +218,10 @@ latency as the flow does.
 |                          |       | (sixth ECO)    |        |         |          |          |     |             |        |           |
 |                          |       | (q)            |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
+| top_eco_round7           | top   | GDS, sign-off  | +9.6   | 0       | FF +5.5  |          | 0   | 9,903.0     |        |           |
+|                          |       | (eighth ECO)   |        |         |          |          |     |             |        |           |
+|                          |       | (r)            |        |         |          |          |     |             |        |           |
++--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
 | top_cts_rework           | top   | global route,  | -29.5  | -2,877  |          | 0        |     |             |        |           |
 |                          |       | study (p)      |        |         |          |          |     |             |        |           |
 +--------------------------+-------+----------------+--------+---------+----------+----------+-----+-------------+--------+-----------+
@@ -233,7 +237,7 @@ the tree and the global router's M7 capacity), ``top_spread_route.rst`` (the spr
 by clock leaf, the tiles' clock latency in the flow after the tree, and the top's global route),
 ``top_route.rst`` (the global route without overflow, the repair after it, the diverged placement and
 the top's detailed routes), ``tile_eco.rst`` (the ECO on the routed tile and its fourth whole sign-off
-run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if; the runs ``tile_wide_cts`` and ``top_column_roots`` of the flow's SLVT clock cells, column roots and wider outline). ``top_spine.rst`` (the wider die, the spine's height and the trunk's rule: ``top_wide_place``, ``top_m2_derate``, ``top_tall_spine``), ``top_ir.rst`` (the top's own IR analysis and the grid study on the taller spine: ``top_ir_step_103``, ``top_grid_study``), ``tile_slvt_route.rst`` (the tile of the present flow routed, its ECO and its fifth whole sign-off run). ``tile_eco_rounds.rst`` (the tile's ECO with its gate move, far sinks and second round: ``tile_eco_leaf``, ``tile_eco_round2``, ``tile_eco_hold10``). ``top_spine.rst`` also holds ``top_pad_v7`` (padded cells, a sparser router port and the new grid), and ``top_ir.rst`` the IR analyses after the tree (``top_grid_cts``, ``top_pad_v7_ir``, ``top_m5_half``). ``top_eco_slew.rst`` holds the top's ECO rounds on that route (``top_m5_cut_eco``, ``top_eco_slew``, ``top_eco_round3``). ``top_m5_cut.rst`` holds the top routed without violations, its ECO stage and the sign-off of its route without the ECO (``top_m5_cut``, ``top_m5_cut_noeco``), and ``mutant_proofs.rst`` the proofs of the surviving mutants. ``top_eco_port_chains.rst`` holds the top's fourth and fifth ECO rounds (``top_eco_port_chains``, ``top_eco_round5``), ``top_clock_eco.rst`` the top's drc check and the clock round that was not kept (``top_drc_round5``, ``top_clock_eco``), ``top_eco_round6.rst`` the top's sixth ECO round and the two tried before it (``top_eco_round6_chains``, ``top_trunk_reroute``, ``top_eco_round6``, ``top_drc_round6``), ``top_cts_rework.rst`` the study of the top's clock tree built again (``top_cts_rework``, with its changes in ``top_cts_rework.diff``), ``ir_early_top.rst`` the early top-grid IR run on the present floorplan (``ir_early_top_m5_cut``), ``held_events.rst`` the start rule and the rebuild with it (``tile_held_events``, ``top_held_events``), ``scan_check.rst`` the floorplan check on a tile without chains, ``handoff_trials.rst`` the hand-off SDC and its check tried on the tile and the top's clock tree, and ``handoff_derate.rst`` the views moved onto sign-off's figures and checked on the finished tile (``handoff_derate``). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
+run), ``clock_insertion.rst`` (where the flat insertion goes, and SLVT clock cells as a what-if; the runs ``tile_wide_cts`` and ``top_column_roots`` of the flow's SLVT clock cells, column roots and wider outline). ``top_spine.rst`` (the wider die, the spine's height and the trunk's rule: ``top_wide_place``, ``top_m2_derate``, ``top_tall_spine``), ``top_ir.rst`` (the top's own IR analysis and the grid study on the taller spine: ``top_ir_step_103``, ``top_grid_study``), ``tile_slvt_route.rst`` (the tile of the present flow routed, its ECO and its fifth whole sign-off run). ``tile_eco_rounds.rst`` (the tile's ECO with its gate move, far sinks and second round: ``tile_eco_leaf``, ``tile_eco_round2``, ``tile_eco_hold10``). ``top_spine.rst`` also holds ``top_pad_v7`` (padded cells, a sparser router port and the new grid), and ``top_ir.rst`` the IR analyses after the tree (``top_grid_cts``, ``top_pad_v7_ir``, ``top_m5_half``). ``top_eco_slew.rst`` holds the top's ECO rounds on that route (``top_m5_cut_eco``, ``top_eco_slew``, ``top_eco_round3``). ``top_m5_cut.rst`` holds the top routed without violations, its ECO stage and the sign-off of its route without the ECO (``top_m5_cut``, ``top_m5_cut_noeco``), and ``mutant_proofs.rst`` the proofs of the surviving mutants. ``top_eco_port_chains.rst`` holds the top's fourth and fifth ECO rounds (``top_eco_port_chains``, ``top_eco_round5``), ``top_clock_eco.rst`` the top's drc check and the clock round that was not kept (``top_drc_round5``, ``top_clock_eco``), ``top_eco_round6.rst`` the top's sixth ECO round and the two tried before it (``top_eco_round6_chains``, ``top_trunk_reroute``, ``top_eco_round6``, ``top_drc_round6``), ``top_cts_rework.rst`` the study of the top's clock tree built again (``top_cts_rework``, with its changes in ``top_cts_rework.diff``), ``ir_early_top.rst`` the early top-grid IR run on the present floorplan (``ir_early_top_m5_cut``), ``held_events.rst`` the start rule and the rebuild with it (``tile_held_events``, ``top_held_events``), ``scan_check.rst`` the floorplan check on a tile without chains, ``handoff_trials.rst`` the hand-off SDC and its check tried on the tile and the top's clock tree, and ``handoff_derate.rst`` the views moved onto sign-off's figures and checked on the finished tile (``handoff_derate``), and ``top_eco_round7.rst`` the top's seventh and eighth ECO rounds, timed through the tile's derated views, with their sign-off, flat checks and hand-off (``top_eco_round7``). The overflow of ``top_budget_route`` counts gcells one track over in the congestion report. Figures
 marked (GRT) are the flow's own, on the global route's parasitics; ``top_route`` skips that repair and
 carries the clock tree stage's figures into routing. (b) 31,230 violations 80% of the way through the
 detailed router's first pass, when it was stopped. (c) After the placement repair, whose global placement had
@@ -245,4 +249,4 @@ marked (a) were read by the flow with the tiles' clock pins at an ideal 0 ps (``
 sign-off run's DRC check passed. Its area is standard cells and macros. (g) Tracks over after five extra
 iterations of the global route with M2 and M3 derated to 0.6 and 0.45, in 9,750 gcells, leaving out the
 trunk's nets (``top_spine.rst``). (h) 32,944 violations after the detailed router's first pass (1 h 16 min on
-7 threads) and 6,643 after its second, with the tile's clock-tree views (``top_spine.rst``). (i) 30,204 violations after the detailed router's first pass (1 h 22 min on 7 threads) and 5,772 after its second, with the routed tile's views of ``tile_slvt_route`` (``top_spine.rst``). The figures of ``tile_eco_round2`` (est.) are its ECO's own estimate after its repair, on the extraction of ``tile_eco_leaf``'s route; its detailed route was stopped in its eighth pass at 122 violations (``tile_eco_rounds.rst``). ``tile_eco_hold10`` is the first tile run with SIGNOFF PASS (``tile_eco_rounds.rst``). (j) See ``top_spine.rst``, section ``top_m5_half_route``. (k) See ``top_m5_cut.rst``: the spine's M5 VSS straps cut back from the upper tiles, 0 violations after 8 passes; the ECO's whole reroute was killed for want of memory, and ``top_m5_cut_noeco`` is the finishing stage run by hand on the route without it, signed off without drc. (l) See ``top_eco_slew.rst``: the first ECO round to its end (``top_m5_cut_eco``, signed off from a work tree of commit 6934a99) and the second round for slew (``top_eco_slew``, commit d567754's flow; 11 data-slew and 3 clock-slew misses left) and the third round (``top_eco_round3``, hold and clock slew closed, setup lost on the memory port's inputs), each signed off without drc; area is signoff's cell area of the top. (m) See ``top_eco_port_chains.rst``: the fourth round builds the memory port's chains again from the row nearest each pin (``top_eco_port_chains``: setup passes, 4 data-slew misses left) and the fifth runs it again with a lower threshold (``top_eco_round5``: 1 data-slew miss left, 0.324 ns), each signed off without drc; flat timing misses by 4.8 and 6.4 ps on tile-to-crossbar paths. (n) See ``top_clock_eco.rst``: signoff's drc check on ``top_eco_round5``'s GDS (4 markers of rule/M6.W.3 and rule/M7.W.3 at the trunk's jogs; the DRC column counts markers there and router violations elsewhere), and a sixth ECO round on the clock tree, routed to 0 violations and not kept (its sign-off stopped after the slack figures; flat skew 144.9 ps and flat setup -8.1 ps). (o) See ``top_eco_round6.rst``: ``top_eco_round6_chains`` rebuilt 201 memory-port chains with the trunk's rule off and routed every net again (TNS is signoff's total over the 15 missing endpoints; not kept); ``top_trunk_reroute`` routed the trunk's 15 nets alone and stopped with DRT-1231; ``top_eco_round6`` draws the trunk's wires at the layers' own width without routing, signed off without drc, and ``top_drc_round6`` is signoff's drc check on its GDS. (p) See ``top_cts_rework.rst``: trial 8 of the study, WNS and TNS after the global route's repair on its estimates, in a work tree of its own; not in the flow. (q) See ``held_events.rst``: the tile and the top rebuilt from an empty build folder with the RTL in which a start waits for the thread's last event (``make ccx_tile-views NUM_CORES=8``, then ``make ccx_top-views NUM_CORES=11``); the top's detailed route left 0 violations (1 h 10 min on 11 threads; global route without overflow, -41.6 ps on the flow's estimates), and its first ECO round, run at 14 threads, left 0 violations too; its second round, mended after a placement-check stop (a FIRM register sized up over a tie cell), and rounds 3 to 6 left 0 violations each (14 threads); the top's row gives signoff's figures of the finished top, signed off without drc (SIGNOFF FAIL: clocks, 2 clock pins at TT; IR 2.06% and electrical, 4 pins at 0.3308 ns, open; flat timing -47.0 ps and flat skew 150.8 ps).
+7 threads) and 6,643 after its second, with the tile's clock-tree views (``top_spine.rst``). (i) 30,204 violations after the detailed router's first pass (1 h 22 min on 7 threads) and 5,772 after its second, with the routed tile's views of ``tile_slvt_route`` (``top_spine.rst``). The figures of ``tile_eco_round2`` (est.) are its ECO's own estimate after its repair, on the extraction of ``tile_eco_leaf``'s route; its detailed route was stopped in its eighth pass at 122 violations (``tile_eco_rounds.rst``). ``tile_eco_hold10`` is the first tile run with SIGNOFF PASS (``tile_eco_rounds.rst``). (j) See ``top_spine.rst``, section ``top_m5_half_route``. (k) See ``top_m5_cut.rst``: the spine's M5 VSS straps cut back from the upper tiles, 0 violations after 8 passes; the ECO's whole reroute was killed for want of memory, and ``top_m5_cut_noeco`` is the finishing stage run by hand on the route without it, signed off without drc. (l) See ``top_eco_slew.rst``: the first ECO round to its end (``top_m5_cut_eco``, signed off from a work tree of commit 6934a99) and the second round for slew (``top_eco_slew``, commit d567754's flow; 11 data-slew and 3 clock-slew misses left) and the third round (``top_eco_round3``, hold and clock slew closed, setup lost on the memory port's inputs), each signed off without drc; area is signoff's cell area of the top. (m) See ``top_eco_port_chains.rst``: the fourth round builds the memory port's chains again from the row nearest each pin (``top_eco_port_chains``: setup passes, 4 data-slew misses left) and the fifth runs it again with a lower threshold (``top_eco_round5``: 1 data-slew miss left, 0.324 ns), each signed off without drc; flat timing misses by 4.8 and 6.4 ps on tile-to-crossbar paths. (n) See ``top_clock_eco.rst``: signoff's drc check on ``top_eco_round5``'s GDS (4 markers of rule/M6.W.3 and rule/M7.W.3 at the trunk's jogs; the DRC column counts markers there and router violations elsewhere), and a sixth ECO round on the clock tree, routed to 0 violations and not kept (its sign-off stopped after the slack figures; flat skew 144.9 ps and flat setup -8.1 ps). (o) See ``top_eco_round6.rst``: ``top_eco_round6_chains`` rebuilt 201 memory-port chains with the trunk's rule off and routed every net again (TNS is signoff's total over the 15 missing endpoints; not kept); ``top_trunk_reroute`` routed the trunk's 15 nets alone and stopped with DRT-1231; ``top_eco_round6`` draws the trunk's wires at the layers' own width without routing, signed off without drc, and ``top_drc_round6`` is signoff's drc check on its GDS. (p) See ``top_cts_rework.rst``: trial 8 of the study, WNS and TNS after the global route's repair on its estimates, in a work tree of its own; not in the flow. (q) See ``held_events.rst``: the tile and the top rebuilt from an empty build folder with the RTL in which a start waits for the thread's last event (``make ccx_tile-views NUM_CORES=8``, then ``make ccx_top-views NUM_CORES=11``); the top's detailed route left 0 violations (1 h 10 min on 11 threads; global route without overflow, -41.6 ps on the flow's estimates), and its first ECO round, run at 14 threads, left 0 violations too; its second round, mended after a placement-check stop (a FIRM register sized up over a tie cell), and rounds 3 to 6 left 0 violations each (14 threads); the top's row gives signoff's figures of the finished top, signed off without drc (SIGNOFF FAIL: clocks, 2 clock pins at TT; IR 2.06% and electrical, 4 pins at 0.3308 ns, open; flat timing -47.0 ps and flat skew 150.8 ps). (r) See ``top_eco_round7.rst``: ``top_held_events``' top taken on by a seventh ECO round timed through the tile's derated views (every net routed again, 0 violations, 1 h 7 min of detailed routing on 14 threads) and an eighth that swaps one driver's threshold and reworks the grid's M8 and M9 without a route; the row gives signoff's figures at SS and FF (SIGNOFF PARTIAL: 25 checks pass, electrical open on 2 pins at 0.3207 ns; drc passes in a run of its own; flat timing +5.4 ps, flat skew 135.8 ps).
